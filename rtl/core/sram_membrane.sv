@@ -1,0 +1,29 @@
+// ============================================================================
+// sram_membrane.sv
+// Membrane register file wrapper, 128 rows of 64 bits
+// ============================================================================
+
+module sram_membrane (
+    input  logic        clk,
+    input  logic        read,
+    input  logic [6:0]  raddr,
+    output logic [63:0] rdata,
+    input  logic        write,
+    input  logic [6:0]  waddr,
+    input  logic [63:0] wdata
+);
+
+    // Whole rows only, so every mask bit is tied high
+    fakeregfile_128x64 u_macro (
+        .rclk      (clk),
+        .ren_in    (read),
+        .raddr_in  (raddr),
+        .rdata_out (rdata),
+        .wclk      (clk),
+        .wen_in    (write),
+        .waddr_in  (waddr),
+        .wdata_in  (wdata),
+        .wmask_in  ({64{1'b1}})
+    );
+
+endmodule
