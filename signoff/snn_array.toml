@@ -29,7 +29,7 @@ sdc  = ["constraints/snn_array_shift.sdc"]
 [[macro]]
 name = "snn_core"
 lef  = "build/flow/core_abstract/snn_core.lef"
-gds  = "build/flow/snn_core/results/asap7/snn_core/base/6_final.gds"
+gds  = "build/flow/core/results/asap7/snn_core/base/6_final.gds"
 lib  = { slow = "build/flow/core_abstract/snn_core_slow.lib", fast = "build/flow/core_abstract/snn_core_fast.lib" }
 
 [[macro]]

@@ -8,9 +8,9 @@ design   = "designs/snn_core.json"
 patience = 4
 
 [files]
-synth = "build/flow/snn_core/results/asap7/snn_core/base/1_2_yosys.v"
-odb   = "build/flow/snn_core/results/asap7/snn_core/base/6_final.odb"
-gds   = "build/flow/snn_core/results/asap7/snn_core/base/6_final.gds"
+synth = "build/flow/core/results/asap7/snn_core/base/1_2_yosys.v"
+odb   = "build/flow/core/results/asap7/snn_core/base/6_final.odb"
+gds   = "build/flow/core/results/asap7/snn_core/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,232 @@
+# ============================================================================
+# Makefile
+# Physical flow of snn_core and snn_array
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON     ?= python3
+OPENROAD   ?= openroad
+NUM_CORES  ?= 8
+
+BUILD := build/flow
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stage stamps
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes, never on dates
+# alone. Each stage has a .hash stamp over its input files and settings,
+# rewritten only when that hash changes or the stage result is missing, and
+# a .done stamp made from it.
+# $(1) hash stamp, $(2) input files, $(3) settings text, $(4) stage result
+define refresh_hash
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(sort $(2)); echo '$(3)'; } | sha256sum >$(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@test -f $(4) || touch $(1)
+endef
+
+# ----------------------------------------------------------------------------
+# Core sources
+# ----------------------------------------------------------------------------
+CORE_DESIGN  := designs/snn_core.json
+CORE_RTL     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CORE_DESIGN)"))["files"]))')
+CORE_INCLUDE := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CORE_DESIGN)")).get("inc") or []))')
+CORE_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join("-D" + d for d in json.load(open("$(CORE_DESIGN)")).get("defines") or []))')
+ifeq ($(strip $(CORE_RTL)),)
+  $(error no core RTL: $(CORE_DESIGN) is missing or lists no files)
+endif
+
+# ----------------------------------------------------------------------------
+# Core flow
+# ----------------------------------------------------------------------------
+CORE_WORK    := $(BUILD)/core
+CORE_RESULTS := $(CORE_WORK)/results/asap7/snn_core/base
+CORE_LOGS    := $(CORE_WORK)/logs/asap7/snn_core/base
+CORE_STAMPS  := $(CORE_WORK)/stamps
+CORE_CONFIG  := flow/snn_core/config.mk
+
+# Flops without a scan twin stay out of synthesis and repair. The platform
+# overwrites DONT_USE_CELLS in a design config, so it is set here.
+CORE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
+
+CORE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/$(CORE_CONFIG) \
+    WORK_HOME=$(CURDIR)/$(CORE_WORK) \
+    SNN_ROOT=$(CURDIR) \
+    VERILOG_FILES="$(addprefix $(CURDIR)/,$(CORE_RTL))" \
+    VERILOG_INCLUDE_DIRS="$(addprefix $(CURDIR)/,$(CORE_INCLUDE))" \
+    VERILOG_DEFINES="$(CORE_DEFINES)" \
+    DONT_USE_CELLS="$(CORE_DONT_USE)" \
+    NUM_CORES=$(NUM_CORES)
+
+# Synthesis maps to LVT and RVT only. With SLVT as well, ABC took SLVT for
+# 31% of the cells, over the 28% allowed, so SLVT is left to timing repair.
+CORE_SYNTH_VT := LVT RVT
+
+CORE_SETTINGS = $(FLOW_HOME) $(NUM_CORES) $(CORE_DONT_USE) $(CORE_DEFINES) $(CORE_SYNTH_VT) \
+    $(shell $(OPENROAD) -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
+
+CORE_SDC := flow/snn_core/snn_core_flow.sdc constraints/snn_core_func.sdc
+
+SYNTH_INPUTS     := $(CORE_RTL) $(CORE_CONFIG)
+FLOORPLAN_INPUTS := $(CORE_CONFIG) $(CORE_SDC) \
+    $(addprefix flow/scripts/,core_pins.tcl core_macros.tcl scan_swap.tcl core_pdn.tcl)
+PLACE_INPUTS     := $(CORE_CONFIG) $(CORE_SDC) $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl)
+CTS_INPUTS       := $(CORE_CONFIG) $(CORE_SDC) $(addprefix flow/scripts/,sram_clock_detach.tcl post_cts.tcl)
+
+.PHONY: core-synth core-floorplan core-place core-cts core-clean
+
+core-synth: $(CORE_STAMPS)/synth.done
+core-floorplan: $(CORE_STAMPS)/floorplan.done
+core-place: $(CORE_STAMPS)/place.done
+core-cts: $(CORE_STAMPS)/cts.done
+
+$(CORE_STAMPS)/synth.hash: FORCE
+	$(call refresh_hash,$@,$(SYNTH_INPUTS),$(CORE_SETTINGS),$(CORE_RESULTS)/1_synth.odb)
+
+$(CORE_STAMPS)/synth.done: $(CORE_STAMPS)/synth.hash
+	rm -f $(CORE_RESULTS)/clock_period.txt
+	$(CORE_ORFS) ASAP7_USE_VT="$(CORE_SYNTH_VT)" do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(CORE_STAMPS)/floorplan.hash: $(CORE_STAMPS)/synth.done FORCE
+	$(call refresh_hash,$@,$(FLOORPLAN_INPUTS) $(CORE_RESULTS)/1_2_yosys.v,$(CORE_SETTINGS),$(CORE_RESULTS)/2_floorplan.odb)
+
+$(CORE_STAMPS)/floorplan.done: $(CORE_STAMPS)/floorplan.hash
+	$(CORE_ORFS) do-floorplan
+	touch $@
+
+$(CORE_STAMPS)/place.hash: $(CORE_STAMPS)/floorplan.done FORCE
+	$(call refresh_hash,$@,$(PLACE_INPUTS) $(CORE_STAMPS)/floorplan.hash,$(CORE_SETTINGS),$(CORE_RESULTS)/3_place.odb)
+
+$(CORE_STAMPS)/place.done: $(CORE_STAMPS)/place.hash
+	$(CORE_ORFS) do-place
+	touch $@
+
+$(CORE_STAMPS)/cts.hash: $(CORE_STAMPS)/place.done FORCE
+	$(call refresh_hash,$@,$(CTS_INPUTS) $(CORE_STAMPS)/place.hash,$(CORE_SETTINGS),$(CORE_RESULTS)/4_cts.odb)
+
+$(CORE_STAMPS)/cts.done: $(CORE_STAMPS)/cts.hash
+	$(CORE_ORFS) do-cts
+	touch $@
+
+core-clean:
+	rm -rf $(CORE_WORK)
+
+# ----------------------------------------------------------------------------
+# Core reports and checks
+# ----------------------------------------------------------------------------
+# Both run in the ORFS environment, so that they read the same libraries
+# and corners as the flow.
+CORE_RUN = $(CORE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts
+
+.PHONY: core-report core-synth-report ci-flow test-ci-flow check-floorplan test-check-floorplan
+
+# Cell counts by unit, threshold voltage mix, outline and slack
+core-report: core-place
+	$(CORE_RUN)/core_report.tcl RUN_LOG_NAME_STEM=core_report STAGE_ODB=3_place.odb
+
+core-synth-report: core-synth
+	$(CORE_RUN)/core_report.tcl RUN_LOG_NAME_STEM=core_synth_report STAGE_ODB=1_synth.odb
+
+# Flow sanity through placement, each SDC in a session of its own. A
+# session passes only when its log holds the pass line and neither
+# check_setup nor a name that matches nothing left a warning, because
+# OpenSTA only prints those.
+# $(1) SDC, $(2) log name, $(3) check_setup warnings tolerated (regex)
+define ci_session
+rm -f $(CORE_LOGS)/$(2).log; \
+$(CORE_RUN)/ci_checks.tcl RUN_LOG_NAME_STEM=$(2) CHECK_SDC=$(CURDIR)/$(1) >/dev/null 2>&1 || true; \
+grep -E '^ci_checks:' $(CORE_LOGS)/$(2).log || true; \
+! grep -E "^Warning: There (is|are) |\[(WARNING|ERROR) STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(CORE_LOGS)/$(2).log \
+    | grep -vE '$(or $(3),^$$)' && \
+    grep -q '^ci_checks: pass' $(CORE_LOGS)/$(2).log
+endef
+
+# In shift, OpenSTA passes no clock edge through a clock gate whose test
+# enable is held high, so the registers behind the gates show as
+# unconstrained there. The shift session tolerates that one warning, and
+# sign-off times those registers.
+ci-flow: core-place
+	@echo "ci-flow: $(word 1,$(CORE_SDC))"
+	@$(call ci_session,$(word 1,$(CORE_SDC)),ci_flow) || { echo "ci-flow: failed"; exit 1; }
+	@echo "ci-flow: constraints/snn_core_func.sdc"
+	@$(call ci_session,constraints/snn_core_func.sdc,ci_func) || { echo "ci-flow: failed"; exit 1; }
+	@echo "ci-flow: constraints/snn_core_shift.sdc"
+	@$(call ci_session,constraints/snn_core_shift.sdc,ci_shift,unconstrained endpoints) || { echo "ci-flow: failed"; exit 1; }
+	$(CHECK_FLOORPLAN)
+	@echo "ci-flow: pass"
+
+# Constraints with a misspelled port and unconstrained outputs must fail.
+test-ci-flow: core-place
+	@if $(call ci_session,tests/cases/floorplan/bad_names.sdc,ci_bad_names); then \
+	    echo "test-ci-flow: the bad constraints passed"; exit 1; fi
+	@echo "test-ci-flow: the bad constraints failed as expected"
+
+CHECK_FLOORPLAN = CHECK_ODB=$(CORE_RESULTS)/3_place.odb CHECK_CONFIG=$(CORE_CONFIG) CHECK_LEVEL=core \
+    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: core-place
+	$(CHECK_FLOORPLAN)
+
+# The bad floorplan must fail, and name each of its faults.
+test-check-floorplan:
+	@mkdir -p $(BUILD)/tests
+	@if CHECK_DEF=tests/cases/floorplan/bad.def CHECK_CONFIG=tests/cases/floorplan/config.mk CHECK_LEVEL=core \
+	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl >$(BUILD)/tests/check_floorplan_bad.log 2>&1; then \
+	    cat $(BUILD)/tests/check_floorplan_bad.log; echo "test-check-floorplan: the bad case passed"; exit 1; fi
+	@cat $(BUILD)/tests/check_floorplan_bad.log
+	@for fault in utilization pins macros layers scan; do \
+	    grep -q "^FAIL $$fault" $(BUILD)/tests/check_floorplan_bad.log || \
+	        { echo "test-check-floorplan: no '$$fault' failure reported"; exit 1; }; \
+	done
+	@echo "test-check-floorplan: the bad case failed as expected"
+
+# ----------------------------------------------------------------------------
+# Top flow
+# ----------------------------------------------------------------------------
+include flow/snn_array/top.mk
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+# scripts/run_tests.sh runs these, the function checks beside the flow, and
+# prints the count of passed and failed tests.
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 6
+SIGNOFF_OUT  := build/signoff
+
+.PHONY: test test-model test-vectors test-function-core test-function-top test-early-core test-early-top
+
+test:
+	scripts/run_tests.sh
+
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# The committed vectors equal a fresh run of their generators.
+test-vectors:
+	$(PYTHON) tests/cases/gen_top_cases.py --check
+	rm -rf build/tests/core_vectors
+	$(PYTHON) tests/cases/gen_core_cases.py --out build/tests/core_vectors
+	diff -r build/tests/core_vectors tests/cases/core
+
+test-function-core:
+	$(SIGNOFF) run signoff/snn_core.toml --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_OUT)/ci_function_snn_core -j $(SIGNOFF_JOBS)
+
+test-function-top:
+	$(SIGNOFF) run signoff/snn_array.toml --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_OUT)/ci_function_snn_array -j $(SIGNOFF_JOBS)
+
+test-early-core: core-place
+	$(SIGNOFF) run signoff/snn_core.toml --early $(CORE_RESULTS)/3_place.odb \
+	    --out $(SIGNOFF_OUT)/ci_early_snn_core -j $(SIGNOFF_JOBS)
+
+test-early-top: top-early

@@ -1,0 +1,68 @@
+# ============================================================================
+# snn_core_shift.sdc
+# snn_core constraints in scan shift (ps, fF)
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+set period 10000
+
+create_clock -name clk -period $period -waveform [list 0 [expr {$period / 2.0}]] [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold   8 [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAMs have a typical view only, so they carry twice the derate.
+set srams [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late  1.10 -cell_delay $srams
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# Scan enable is held high while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The tester gives every port 40% of the shift period, counted from the
+# mean clock arrival at the registers.
+set budget [expr {round(0.4 * $period)}]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Scan chains
+set scan_in  [get_ports {scan_in[*]}]
+set scan_out [get_ports {scan_out[*]}]
+
+# Functional ports, which still reach registers while the chains shift
+set event_in   [get_ports {evt_valid evt_marker evt_data[*]}]
+set event_out  [get_ports evt_credit]
+set spike_in   [get_ports spk_credit]
+set spike_out  [get_ports {spk_valid spk_marker spk_data[*]}]
+set config_in  [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_wstrb[*]}]
+set config_out [get_ports {cfg_ack cfg_err cfg_rdata[*]}]
+set reset_in   [get_ports rst_n]
+
+foreach inputs [list $scan_in $event_in $spike_in $config_in $reset_in] {
+    set_input_delay {*}$outside -max $budget $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+}
+foreach outputs [list $scan_out $event_out $spike_out $config_out] {
+    set_output_delay {*}$outside -max $budget $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+}

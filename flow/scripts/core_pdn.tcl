@@ -1,0 +1,39 @@
+# ============================================================================
+# core_pdn.tcl
+# snn_core power grid, M1 to M6, pins on M6
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply connections
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cell grid
+# ----------------------------------------------------------------------------
+# The top level joins the M6 straps from M7, so they are the block's pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width $::env(SNN_M6_STRAP_WIDTH) \
+    -spacing $::env(SNN_M6_STRAP_SPACING) -pitch $::env(SNN_M6_STRAP_PITCH) \
+    -offset $::env(SNN_M6_STRAP_OFFSET)
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# SRAM grid
+# ----------------------------------------------------------------------------
+# The SRAM supply pins are M4 bars. M5 straps of the core grid pass over
+# the macros and drop onto them.
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
+    -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid sram -layers {M4 M5}

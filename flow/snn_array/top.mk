@@ -1,0 +1,220 @@
+# ============================================================================
+# top.mk
+# snn_array flow targets, core abstract to placement
+# ============================================================================
+
+# Every stage has a hash of its inputs' content, and a hash file is only
+# rewritten when that content changes. A stage reruns when its hash file is
+# newer than its stamp, so touching a file reruns nothing.
+
+TOP_SAVED_GOAL   := $(.DEFAULT_GOAL)
+TOP_ROOT         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW_HOME    := $(or $(FLOW_HOME),/opt/orfs/flow)
+TOP_NUM_CORES    := 4
+
+TOP_BUILD        := $(TOP_ROOT)/build/flow/snn_array
+TOP_ABSTRACT     := $(TOP_ROOT)/build/flow/core_abstract
+TOP_STAMPS       := $(TOP_BUILD)/stamps
+TOP_RESULTS      := $(TOP_BUILD)/results/asap7/snn_array/base
+TOP_REPORTS      := $(TOP_BUILD)/reports/asap7/snn_array/base
+TOP_LOGS         := $(TOP_BUILD)/logs/asap7/snn_array/base
+TOP_SCRIPTS      := $(TOP_ROOT)/flow/scripts
+TOP_CONFIG       := $(TOP_ROOT)/flow/snn_array/config.mk
+TOP_PLAN_CELLS   := 18000
+
+# The core's list: flops without a scan twin stay out of synthesis and repair
+TOP_DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# The core views come from the most advanced database of the core flow, or
+# from a stand-in of the core's outline and pins until it is placed.
+TOP_CORE_WORK    ?= $(firstword $(wildcard $(TOP_ROOT)/build/flow/snn_core $(TOP_ROOT)/build/flow/core) \
+                        $(TOP_ROOT)/build/flow/snn_core)
+TOP_CORE_RESULTS := $(TOP_CORE_WORK)/results/asap7/snn_core/base
+
+TOP_ABSTRACT_SOURCE ?= $(or $(notdir $(basename $(firstword $(wildcard \
+    $(TOP_CORE_RESULTS)/6_final.odb $(TOP_CORE_RESULTS)/3_place.odb)))),placeholder)
+
+# The top's RTL, or a stand-in with its ports until the RTL lands. The
+# core's RTL stays out, because its Liberty view makes it a black box and
+# its SRAM wrappers name macros that the top does not load.
+TOP_RTL := $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
+ifeq ($(TOP_RTL),)
+TOP_VERILOG := $(TOP_BUILD)/stub/snn_array_stub.sv
+else
+TOP_VERILOG := $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv)) $(TOP_RTL)
+endif
+
+TOP_SDC := $(TOP_ROOT)/constraints/snn_array_func.sdc /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+# Command-line variables of the project make are kept from the ORFS make.
+TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_FLOW_HOME) MAKEOVERRIDES= \
+    DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) SNN_ROOT=$(TOP_ROOT) \
+    TOP_VERILOG_FILES='$(TOP_VERILOG)' TOP_ABSTRACT_DIR=$(TOP_ABSTRACT) \
+    NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+TOP_CORE_ORFS = $(MAKE) --no-print-directory -s -C $(TOP_FLOW_HOME) MAKEOVERRIDES= \
+    DESIGN_CONFIG=$(TOP_ROOT)/flow/snn_core/config.mk WORK_HOME=$(TOP_ABSTRACT) \
+    SNN_ROOT=$(TOP_ROOT)
+
+TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_NUM_CORES) -exit
+
+# $(call TOP_HASH,FILES,WORDS,COMMAND) writes the hash of the files, the
+# words and the command's output to the target, and leaves the target
+# untouched when the hash is unchanged. A missing file stops the stage.
+define TOP_HASH
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(strip $(2))' && cat $(1) $(if $(3),&& $(3)); } > $@.in
+	@sha256sum < $@.in > $@.new && rm $@.in
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: $(@F) changed"; fi
+endef
+
+# $(call TOP_CONFIG_WITHOUT,SECTIONS) prints config.mk without the named
+# sections, so a stage does not rerun for settings of the stages after it.
+# A section title is a comment line between two ruled lines.
+TOP_CONFIG_WITHOUT = awk -v skip='|$(1)|' \
+    '/^\# -----/ { if (title != "") section = title; title = ""; opened = 1; next } \
+    { title = (opened && /^\# /) ? substr($$0, 3) : ""; opened = 0 } \
+    index(skip, "|" section "|") == 0' $(TOP_CONFIG)
+
+.PHONY: top-abstract top-synth top-floorplan top-place top-early top-force
+
+top-force:
+
+# ----------------------------------------------------------------------------
+# Core abstract
+# ----------------------------------------------------------------------------
+TOP_CORE_VARIABLES := TECH_LEF SC_LEF ADDITIONAL_LEFS ADDITIONAL_LIBS SLOW_LIB_FILES FAST_LIB_FILES \
+    TC_NLDM_LIB_FILES DIE_AREA CORE_AREA PLACE_SITE MAKE_TRACKS PLATFORM_DIR SNN_M6_STRAP_WIDTH \
+    SNN_M6_STRAP_SPACING SNN_M6_STRAP_PITCH SNN_M6_STRAP_OFFSET
+
+# The core's settings as its own flow sees them, read through ORFS
+$(TOP_ABSTRACT)/core_config.tcl: top-force
+	@mkdir -p $(@D)
+	@$(TOP_CORE_ORFS) $(addprefix print-,$(TOP_CORE_VARIABLES)) \
+	    | sed -E 's/^([A-Z0-9_]+): ?(.*)$$/set core_config(\1) {\2}/' > $@.new
+	@test $$(grep -c '^set core_config' $@.new) -eq $(words $(TOP_CORE_VARIABLES)) \
+	    || { echo "top: the core configuration could not be read"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+TOP_ABSTRACT_INPUTS := $(TOP_ABSTRACT)/core_config.tcl $(TOP_SCRIPTS)/top_abstract.tcl \
+    $(TOP_ROOT)/flow/snn_array/core_views.sdc $(TOP_ROOT)/flow/snn_core/snn_core_flow.sdc \
+    $(TOP_ROOT)/constraints/snn_core_func.sdc /opt/signoff/sdc.tcl \
+    $(if $(filter placeholder,$(TOP_ABSTRACT_SOURCE)), \
+        $(TOP_SCRIPTS)/top_placeholder.tcl $(TOP_SCRIPTS)/core_pins.tcl, \
+        $(TOP_CORE_RESULTS)/$(TOP_ABSTRACT_SOURCE).odb)
+
+$(TOP_ABSTRACT)/abstract.hash: $(TOP_ABSTRACT)/core_config.tcl top-force
+	$(call TOP_HASH,$(TOP_ABSTRACT_INPUTS),$(TOP_ABSTRACT_SOURCE))
+
+# One session a corner, so each view has its own corner's clock-to-output.
+# The top's flow uses the slow and fast views, sign-off the typical one too.
+$(TOP_ABSTRACT)/abstract.done: $(TOP_ABSTRACT)/abstract.hash
+	@echo "top: core abstract from $(TOP_ABSTRACT_SOURCE)"
+	@mkdir -p $(TOP_ABSTRACT)/logs
+	@rm -f $(TOP_ABSTRACT)/snn_core*
+	@for corner in slow typical fast; do \
+	    SNN_ROOT=$(TOP_ROOT) TOP_CORE_CONFIG=$(TOP_ABSTRACT)/core_config.tcl \
+	    TOP_CORNER=$$corner TOP_ABSTRACT_SOURCE=$(TOP_ABSTRACT_SOURCE) \
+	    TOP_ABSTRACT_DIR=$(TOP_ABSTRACT) TOP_CORE_RESULTS=$(TOP_CORE_RESULTS) \
+	    $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_abstract.tcl > $(TOP_ABSTRACT)/logs/$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_ABSTRACT)/logs/$$corner.log; exit 1; }; \
+	done
+	@echo "$(TOP_ABSTRACT_SOURCE)" > $(TOP_ABSTRACT)/source.txt
+	@touch $@
+
+top-abstract: $(TOP_ABSTRACT)/abstract.done
+
+TOP_VIEWS := $(TOP_ABSTRACT)/snn_core.lef $(TOP_ABSTRACT)/snn_core_slow.lib \
+    $(TOP_ABSTRACT)/snn_core_fast.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/stub/snn_array_stub.sv: $(TOP_SCRIPTS)/top_stub.tcl top-force
+	@tclsh $(TOP_SCRIPTS)/top_stub.tcl $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis sees only the ports of the cores' view, so only they count.
+$(TOP_STAMPS)/synth.hash: $(TOP_ABSTRACT)/abstract.done $(TOP_VERILOG) top-force
+	$(call TOP_HASH,$(TOP_VERILOG) $(TOP_SDC),$(TOP_DONT_USE),\
+	    grep -E '^ *(cell|pin|bus|direction)\b' $(TOP_ABSTRACT)/snn_core_slow.lib \
+	    && $(call TOP_CONFIG_WITHOUT,Floorplan|Placement))
+
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@touch $@
+
+# Cells by unit against the plan
+$(TOP_STAMPS)/synth_report.hash: $(TOP_STAMPS)/synth.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/synth.hash $(TOP_SCRIPTS)/top_cells.tcl,$(TOP_PLAN_CELLS))
+
+$(TOP_STAMPS)/synth_report.done: $(TOP_STAMPS)/synth_report.hash
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_cells.tcl RUN_LOG_NAME_STEM=1_synth_cells \
+	    TOP_STAGE=1_synth TOP_PLAN_CELLS=$(TOP_PLAN_CELLS)
+	@touch $@
+
+top-synth: $(TOP_STAMPS)/synth_report.done
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+TOP_FLOORPLAN_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_geometry.tcl top_die.tcl \
+    top_pins.tcl top_macros.tcl top_taps.tcl top_pdn.tcl top_rc.tcl)
+
+$(TOP_STAMPS)/floorplan.hash: $(TOP_STAMPS)/synth_report.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/synth.hash $(TOP_VIEWS) $(TOP_FLOORPLAN_SCRIPTS),,\
+	    $(call TOP_CONFIG_WITHOUT,Placement))
+
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash
+	$(TOP_ORFS) do-floorplan
+	@touch $@
+
+top-floorplan: $(TOP_STAMPS)/floorplan.done
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+$(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/floorplan.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/floorplan.hash $(TOP_CONFIG),)
+
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash
+	$(TOP_ORFS) do-place
+	@touch $@
+
+# Cells by unit, slow-corner timing, spine use, congestion and pictures of
+# the placed top
+TOP_REPORT_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_geometry.tcl top_cells.tcl top_report.tcl \
+    top_image.tcl)
+
+$(TOP_STAMPS)/place_report.hash: $(TOP_STAMPS)/place.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/place.hash $(TOP_REPORT_SCRIPTS),$(TOP_PLAN_CELLS))
+
+$(TOP_STAMPS)/place_report.done: $(TOP_STAMPS)/place_report.hash
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_cells.tcl RUN_LOG_NAME_STEM=3_place_cells \
+	    TOP_STAGE=3_place TOP_PLAN_CELLS=$(TOP_PLAN_CELLS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_report.tcl RUN_LOG_NAME_STEM=3_top_report
+	rm -f $(TOP_REPORTS)/3_place*.png
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_image.tcl \
+	    RUN_LOG_NAME_STEM=3_top_image
+	@touch $@
+
+top-place: $(TOP_STAMPS)/place_report.done
+
+# ----------------------------------------------------------------------------
+# Early sign-off
+# ----------------------------------------------------------------------------
+# Constraints of the synthesized netlist, on every landing. The sign-off
+# configuration names this netlist and the core views in its files.
+top-early: $(TOP_STAMPS)/synth.done
+	@test -f $(TOP_ROOT)/signoff/snn_array.toml \
+	    || { echo "top: signoff/snn_array.toml does not exist yet"; exit 1; }
+	cd $(TOP_ROOT) && signoff run signoff/snn_array.toml -j $(TOP_NUM_CORES) \
+	    --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_snn_array
+
+.DEFAULT_GOAL := $(TOP_SAVED_GOAL)
