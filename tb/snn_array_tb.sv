@@ -186,6 +186,7 @@ module snn_array_tb;
   int     gap_left          = 0;
   bit     flush_events      = 1'b0;
   longint events_taken      = 0;
+  longint events_queued     = 0;
   bit     figure_armed      = 1'b0;
   longint figure_first      = -1;
   bit     first_event_check = 1'b0;
@@ -216,6 +217,7 @@ module snn_array_tb;
     if (flush_events) begin
       flush_events = 1'b0;
       event_queue.delete();
+      events_queued = events_taken;
       gap_left = 0;
       evt_in_valid <= #1 1'b0;
     end else if (!evt_in_valid || evt_in_ready) begin
@@ -729,6 +731,40 @@ module snn_array_tb;
   endtask
 
   // ==========================================================================
+  // Cycle counters
+  // ==========================================================================
+  // CORE_CYCLES reads v in bench cycle core_release + 4 + v, which must lie
+  // between the cycle that took the read and the cycle of its answer. The
+  // read waits until the count has passed floor.
+  task automatic core_cycles(input int core, input longint floor);
+    logic [19:0] addr;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          taken;
+    bit          answered;
+    longint      latency;
+    longint      answer;
+    longint      counted;
+
+    addr = CORE_BASE | 20'(core << 16) | 20'(CORE_CYCLES << 2);
+    while (read_busy) next_clk();
+    while (cycle <= core_release + 4 + floor) next_clk();
+    axi_read(addr, data, resp, taken, answered, latency);
+    answer  = aclk_edge;
+    counted = core_release + 4 + longint'(data);
+    if (!answered || resp != 2'b00) begin
+      fail($sformatf("CORE_CYCLES of core %0d not answered OKAY", core));
+      return;
+    end
+    if (counted < read_taken || counted > answer)
+      fail($sformatf("CORE_CYCLES of core %0d read %0d, outside %0d to %0d (read taken in cycle %0d, answered in %0d, rst_n released in %0d)",
+                     core, data, read_taken - core_release - 4, answer - core_release - 4,
+                     read_taken, answer, core_release));
+    else if (floor != 0)
+      $display("NOTE cycle %0d: CORE_CYCLES of core %0d read %0d, past %0d", cycle, core, data, floor);
+  endtask
+
+  // ==========================================================================
   // Workload figures
   // ==========================================================================
   // A core's update in the cycle where CORE_CYCLES reads v is bench cycle
@@ -840,7 +876,15 @@ module snn_array_tb;
       "E": begin
         if ($sscanf(line, "E %h", packet) != 1) bad_line(line);
         event_queue.push_back(packet);
+        events_queued++;
         if (packet[15:0] == MARKER_LABEL) markers_sent++;
+      end
+      "A": begin
+        if ($sscanf(line, "A %d", number) != 1) bad_line(line);
+        if (events_queued - events_taken != number)
+          fail($sformatf("%0d events not yet taken, expected %0d", events_queued - events_taken, number));
+        else
+          $display("NOTE cycle %0d: %0d events not yet taken", cycle, number);
       end
       "O": begin
         if ($sscanf(line, "O %d %h", core, packet) != 2 || core < 0 || core >= CORES) bad_line(line);
@@ -879,6 +923,10 @@ module snn_array_tb;
         if ($sscanf(line, "U %s %d %h %h %h %h %h %h %h %h", name, number, updates[0], updates[1], updates[2],
                     updates[3], updates[4], updates[5], updates[6], updates[7]) != 10) bad_line(line);
         figure(name, number, updates);
+      end
+      "H": begin
+        if ($sscanf(line, "H %d %d", core, number) != 2 || core < 0 || core >= CORES || number < 0) bad_line(line);
+        core_cycles(core, number);
       end
       "N": $display("NOTE cycle %0d: %s", cycle, line.substr(2, line.len() - 1));
       "end": done = 1'b1;

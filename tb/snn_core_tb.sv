@@ -94,6 +94,7 @@ module snn_core_tb;
   longint packets_sent = 0;
   longint credits_returned = 0;
   longint last_update_cycle = -1;
+  longint updating_sent = 0;
   longint first_event_cycle = -1;
   bit     mark_start = 1'b0;
 
@@ -124,6 +125,7 @@ module snn_core_tb;
   access_t     cfg_kind;
   bit          cfg_idle;
   longint      cfg_req_cycle;
+  longint      cfg_updating;
   longint      cfg_ready_cycle = 0;
   bit          same_cycle = 1'b0;
   longint      accesses = 0;
@@ -133,6 +135,8 @@ module snn_core_tb;
   logic [31:0] read_last = '0;
   logic [31:0] read_cycles = '0;
   bit          have_last = 1'b0;
+  bit          last_settled = 1'b0;
+  longint      last_updating = 0;
   bit          in_reset = 1'b1;
 
   // --------------------------------------------------------------------------
@@ -344,8 +348,14 @@ module snn_core_tb;
     if (cfg_idle && last_update_cycle >= 0 && core_cycle <= last_update_cycle)
       fail($sformatf("CORE_LAST %0d is not after the last updating packet arrived (CORE_CYCLES %0d)",
                      value, last_update_cycle - release_cycle));
-    read_last = value;
-    have_last = 1'b1;
+
+    // CORE_LAST holds from a settled reading until the next updating packet
+    if (have_last && last_settled && cfg_updating == last_updating && value != read_last)
+      fail($sformatf("CORE_LAST moved from %0d to %0d with no updating packet sent since", read_last, value));
+    read_last     = value;
+    have_last     = 1'b1;
+    last_settled  = cfg_idle;
+    last_updating = cfg_updating;
   endtask
 
   always @(posedge clk) begin
@@ -464,6 +474,7 @@ module snn_core_tb;
     cfg_kind      = kind;
     cfg_idle      = idle;
     cfg_req_cycle = cycle;
+    cfg_updating  = updating_sent;
     cfg_busy      = 1'b1;
     accesses++;
     cfg_req   = 1'b1;
@@ -493,7 +504,10 @@ module snn_core_tb;
       first_event_cycle = cycle;
       mark_start = 1'b0;
     end
-    if (updates) last_update_cycle = cycle;
+    if (updates) begin
+      last_update_cycle = cycle;
+      updating_sent++;
+    end
     if (marker) marker_sent = cycle;
     in_outstanding++;
     packets_sent++;

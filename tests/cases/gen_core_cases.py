@@ -11,7 +11,9 @@ read by tb/snn_core_tb.sv:
     W addr data strb err        configuration write and its expected err
     R addr data mask err        configuration read; data compared under mask
     C                           read CORE_CYCLES and check it against the clock
-    L idle                      read CORE_LAST; idle=1 also checks its lower bound
+    L idle                      read CORE_LAST; idle=1 also checks its lower bound,
+                                and that the next reading is the same if no
+                                updating packet is sent in between
     P update packet             spike packet; update=1 when it applies updates
     M packet                    timestep marker with a don't-care data field
     O packet                    expected spike packet on spk_data
@@ -845,6 +847,15 @@ def case_layers():
     c.drain()
     c.counters()
     c.read_membranes(96, 32)
+
+    # Empty bitmaps on layers of 33 rows, then a sweep, leave CORE_LAST alone
+    for label in (0x900, 0x901, 0x902, 0x903, 0x900, 0x7123, 0x903):
+        c.send(c.packet(label, []))
+    c.counters()
+    c.read_membranes(0, 2)
+    c.marker()
+    c.drain()
+    c.counters()
     return c
 
 
@@ -1080,6 +1091,19 @@ def case_config():
     c.read(CORE_UPDATES)
     c.cycles()
     c.last()
+
+    # Reserved words one address bit away from a register or a memory's ends
+    edges = [8 * layer + k for layer in range(4) for k in range(5)]
+    edges += [CORE_STATUS, CORE_UPDATES, CORE_CYCLES, CORE_LAST]
+    edges += [MEMBRANE, MEMBRANE + 511, WEIGHT, WEIGHT + 4095]
+    for addr in sorted({edge ^ 1 << bit for edge in edges for bit in range(14)}):
+        if c.core.cfg_read(addr)[1]:
+            c.write(addr, c.rng.getrandbits(32), c.rng.randrange(16), expect=True)
+            c.read(addr, expect_err=True)
+    for layer in range(4):
+        for k in range(5):
+            c.read(8 * layer + k)
+    c.counters()
     return c
 
 

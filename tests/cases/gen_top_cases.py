@@ -98,6 +98,7 @@ def pack_halves(values):
 #   V addr new old mask resp  background read, new if the background write was taken first or with it
 #   J                         wait for the background accesses
 #   E packet                  event on evt_in (label ffff: marker)
+#   A count                   exactly count events (decimal) are queued and not yet taken
 #   O core packet             spike due from core (decimal) at the latest marker
 #   Q                         wait until every event is taken
 #   S                         wait until every marker sent has come out
@@ -108,6 +109,8 @@ def pack_halves(values):
 #   Y cycles                  aresetn low, decimal aclk cycles
 #   T                         the next event taken opens the figure window
 #   U name count u0 .. u7     figure over CORE_UPDATES u0..u7 (count decimal, 0 for the updates)
+#   H core floor              read CORE_CYCLES of core once it has passed floor (both decimal);
+#                             checked against the cycles between the read's handshake and answer
 #   N text                    note for the log
 #   end                       last line
 
@@ -119,6 +122,7 @@ class Case:
         self.lines = [HEADER]
         self.owner = {}
         self.events_since_marker = 0
+        self.core_cycles()
 
     def emit(self, *fields):
         self.lines.append(" ".join(str(field) for field in fields))
@@ -215,6 +219,9 @@ class Case:
     def drain(self):
         self.emit("Q")
 
+    def untaken(self, count):
+        self.emit("A", count)
+
     def sync(self):
         if self.events_since_marker:
             raise AssertionError(f"{self.name}: sync with events behind the last marker")
@@ -307,6 +314,10 @@ class Case:
         for addr in (DROP, ERRORS, STEPS):
             self.read(addr)
 
+    def core_cycles(self, floor=0):
+        for core in range(CORES):
+            self.emit("H", core, floor)
+
     def core_status(self, cores=range(CORES)):
         for core in cores:
             self.read(core_addr(core, CORE_STATUS))
@@ -357,6 +368,9 @@ def case_workload():
     c.core_status()
     c.counters()
     c.read_membranes(3, 0, 12)
+
+    # Read again once the count has carried into its upper half
+    c.core_cycles(0x10000)
     return c
 
 
@@ -411,6 +425,7 @@ def case_rst_core():
     c.send(0x0020, range(4))
     c.read(layer_addr(7, 1, LAYER_FIRE))
     c.join()
+    c.core_cycles()
     c.counters()
     c.core_status([0, 7])
 
@@ -433,6 +448,7 @@ def case_rst_core():
     c.core_reset(6)
     c.backpressure(80, 20)
     c.read(STEPS)
+    c.core_cycles()
 
     c.note("rst_core: normal timestep after the second reset")
     configure()
@@ -481,6 +497,7 @@ def case_rst_axi():
     c.backpressure(50, 10)
     c.axi_reset(12)
     c.read(layer_addr(6, 1, LAYER_WEIGHT))
+    c.core_cycles()
 
     # The waiting read let core 6 take its second packet, so it gets a
     # third one to stay busy.
@@ -496,6 +513,7 @@ def case_rst_axi():
     c.backpressure(50, 10)
     c.axi_reset(4)
     c.read(ID)
+    c.core_cycles()
     c.marker()
     c.sync()
 
@@ -511,6 +529,7 @@ def case_rst_axi():
     c.backpressure(50, 10)
     c.axi_reset(10)
     c.read(layer_addr(6, 3, LAYER_LABEL))
+    c.core_cycles()
     c.write(layer_addr(6, 2, LAYER_FIRE), 0x0203_0045)
     c.read(layer_addr(6, 2, LAYER_FIRE))
     c.marker()
@@ -556,6 +575,23 @@ def case_barrier():
         c.note(f"barrier: step {step} has {c.spikes(outputs)} spike packets due")
     c.sync()
     c.counters()
+
+    # Three delay packets and six firing ones to a single core at full rate
+    # use up its four credits, while the other cores stay idle
+    c.note("barrier: each core in turn runs out of input credits")
+    c.backpressure(100, 0)
+    for core in range(CORES):
+        base = 0x0400 + 0x10 * core
+        for _ in range(3):
+            c.send(base, [4 * slot for slot in range(8)], 20, 90)
+        for _ in range(6):
+            c.send(base + 1, c.rng.sample(range(4), c.rng.randint(1, 4)), 20, 90)
+    outputs = c.marker()
+    c.note(f"barrier: {c.spikes(outputs)} spike packets due")
+    c.sync()
+    c.counters()
+    for core in range(CORES):
+        c.read_membranes(core, 16, 1)
     return c
 
 
@@ -637,6 +673,24 @@ def case_routing():
     c.read(match_addr(0))
     c.read(route_addr(63))
     c.counters()
+
+    c.note("routing: every entry written, read back and used once")
+    for core in range(CORES):
+        c.weights(core, 200, 4, 1, [0], -40, 40)
+        c.membranes(core, 20, 1, -50, 50)
+        c.layer(core, 2, 0x0D00, 4, 200, 20, 1, 0x3900 + 0x10 * core, 40, 3, 2)
+    for entry in range(64):
+        c.entry(entry, 0x2000 + 4 * entry, 0xFFFC, 0x0D00, 1 << entry % 8 | 1 << entry // 8)
+    for entry in range(64):
+        c.read(match_addr(entry))
+        c.read(route_addr(entry))
+    for entry in c.rng.sample(range(64), 64):
+        c.send(0x2000 + 4 * entry + c.rng.randrange(4), [0], -60, 60)
+    c.marker()
+    c.sync()
+    c.counters()
+    for core in range(CORES):
+        c.read_membranes(core, 20, 1)
     return c
 
 
@@ -687,6 +741,29 @@ def case_blocked():
     c.counters()
     c.core_status([0, 3])
     c.read_membranes(5, 20, 2)
+
+    # A core in a stalled sweep takes nothing from its FIFO, so its four
+    # credits let four packets through, S1 and S0 hold two more and the
+    # input then closes
+    c.note("blocked: each core in turn stalled in a sweep of 128 rows")
+    for core in range(CORES):
+        c.disable(core, 0)
+        c.entry(1 + core, 0x0070 + core, 0xFFFF, 0x0700, 1 << core)
+    for core in range(CORES):
+        c.backpressure(0, 0)
+        c.layer(core, 1, 0x0E00, 1, 0, 0, 128, 0x5000 + 0x100 * core, 0, 0, 0)
+        c.marker()
+        for _ in range(8):
+            c.send(0x0070 + core, [0])
+        c.wait(200)
+        c.untaken(2)
+        c.backpressure(100, 0)
+        c.drain()
+        c.disable(core, 1)
+        c.marker()
+        c.sync()
+    c.counters()
+    c.core_status()
     return c
 
 
@@ -735,6 +812,16 @@ def case_forbidden():
     for word in (0x024, 0x7FF, 0xA00, 0xFFF, 0x2000, 0x3FFF):
         c.write(core_addr(4, word), FULL, expect=SLVERR)
         c.read(core_addr(4, word), expect=SLVERR)
+    c.read(ERRORS)
+
+    c.note("forbidden: reserved words of every core")
+    for core in range(CORES):
+        words = [8 * layer + field for layer in range(4) for field in (5, 6, 7)]
+        words += [0x024, c.rng.randrange(0x025, 0x7FF), 0x7FF, c.rng.randrange(0xA00, 0x1000),
+                  0x2000, c.rng.randrange(0x2001, 0x3FFF), 0x3FFF]
+        for word in words:
+            c.write(core_addr(core, word), c.rng.getrandbits(32), c.rng.randrange(16), expect=SLVERR)
+            c.read(core_addr(core, word), expect=SLVERR)
     c.read(ERRORS)
 
     c.note("forbidden: groups and output labels at the top of the label range")
@@ -934,6 +1021,33 @@ def case_wstrb():
     c.marker()
     c.sync()
     c.counters()
+
+    c.note("wstrb: a layer of 99 rows, so a sweep counts past row 64 of one layer")
+    for target in range(CORES):
+        c.disable(target, 1)
+        c.disable(target, 2)
+        c.write(layer_addr(target, 0, LAYER_OUTPUT), 99 << 8)
+    outputs = c.marker()
+    c.note(f"wstrb: {c.spikes(outputs)} spike packets due")
+    c.sync()
+    c.counters()
+
+    # Each word is read back after the words written after it, once in each
+    # order, so a write that also lands in another layer is seen
+    c.note("wstrb: every descriptor word of every core, written upwards and then downwards")
+    words = [(target, index, field) for target in range(CORES) for index in range(4) for field in range(5)]
+    for order in (words, words[::-1]):
+        for target, index, field in order:
+            if field == LAYER_OUTPUT:
+                row_base = c.rng.randrange(128)
+                data = row_base | c.rng.randint(0, 128 - row_base) << 8
+            elif field == LAYER_LABEL:
+                data = c.rng.randrange(0xF000)
+            else:
+                data = c.rng.getrandbits(32) & 0x7FFFFFFF
+            c.write(layer_addr(target, index, field), data)
+        for target, index, field in words:
+            c.read(layer_addr(target, index, field))
     return c
 
 
@@ -953,7 +1067,8 @@ def case_random(seed):
     layers = {}
     used = {core: set() for core in range(CORES)}
     for core in range(CORES):
-        row = 0
+        # Layers from row 64 up on every core; the other runs sweep the low rows
+        row = rng.randrange(64, 89)
         indices = sorted(rng.sample(range(4), rng.randint(1, 3)))
         for index in indices:
             block = rng.randrange(blocks)
