@@ -230,3 +230,13 @@ test-early-core: core-place
 	    --out $(SIGNOFF_OUT)/ci_early_snn_core -j $(SIGNOFF_JOBS)
 
 test-early-top: top-early
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+CORE_REPORTS := $(CORE_WORK)/reports/asap7/snn_core/base
+
+.PHONY: core-image
+core-image: core-place
+	QT_QPA_PLATFORM=offscreen $(CORE_RUN)/core_image.tcl RUN_LOG_NAME_STEM=core_image IMAGE_STAGE=3_place
+	convert $(CORE_REPORTS)/3_place.png -resize 800x -colors 64 runs/snn_core_place.png

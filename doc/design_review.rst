@@ -22,7 +22,7 @@ outcome recorded.
    ===  ========  ============================================  ========================================  ========================================  ========
    row  severity  failing case                                  fix                                       coverage                                  result
    ===  ========  ============================================  ========================================  ========================================  ========
-   R1   High      With the timestep barrier only at the merge   Every 2:1 node keeps the barrier, and     ``snn_array_tb`` ``test=barrier``, with   planned
+   R1   High      With the timestep barrier only at the merge   Every 2:1 node keeps the barrier, and     ``snn_array_tb`` ``test=barrier``, with   pass
                   inputs, the output marker can overtake spike  the markers it absorbs return their       one core's last spike in the cycle
                   packets still inside the tree. When core 7    credits.                                  before its marker, with and without
                   sends its last spike in cycle c and its                                                 backpressure on ``spk_out``. The model
@@ -31,66 +31,73 @@ outcome recorded.
                   spike still in a row-pair node, and under
                   backpressure up to nine packets are
                   overtaken.
-   R2   High      An exact-match label table needs an entry     Ternary match with a care mask. The next  ``snn_array_tb`` ``test=routing``, with   planned
+   R2   High      An exact-match label table needs an entry     Ternary match with a care mask. The next  ``snn_array_tb`` ``test=routing``, with   pass
                   for each source group, so it cannot route     label takes the cared bits from the       a multi-group layer routed through one
                   the array's own traffic. Eight cores of 128   entry and the others from the incoming    entry, a miss and a label matched by two
                   groups, or a 128x128 camera of 512 groups,    label, and the lowest matching index      entries.
                   overflow the 64 entries.                      wins.
-   R3   High      The IR-drop split does not close. The SRAMs   The limit is split into 0.4% for the      IR drop at both levels, with a project    planned
+   R3   High      The IR-drop split does not close. The SRAMs   The limit is split into 0.4% for the      IR drop at both levels, with a project    not run
                   alone give 0.99 W/mm2, and at 2.7% per 1.6    core and 2.1% for the top. The bumps      script that adds the two levels' drops
                   W/mm2 for point feeds at 50 um bumps the top  feed the M9 straps as points under the    on each rail.
                   alone reaches 2.2 to 2.5% against a share of  16 um pad, and the logic power is taken
                   1.8%.                                         as about 10 mW per core at TT.
-   R4   High      A fabric that holds ``spk_out_ready`` low     The array has no internal loop. The       The integration rules (*SNN array:        planned
+   R4   High      A fabric that holds ``spk_out_ready`` low     The array has no internal loop. The       The integration rules (*SNN array:        pass
                   until ``evt_in`` moves deadlocks the loop     integration rules require the fabric to   specification*, section 9), and
                   through the SoC. The cores wait for           take ``spk_out`` without waiting for      ``snn_array_tb`` ``test=blocked``, which
                   ``spk_out`` in their sweep while the fabric   ``evt_in``, and bound one timestep at 8   holds ``spk_out_ready`` low for a long
                   waits for the input to move.                  x 35 spike packets and one marker (S3).   time while ``evt_in`` is driven and then
                                                                                                           releases it with no packet lost.
-   R5   Medium    A spike packet labelled 16'hFFFF is taken     A separate marker bit inside the array.   ``snn_array_tb`` ``test=forbidden``,      planned
+   R5   Medium    A spike packet labelled 16'hFFFF is taken     A separate marker bit inside the array.   ``snn_array_tb`` ``test=forbidden``,      pass
                   for a marker, and the extra markers deadlock  The registers refuse every setting that   writing the forbidden values and sending
                   the merge barrier.                            could produce 16'hFFFF, with SLVERR and   a spike group at the top of the label
                                                                 a count in ERRORS.                        range.
-   R6   Medium    A reset of one domain alone leaves a          An access outstanding at ``rst_n`` is     ``snn_array_tb`` ``test=rst_core`` and    planned
+   R6   Medium    A reset of one domain alone leaves a          An access outstanding at ``rst_n`` is     ``snn_array_tb`` ``test=rst_core`` and    pass
                   transaction half done. An ``rst_n`` during a  answered with SLVERR. ``array_regs``      ``test=rst_axi``, each resetting one
                   write waiting for a busy core loses it and    tracks a request abandoned at             domain alone in mid-traffic with an
                   ``bvalid`` never rises, and an ``aresetn``    ``aresetn`` and discards its answer.      access and an event in the first cycle
                   during a core read lets its late answer go                                              after the reset.
                   to the next read.
-   R7   Medium    Clock gates stop the synchronous reset. A     Each clock gate of a bank with a reset    ``snn_array_tb`` ``test=rst_core``,       planned
+   R7   Medium    Clock gates stop the synchronous reset. A     Each clock gate of a bank with a reset    ``snn_array_tb`` ``test=rst_core``,       partial
                   gated FIFO pointer keeps its value through    value is enabled during reset.            ``snn_core_tb`` ``test=reset`` and the
                   ``rst_n`` while the credit counter is reset,                                            four-state reset simulation in Icarus.
                   and gated banks stay X in four-state
                   simulation.
-   R8   Medium    A registered ``scan_en`` in the core breaks   ``clk``, ``scan_en``, ``scan_in`` and     Scan shift simulation through every       planned
+   R8   Medium    A registered ``scan_en`` in the core breaks   ``clk``, ``scan_en``, ``scan_in`` and     Scan shift simulation through every       not run
                   the shift.                                    ``scan_out`` are exempt from port         chain at both levels.
                                                                 registering. ``scan_en`` drives the scan
                                                                 flops and the clock-gate test enables
                                                                 through a buffer tree.
-   R9   Medium    ``aclk`` arrives about 350 ps before ``clk``  The ``aclk`` tree is given the insertion  CTS record, hold at FF in sign-off, and   planned
+   R9   Medium    ``aclk`` arrives about 350 ps before ``clk``  The ``aclk`` tree is given the insertion  CTS record, hold at FF in sign-off, and   not run
                   at the top's registers. Paths between the     delay of the ``clk`` tree at the          flat timing.
                   clocks then miss hold by about 300 ps at SS   crossing registers, within 30 ps.
                   and need about 1,000 buffers.
-   R10  Medium    Hold repair on the write-data pins of the     Hold padding goes on the outputs of the   Placed and routed timing of the loop      planned
+   R10  Medium    Hold repair on the write-data pins of the     Hold padding goes on the outputs of the   Placed and routed timing of the loop      not run
                   membrane SRAM puts buffers inside the         lane-sum and forward registers and is     path in the run record.
                   single-cycle update loop. Five buffers of     kept off the write-data pins.
                   about 30 ps turn about 90 ps of slack into
                   -60 ps.
-   R11  Medium    A firing neuron can send a spike value of 0,  The spike value is the membrane value     A model and bench case with a membrane    planned
+   R11  Medium    A firing neuron can send a spike value of 0,  The spike value is the membrane value     A model and bench case with a membrane    pass
                   for example with threshold 256, drive 256     before the threshold is subtracted,       value equal to the threshold, in
                   and output shift 0.                           shifted and limited to 1 to 127.          ``snn_core_tb`` ``test=fire`` and
                                                                                                           ``snn_array_tb`` ``test=threshold``.
-   R12  Medium    Four input credits and a credit round trip    None in hardware, because a FIFO          ``snn_array_tb`` ``test=workload`` for    planned
+   R12  Medium    Four input credits and a credit round trip    None in hardware, because a FIFO          ``snn_array_tb`` ``test=workload`` for    pass
                   of about ten cycles limit short packets to    covering the loop costs about 3,000       throughput, and ``test=short``, which
                   40% of the row rate.                          cells per core. The specification states  prints the figure it reaches.
                                                                 the limit.
-   R13  Low       The top's unit estimates leave out storage    The estimate is noted, and the size is    Cell counts by unit from the first        planned
+   R13  Low       The top's unit estimates leave out storage    The estimate is noted, and the size is    Cell counts by unit from the first        measured
                   and repeaters, and come to about 22,000 to    corrected from the first synthesis and    synthesis and placement.
                   24,000 cells against the planned 18,000.      placement.
-   R14  Low       A status read that waits for an idle core     The top's control and status registers    ``snn_array_tb`` ``test=blocked``,        planned
+   R14  Low       A status read that waits for an idle core     The top's control and status registers    ``snn_array_tb`` ``test=blocked``,        pass
                   waits indefinitely while ``spk_out_ready``    answer at once. Only descriptor and SRAM  reading status while ``spk_out`` is
                   is low.                                       accesses wait.                            blocked.
    ===  ========  ============================================  ========================================  ========================================  ========
+
+Results are those of the run record *Function checks at both levels*, in
+which every bench run named above passes. R7 is
+partial because the four-state reset simulation has not been run yet. R3,
+R8, R9 and R10 need the clock tree, routing and IR-drop runs, which have not
+been made. R13 is settled by the cell counts of the run record *First synthesis of
+both levels*.
 
 2 Second reading
 ================
@@ -103,22 +110,24 @@ table gives the settlement of each in place of a fix.
    ===  ============================================  ============================================  ==================================  ========
    row  failing case                                  settlement                                    coverage                            result
    ===  ============================================  ============================================  ==================================  ========
-   S1   An IR-drop analysis of the top that leaves    The top's analysis counts each core at about  IR drop at both levels.             planned
-        out the power of the eight cores lets a weak  29.2 mW, that is 19.2 mW of SRAM (8 x 1.8 +
-        top mesh pass.                                2 x 2.4) and about 10 mW of logic.
-   S2   An AXI4-Lite core access can deadlock with    The integration rule (*SNN array:             ``snn_array_tb`` ``test=blocked``.  planned
+   S1   An IR-drop analysis of the top that leaves    The sign-off command adds each hardened       IR drop at both levels.             not run
+        out the power of the eight cores lets a weak  core's own measured power to every instance
+        top mesh pass. Each core draws about 29.2 mW  at the top unless a value is given, so the
+        (19.2 mW of SRAM and about 10 mW of logic).   top's mesh carries the cores' current. The
+                                                      first top IR run must show it.
+   S2   An AXI4-Lite core access can deadlock with    The integration rule (*SNN array:             ``snn_array_tb`` ``test=blocked``.  pass
         the spike output when the fabric holds        specification*, section 9). A status read
         ``spk_out`` until it sees a response.         can still wait behind an outstanding core
                                                       read on the read channel.
-   S3   Four layers of 33, 33, 33 and 29 rows give    The bound is 8 x 35 spike packets and one     ``snn_core_tb`` ``test=layers``.    planned
+   S3   Four layers of 33, 33, 33 and 29 rows give    The bound is 8 x 35 spike packets and one     ``snn_core_tb`` ``test=layers``.    pass
         35 packets from one core in a timestep, more  marker, and enabled layers must have
         than the 32 that the bound of R4 assumed.     disjoint output rows (*SNN array:
                                                       specification*, section 5.3).
-   S4   Write strobes are lost at the core's port,    The core has ``cfg_wstrb``, and a memory      ``snn_array_tb`` ``test=wstrb``     planned
+   S4   Write strobes are lost at the core's port,    The core has ``cfg_wstrb``, and a memory      ``snn_array_tb`` ``test=wstrb``     pass
         so a byte store to a weight overwrites the    word is written by reading its row, merging   and ``snn_core_tb``
         other bytes of its word.                      the enabled bytes and writing the row back    ``test=config``.
                                                       (*SNN array: specification*, section 5.4).
-   S5   After ``aresetn``, the late answer to an      ``array_regs``, which only ``rst_n`` resets,  ``snn_array_tb`` ``test=rst_axi``.  planned
+   S5   After ``aresetn``, the late answer to an      ``array_regs``, which only ``rst_n`` resets,  ``snn_array_tb`` ``test=rst_axi``.  pass
         abandoned request can match the tag of a new  marks the outstanding request as abandoned
         request and be returned for it.               and discards its answer (*SNN array:
                                                       specification*, section 4.6).
