@@ -1,0 +1,27 @@
+.. ============================================================================
+.. runs.rst
+.. Table of flow runs
+.. ============================================================================
+
+============
+Flow runs
+============
+
+Every flow run that decided something is listed below, failed ones too, with
+the stage it reached. Slack is at SS unless noted. A dash means that the
+stage did not produce the figure.
+
+.. table:: Flow runs
+
+   ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
+   run                   level   commit     stage      WNS (ps)     TNS (ps)     hold      DRC    area (um2)
+                                                                                 (ps)
+   ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
+   first synthesis       core    56dca38    synthesis  +53.5 ideal  0            \-        \-     5,382 cells, 6,180 macros
+   core placement        core    962121a    placement  -14.6        -70.1        -12.4     \-     5,979 cells, 22,190 core
+   CTS trial             core    56dca38    CTS        -35.8        \-           failed    \-     \-
+   ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
+
+Global-route overflow has not been measured yet, because no run has reached
+global routing. The hold figure of a placed run uses ideal clocks at FF and
+is not a sign-off figure.
