@@ -30,7 +30,7 @@ sdc  = ["constraints/snn_array_shift.sdc"]
 name = "snn_core"
 lef  = "build/flow/core_abstract/snn_core.lef"
 gds  = "build/flow/core/results/asap7/snn_core/base/6_final.gds"
-lib  = { slow = "build/flow/core_abstract/snn_core_slow.lib", fast = "build/flow/core_abstract/snn_core_fast.lib" }
+lib  = { slow = "build/flow/core_abstract/snn_core_slow.lib", typical = "build/flow/core_abstract/snn_core_typical.lib", fast = "build/flow/core_abstract/snn_core_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"

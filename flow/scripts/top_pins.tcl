@@ -45,8 +45,7 @@ if {[llength $ordered] != [llength [$block getBTerms]] || [llength [lsort -uniqu
 # on M5 tracks at least two tracks apart.
 set margin [expr {round(2.0 * $dbu)}]
 set layer  [[ord::get_db_tech] findLayer M5]
-set pitch  [$layer getPitch]
-set offset [expr {round(0.012 * $dbu)}]
+lassign [[$block findTrackGrid $layer] getGridPatternX 0] offset count pitch
 
 foreach {edge names y} [list south $south 0 north $north $die_height] {
     set first [expr {$spine_x0 + $margin}]

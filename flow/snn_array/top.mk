@@ -17,7 +17,6 @@ TOP_ABSTRACT     := $(TOP_ROOT)/build/flow/core_abstract
 TOP_STAMPS       := $(TOP_BUILD)/stamps
 TOP_RESULTS      := $(TOP_BUILD)/results/asap7/snn_array/base
 TOP_REPORTS      := $(TOP_BUILD)/reports/asap7/snn_array/base
-TOP_LOGS         := $(TOP_BUILD)/logs/asap7/snn_array/base
 TOP_SCRIPTS      := $(TOP_ROOT)/flow/scripts
 TOP_CONFIG       := $(TOP_ROOT)/flow/snn_array/config.mk
 TOP_PLAN_CELLS   := 18000
@@ -146,7 +145,9 @@ $(TOP_STAMPS)/synth.hash: $(TOP_ABSTRACT)/abstract.done $(TOP_VERILOG) top-force
 	    grep -E '^ *(cell|pin|bus|direction)\b' $(TOP_ABSTRACT)/snn_core_slow.lib \
 	    && $(call TOP_CONFIG_WITHOUT,Floorplan|Placement))
 
+# ORFS keeps the clock period file by date, so it is made afresh.
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
+	rm -f $(TOP_RESULTS)/clock_period.txt
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	@touch $@
 
