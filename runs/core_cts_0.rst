@@ -3,9 +3,9 @@
 .. Run record: first clock tree trial of the core
 .. ============================================================================
 
-=====================================
+=======================================
 Run: first clock tree trial of the core
-=====================================
+=======================================
 
 A trial of ORFS's ``do-cts`` ran outside the stage stamps on the placed core
 of the RTL of commit 56dca38, with the SRAM clock hooks and the SDC sourced

@@ -20,6 +20,7 @@ stage did not produce the figure.
    first synthesis       core    56dca38    synthesis  +53.5 ideal  0            \-        \-     5,382 cells, 6,180 macros
    core placement        core    962121a    placement  -14.6        -70.1        -12.4     \-     5,979 cells, 22,190 core
    CTS trial             core    56dca38    CTS        -35.8        \-           failed    \-     \-
+   top placement         top     962121a    placement  -200.7       -4,419.8     -5.4      \-     6,418 cells (synthesis)
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 Global-route overflow has not been measured yet, because no run has reached

@@ -3,9 +3,9 @@
 .. Run record: first synthesis of both levels
 .. ============================================================================
 
-==================================
+===================================
 Run: first synthesis of both levels
-==================================
+===================================
 
 The core was synthesized by ``make core-synth`` (ORFS, Yosys with
 ``read_slang``, SS libraries, LVT and RVT, hierarchical so that cells keep
@@ -66,17 +66,17 @@ registers. The mapped count of the top is in the run record *Top placement*.
 
 .. table:: Top generic cells at synthesis
 
-   ====================  =======  ======  ===========
-   unit                  cells    flops   clock gates
-   ====================  =======  ======  ===========
-   ``label_table``       15,281   3,778   130
-   ``spike_merge``       11,580   6,152   20
-   ``spine_broadcast``    3,582   2,819   21
-   ``array_regs``         1,108     266   7
-   ``event_ingress``        934     700   2
-   ``axi_lite_slave``       146     112   3
-   total                 32,639  13,827   183
-   ====================  =======  ======  ===========
+   ====================  ========  ========  ===========
+   unit                  cells     flops     clock gates
+   ====================  ========  ========  ===========
+   ``label_table``       15,281    3,778     130
+   ``spike_merge``       11,580    6,152     20
+   ``spine_broadcast``   3,582     2,819     21
+   ``array_regs``        1,108     266       7
+   ``event_ingress``     934       700       2
+   ``axi_lite_slave``    146       112       3
+   total                 32,639    13,827    183
+   ====================  ========  ========  ===========
 
 4 Not checked
 =============
