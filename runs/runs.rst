@@ -21,6 +21,7 @@ stage did not produce the figure.
    core placement        core    962121a    placement  -14.6        -70.1        -12.4     \-     5,979 cells, 22,190 core
    CTS trial             core    56dca38    CTS        -35.8        \-           failed    \-     \-
    top placement         top     962121a    placement  -200.7       -4,419.8     -5.4      \-     6,418 cells (synthesis)
+   top placement 2       top     962121a    placement  -5.5         -29.4        -5.4      \-     6,839 cells
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 Global-route overflow has not been measured yet, because no run has reached

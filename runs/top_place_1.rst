@@ -70,18 +70,43 @@ registers fails for the same reason at 105 endpoints (worst -94.4 ps). A
 fence that pulled the label table south made global placement diverge
 (GPL-0305), and was taken out.
 
-3 Next
+3 Setup repair after placement
+===============================
+
+The stock flow repairs no setup before the clock tree. A trial
+``repair_timing -setup`` on the placed database took WNS from -200.7 ps to
+-16.8 ps, by sizing 175 cells (150 of them to another Vt) and buffering,
+so ``place_repair.tcl``, which the core already runs after placement
+buffering, was added to the top's configuration. The second run of
+``make top-place`` (same RTL and abstract) gave the figures below.
+
+.. table:: Placed top before and after setup repair
+
+   ==========================  ==================  ==================
+   figure                      run 1               run 2 (repair)
+   ==========================  ==================  ==================
+   setup WNS at SS             -200.7 ps           -5.5 ps
+   setup TNS at SS             -4,419.8 ps         -29.4 ps
+   worst endpoint              ``evt_in_ready``    ``evt_in_ready``
+   trial global route          no overflow         no overflow
+   cells after placement       43,419              43,419
+   ==========================  ==================  ==================
+
+The remaining misses are ``evt_in_ready`` (-5.5 ps), five ingress registers
+and four label-table registers (worst -4.8 ps).
+
+4 Next
 ======
 
 ``evt_in_ready`` is to come straight from a register beside its port, and
 the table is to be kept near the ingress by a placement guide or split by a
-pipeline stage in the lookup, before the top's clock tree. The stock adder
+pipeline stage in the lookup, to leave margin for the top's clock tree. The stock adder
 map had given -1,042 ps on a 32-bit counter, which is why the top maps
 adders as the core does.
 
-4 Not checked
+5 Not checked
 =============
 
-No setup repair, clock tree, scan at the top or routing. The core's views
+No clock tree, scan at the top or routing. The core's views
 come from its placed database without a clock tree, so they carry no
 insertion delay.

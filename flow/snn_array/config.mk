@@ -67,6 +67,11 @@ export MACRO_PLACEMENT_TCL = $(SNN_SCRIPTS)/top_macros.tcl
 export TAPCELL_TCL         = $(SNN_SCRIPTS)/top_taps.tcl
 export PDN_TCL             = $(SNN_SCRIPTS)/top_pdn.tcl
 
+# The stock flow repairs no setup before the clock tree. The spine's long
+# wires need it: a trial repair on the placed top took WNS from -200.7 ps
+# to -16.8 ps.
+export POST_RESIZE_TCL     = $(SNN_SCRIPTS)/place_repair.tcl
+
 # Rows exist only in the spine and stop 2 um from the cores' port edges.
 export MACRO_PLACE_HALO   = 2 2
 export MACRO_ROWS_HALO_X  = 2

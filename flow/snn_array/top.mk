@@ -182,7 +182,7 @@ top-floorplan: $(TOP_STAMPS)/floorplan.done
 # Placement
 # ----------------------------------------------------------------------------
 $(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/floorplan.done top-force
-	$(call TOP_HASH,$(TOP_STAMPS)/floorplan.hash $(TOP_CONFIG),)
+	$(call TOP_HASH,$(TOP_STAMPS)/floorplan.hash $(TOP_CONFIG) $(TOP_SCRIPTS)/place_repair.tcl,)
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash
 	$(TOP_ORFS) do-place
