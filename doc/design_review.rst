@@ -57,12 +57,12 @@ outcome recorded.
                   ``bvalid`` never rises, and an ``aresetn``    ``aresetn`` and discards its answer.      access and an event in the first cycle
                   during a core read lets its late answer go                                              after the reset.
                   to the next read.
-   R7   Medium    Clock gates stop the synchronous reset. A     Each clock gate of a bank with a reset    ``snn_array_tb`` ``test=rst_core``,       partial
+   R7   Medium    Clock gates stop the synchronous reset. A     Each clock gate of a bank with a reset    ``snn_array_tb`` ``test=rst_core``,       pass
                   gated FIFO pointer keeps its value through    value is enabled during reset.            ``snn_core_tb`` ``test=reset`` and the
                   ``rst_n`` while the credit counter is reset,                                            four-state reset simulation in Icarus.
                   and gated banks stay X in four-state
                   simulation.
-   R8   Medium    A registered ``scan_en`` in the core breaks   ``clk``, ``scan_en``, ``scan_in`` and     Scan shift simulation through every       not run
+   R8   Medium    A registered ``scan_en`` in the core breaks   ``clk``, ``scan_en``, ``scan_in`` and     Scan shift simulation through every       partial
                   the shift.                                    ``scan_out`` are exempt from port         chain at both levels.
                                                                 registering. ``scan_en`` drives the scan
                                                                 flops and the clock-gate test enables
@@ -93,10 +93,11 @@ outcome recorded.
    ===  ========  ============================================  ========================================  ========================================  ========
 
 Results are those of the run record *Function checks at both levels*, in
-which every bench run named above passes. R7 is
-partial because the four-state reset simulation has not been run yet. R3,
-R8, R9 and R10 need the clock tree, routing and IR-drop runs, which have not
-been made. R13 is settled by the cell counts of the run record *First synthesis of
+which every bench run named above passes. The
+four-state reset simulation of R7 passes at both levels, and the scan shift
+simulation of R8 passes through both chains of the placed core, in the run
+record *Four-state reset and core scan shift simulations*; the top's chains
+do not exist yet. R3, R9 and R10 need the routed layouts and IR-drop runs. R13 is settled by the cell counts of the run record *First synthesis of
 both levels*.
 
 2 Second reading
