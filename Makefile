@@ -55,8 +55,9 @@ CORE_CONFIG  := flow/snn_core/config.mk
 # overwrites DONT_USE_CELLS in a design config, so it is set here.
 CORE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
 
-CORE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/$(CORE_CONFIG) \
+# $(1) design configuration
+core_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/$(1) \
     WORK_HOME=$(CURDIR)/$(CORE_WORK) \
     SNN_ROOT=$(CURDIR) \
     VERILOG_FILES="$(addprefix $(CURDIR)/,$(CORE_RTL))" \
@@ -64,6 +65,12 @@ CORE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     VERILOG_DEFINES="$(CORE_DEFINES)" \
     DONT_USE_CELLS="$(CORE_DONT_USE)" \
     NUM_CORES=$(NUM_CORES)
+
+# The clock tree and later stages read layout.mk, which includes config.mk,
+# so that their settings leave the earlier stages' hashes alone.
+CORE_LAYOUT      := flow/snn_core/layout.mk
+CORE_ORFS         = $(call core_orfs,$(CORE_CONFIG))
+CORE_ORFS_LAYOUT  = $(call core_orfs,$(CORE_LAYOUT))
 
 # Synthesis maps to LVT and RVT only. With SLVT as well, ABC took SLVT for
 # 31% of the cells, over the 28% allowed, so SLVT is left to timing repair.
@@ -78,14 +85,25 @@ SYNTH_INPUTS     := $(CORE_RTL) $(CORE_CONFIG)
 FLOORPLAN_INPUTS := $(CORE_CONFIG) $(CORE_SDC) \
     $(addprefix flow/scripts/,core_pins.tcl core_macros.tcl scan_swap.tcl core_pdn.tcl)
 PLACE_INPUTS     := $(CORE_CONFIG) $(CORE_SDC) $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl)
-CTS_INPUTS       := $(CORE_CONFIG) $(CORE_SDC) $(addprefix flow/scripts/,sram_clock_detach.tcl post_cts.tcl)
+CTS_INPUTS       := $(CORE_CONFIG) $(CORE_LAYOUT) $(CORE_SDC) /opt/signoff/sdc.tcl $(addprefix flow/scripts/, \
+    sram_clock_detach.tcl post_cts.tcl clock_balance.tcl scan_reorder.tcl membrane_loop.tcl \
+    timing_summary.tcl core_rc.tcl)
+GRT_INPUTS       := $(CORE_LAYOUT) $(addprefix flow/scripts/, \
+    pre_global_route.tcl post_global_route.tcl membrane_loop.tcl timing_summary.tcl core_rc.tcl)
+ROUTE_INPUTS     := $(CORE_LAYOUT)
+FINAL_INPUTS     := $(CORE_LAYOUT) $(addprefix flow/scripts/,final_timing.tcl timing_summary.tcl core_rc.tcl)
+GDS_INPUTS       := $(CORE_LAYOUT)
 
-.PHONY: core-synth core-floorplan core-place core-cts core-clean
+.PHONY: core-synth core-floorplan core-place core-cts core-grt core-route core-final core-gds core-clean
 
 core-synth: $(CORE_STAMPS)/synth.done
 core-floorplan: $(CORE_STAMPS)/floorplan.done
 core-place: $(CORE_STAMPS)/place.done
 core-cts: $(CORE_STAMPS)/cts.done
+core-grt: $(CORE_STAMPS)/grt.done
+core-route: $(CORE_STAMPS)/route.done
+core-final: $(CORE_STAMPS)/final.done
+core-gds: $(CORE_STAMPS)/gds.done
 
 $(CORE_STAMPS)/synth.hash: FORCE
 	$(call refresh_hash,$@,$(SYNTH_INPUTS),$(CORE_SETTINGS),$(CORE_RESULTS)/1_synth.odb)
@@ -113,8 +131,45 @@ $(CORE_STAMPS)/cts.hash: $(CORE_STAMPS)/place.done FORCE
 	$(call refresh_hash,$@,$(CTS_INPUTS) $(CORE_STAMPS)/place.hash,$(CORE_SETTINGS),$(CORE_RESULTS)/4_cts.odb)
 
 $(CORE_STAMPS)/cts.done: $(CORE_STAMPS)/cts.hash
-	$(CORE_ORFS) do-cts
+	$(CORE_ORFS_LAYOUT) do-cts
 	touch $@
+
+# Global routing is a stage of its own, so that overflow and slack are
+# judged before detailed routing starts.
+$(CORE_STAMPS)/grt.hash: $(CORE_STAMPS)/cts.done FORCE
+	$(call refresh_hash,$@,$(GRT_INPUTS) $(CORE_STAMPS)/cts.hash,$(CORE_SETTINGS),$(CORE_RESULTS)/5_1_grt.odb)
+
+$(CORE_STAMPS)/grt.done: $(CORE_STAMPS)/grt.hash
+	$(CORE_ORFS_LAYOUT) do-5_1_grt
+	touch $@
+
+$(CORE_STAMPS)/route.hash: $(CORE_STAMPS)/grt.done FORCE
+	$(call refresh_hash,$@,$(ROUTE_INPUTS) $(CORE_STAMPS)/grt.hash,$(CORE_SETTINGS),$(CORE_RESULTS)/5_route.odb)
+
+$(CORE_STAMPS)/route.done: $(CORE_STAMPS)/route.hash
+	$(CORE_ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(CORE_STAMPS)/final.hash: $(CORE_STAMPS)/route.done FORCE
+	$(call refresh_hash,$@,$(FINAL_INPUTS) $(CORE_STAMPS)/route.hash,$(CORE_SETTINGS),$(CORE_RESULTS)/6_final.odb)
+
+$(CORE_STAMPS)/final.done: $(CORE_STAMPS)/final.hash
+	$(CORE_ORFS_LAYOUT) do-finish
+	touch $@
+
+$(CORE_STAMPS)/gds.hash: $(CORE_STAMPS)/final.done FORCE
+	$(call refresh_hash,$@,$(GDS_INPUTS) $(CORE_STAMPS)/final.hash,$(CORE_SETTINGS),$(CORE_RESULTS)/6_final.gds)
+
+$(CORE_STAMPS)/gds.done: $(CORE_STAMPS)/gds.hash
+	$(CORE_ORFS_LAYOUT) do-gds
+	touch $@
+
+# Routed picture for the run records
+.PHONY: core-final-image
+core-final-image: core-final
+	QT_QPA_PLATFORM=offscreen $(CORE_ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/core_image.tcl \
+	    RUN_LOG_NAME_STEM=core_image_final IMAGE_STAGE=6_final IMAGE_ROUTED=1
+	convert $(CORE_REPORTS)/6_final.png -resize 800x -colors 64 runs/snn_core_route.png
 
 core-clean:
 	rm -rf $(CORE_WORK)
@@ -192,6 +247,11 @@ test-check-floorplan:
 # Top flow
 # ----------------------------------------------------------------------------
 include flow/snn_array/top.mk
+
+# ----------------------------------------------------------------------------
+# Four-state reset and scan shift simulations
+# ----------------------------------------------------------------------------
+include flow/checks.mk
 
 # ----------------------------------------------------------------------------
 # Tests

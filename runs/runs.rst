@@ -20,10 +20,11 @@ stage did not produce the figure.
    first synthesis       core    56dca38    synthesis  +53.5 ideal  0            \-        \-     5,382 cells, 6,180 macros
    core placement        core    962121a    placement  -14.6        -70.1        -12.4     \-     5,979 cells, 22,190 core
    CTS trial             core    56dca38    CTS        -35.8        \-           failed    \-     \-
+   core clock tree 1     core    372fbb7    CTS        -11.0        -14.6        +8.7 FF   \-     6,447 cells, 57.4% util
+   core global route 1   core    372fbb7    GRT        -0.4         -0.5         +9.4 FF   \-     6,457 cells, 0 overflow
    top placement         top     962121a    placement  -200.7       -4,419.8     -5.4      \-     6,418 cells (synthesis)
    top placement 2       top     962121a    placement  -5.5         -29.4        -5.4      \-     6,839 cells
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
-Global-route overflow has not been measured yet, because no run has reached
-global routing. The hold figure of a placed run uses ideal clocks at FF and
+The core's first global route had no overflow. The hold figure of a placed run uses ideal clocks at FF and
 is not a sign-off figure.
