@@ -22,6 +22,7 @@ stage did not produce the figure.
    CTS trial             core    56dca38    CTS        -35.8        \-           failed    \-     \-
    core clock tree 1     core    372fbb7    CTS        -11.0        -14.6        +8.7 FF   \-     6,447 cells, 57.4% util
    core global route 1   core    372fbb7    GRT        -0.4         -0.5         +9.4 FF   \-     6,457 cells, 0 overflow
+   core route 1          core    372fbb7    GDS        +5.4         0            +6.1 FF   0      6,457 cells, 57.5% util
    top placement         top     962121a    placement  -200.7       -4,419.8     -5.4      \-     6,418 cells (synthesis)
    top placement 2       top     962121a    placement  -5.5         -29.4        -5.4      \-     6,839 cells
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================

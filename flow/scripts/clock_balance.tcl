@@ -125,7 +125,7 @@ proc delay_pin {iterm count} {
     set location [list [expr {$x / double($::clock_dbu)}] [expr {$y / double($::clock_dbu)}]]
     for {set i 0} {$i < $count} {incr i} {
         set index [incr ::clock_balance_index]
-        insert_buffer -buffer_cell $::env(SNN_CLOCK_DELAY_CELL) -net [[$iterm getNet] getName] -load_pins [list [pin_name $iterm]] \
+        insert_buffer -buffer_cell $::env(SNN_CLOCK_DELAY_CELL) -load_pins [list [pin_name $iterm]] \
             -location $location -buffer_name clkskew_buf_$index -net_name clkskew_net_$index
         [$iterm getNet] setSigType CLOCK
     }

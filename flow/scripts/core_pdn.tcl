@@ -20,7 +20,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+# The rails stop at the SRAM halos, so the rows between two SRAM columns
+# (about 8.5 um) are fed only by the M5 straps that cross them. At a 5.4 um
+# pitch some channels had one, and the worst drop sat there; at 2.7 um every
+# channel has three.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $::env(SNN_M6_STRAP_WIDTH) \
     -spacing $::env(SNN_M6_STRAP_SPACING) -pitch $::env(SNN_M6_STRAP_PITCH) \
     -offset $::env(SNN_M6_STRAP_OFFSET)

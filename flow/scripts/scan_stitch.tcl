@@ -93,6 +93,7 @@ foreach group $members {
 # Stitch
 # ----------------------------------------------------------------------------
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 for {set k 0} {$k < 2} {incr k} {
     set chain [lindex $chains $k]
     set previous [port_net $block scan_in\[$k\]]
@@ -113,15 +114,23 @@ for {set k 0} {$k < 2} {incr k} {
     lassign [$last getLocation] x y
     $lockup setLocation $x $y
     $lockup setPlacementStatus PLACED
-    set previous [odb::dbNet_create $block scan_lockup_$k]
+    set previous [odb::dbNet_create $block scan_chain_end_$k]
     [$lockup findITerm Q] connect $previous
 
-    # The RTL ties scan_out low. Take the port off the tie net, and remove
-    # tie cells that are left without a load.
+    # The RTL ties scan_out low. The port leaves the tie net for a buffer of
+    # its own beside it, as every other port has, and tie cells left without
+    # a load go. The nets keep names apart from the latch, since a written
+    # netlist cannot declare a net and an instance alike.
     set out [$block findBTerm scan_out\[$k\]]
     set tie_net [$out getNet]
     $out disconnect
-    $out connect $previous
+    set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buf_$k]
+    set port_net [odb::dbNet_create $block scan_out_$k]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $out connect $port_net
+    $buffer setLocation [expr {[[$block getCoreArea] xMax] - 2 * $dbu}] [port_y $block scan_out\[$k\]]
+    $buffer setPlacementStatus PLACED
     if {$tie_net ne "NULL"} {
         set loads 0
         foreach iterm [$tie_net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
@@ -133,5 +142,5 @@ for {set k 0} {$k < 2} {incr k} {
     puts "scan_stitch: chain $k, [llength $chain] flops, scan_in\[$k\] to scan_out\[$k\]"
 }
 
-# The new latches need their supplies.
+# The new latches and buffers need their supplies.
 global_connect
