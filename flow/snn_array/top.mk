@@ -225,7 +225,7 @@ TOP_CTS_SCRIPTS   := $(addprefix $(TOP_SCRIPTS)/,top_post_cts.tcl clock_balance.
 TOP_GRT_SCRIPTS   := $(addprefix $(TOP_SCRIPTS)/,top_post_global_route.tcl timing_summary.tcl)
 TOP_FINAL_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_final_timing.tcl timing_summary.tcl top_rc.tcl)
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-final-image
+.PHONY: top-cts top-grt top-route top-route-eco top-final top-gds top-final-image
 
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.done top-force
 	$(call TOP_HASH,$(TOP_STAMPS)/place.hash $(TOP_LAYOUT) $(TOP_CTS_SCRIPTS) $(TOP_SDC) \
@@ -251,14 +251,33 @@ top-grt: $(TOP_STAMPS)/grt.done
 $(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/grt.done top-force
 	$(call TOP_HASH,$(TOP_STAMPS)/grt.hash,)
 
+# The router's own result is kept as 5_2_route_raw.odb, so that the ECO
+# below always starts from it.
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
-	$(TOP_ORFS_LAYOUT) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS_LAYOUT) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_raw.odb
+	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_raw.rpt
 	@touch $@
 
 top-route: $(TOP_STAMPS)/route.done
 
-$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/route.done top-force
-	$(call TOP_HASH,$(TOP_STAMPS)/route.hash $(TOP_FINAL_SCRIPTS),)
+# Routing ECO: the wires of the nets in the router's last violations are
+# destroyed and routed again, in rounds, on the routed database.
+TOP_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_route_eco.tcl)
+
+$(TOP_STAMPS)/route_eco.hash: $(TOP_STAMPS)/route.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/route.hash $(TOP_ECO_SCRIPTS),)
+
+$(TOP_STAMPS)/route_eco.done: $(TOP_STAMPS)/route_eco.hash
+	$(TOP_ORFS_LAYOUT) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_route_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_2_route_eco
+	$(TOP_ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+top-route-eco: $(TOP_STAMPS)/route_eco.done
+
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/route_eco.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/route_eco.hash $(TOP_FINAL_SCRIPTS),)
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS_LAYOUT) do-finish
