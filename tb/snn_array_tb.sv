@@ -937,6 +937,8 @@ module snn_array_tb;
   // ==========================================================================
   // Run
   // ==========================================================================
+  initial $assertoff;
+
   initial begin : run
     string test;
     string folder;
@@ -964,8 +966,11 @@ module snn_array_tb;
       $finish;
     end
 
-    // Both resets low for 8 aclk cycles
+    // Both resets low for 8 aclk cycles. The design's own checks wait for
+    // them, since a gate-level run starts from random or all-ones state and
+    // the cores' checks would otherwise judge that state at time zero.
     repeat (8) next_aclk();
+    $asserton;
     rst_n        = 1'b1;
     aresetn      = 1'b1;
     core_release = cycle;

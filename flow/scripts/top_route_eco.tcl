@@ -125,6 +125,7 @@ proc eco_remove_stacks {block violations} {
   set margin 20
   set left {}
   set removed 0
+  set patches 0
   set removed_pads {}
   foreach v $violations {
     lassign $v type nets layer box
@@ -186,10 +187,26 @@ proc eco_remove_stacks {block violations} {
       lappend left $v
       continue
     }
-    # Every via of the supply at those points, M2 to M7
+    # Every via of the supply at those points, M2 to M7, and the patches
+    # that pdngen adds on M5 and M6 around each stack
     foreach sw [$supply getSWires] {
       foreach b [$sw getWires] {
-        if { [$b isVia] && [lsearch -exact $points [$b getViaXY]] >= 0 } {
+        if { ![$b isVia] } {
+          if { ![regexp {^M[3-6]$} [[$b getTechLayer] getName]]
+               || [$b getDX] > $dbu || [$b getDY] > $dbu } {
+            continue
+          }
+          foreach xy $points {
+            lassign $xy px py
+            if { [$b xMin] <= $px && $px <= [$b xMax] && [$b yMin] <= $py && $py <= [$b yMax] } {
+              odb::dbSBox_destroy $b
+              incr patches
+              break
+            }
+          }
+          continue
+        }
+        if { [lsearch -exact $points [$b getViaXY]] >= 0 } {
           foreach l [eco_via_layers $b] {
             lappend removed_pads [list [$supply getName] $l [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
           }
@@ -200,7 +217,7 @@ proc eco_remove_stacks {block violations} {
     }
     puts "ECO: $type on $layer at $box, [$supply getName] stacks at [join $points {, }] removed"
   }
-  puts "ECO: $removed supply vias removed"
+  puts "ECO: $removed supply vias and $patches patches removed"
   return $left
 }
 
