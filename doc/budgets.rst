@@ -124,26 +124,41 @@ Ports                                                Clock    Maximum delay
 The budgets are checked across the hierarchy by ``make flat-timing``, which
 times both levels' sign-off netlists in OpenSTA with each core instance's
 parasitics, at SS and FF in ``func`` and ``shift``, and reports each core
-port group's worst slack over the eight sites. It has not yet run on a
-routed top. A development run on the scan-stitched placed top, with the
-routed cores, no top parasitics and the top's registers clocked ideally at
-the cores' mean register arrival, gave the worst slacks below in ``func``
-(ps). They are not sign-off figures, and the routed figures replace them
-once they exist.
+port group's worst slack over the eight sites. The figures below come from
+its run on the first routed top (*Top detailed route, routing ECO and
+GDS*, with no timing repair after the top's clock tree) and the signed-off
+core, both as written by their sign-off runs. They are the figures before
+the rebudget. Slack is in ps, in ``func``.
 
-==============  =========  ========  =======  ========  =======
-Ports           Direction  SS setup  SS hold  FF setup  FF hold
-==============  =========  ========  =======  ========  =======
-``evt_*``       input      530.0     137.4    714.4     46.5
-``spk_*``       output     492.3     57.2     664.0     21.6
-``cfg_*``       input      574.6     138.7    725.4     51.1
-``cfg_*``       output     503.3     117.0    674.4     55.9
-``spk_credit``  input      629.0     134.0    750.5     54.6
-``evt_credit``  output     658.1     98.1     752.0     46.1
-``rst_n``       input      485.0     158.3    648.7     68.6
-==============  =========  ========  =======  ========  =======
+==============  =========  ========  =======  ========  =======  ========
+Ports           Direction  SS setup  SS hold  FF setup  FF hold  Worst at
+==============  =========  ========  =======  ========  =======  ========
+``evt_*``       input      82.9      148.9    478.6     54.8     u_core_5
+``spk_*``       output     99.0      -71.6    430.2     -52.2    u_core_0
+``cfg_*``       input      256.8     153.4    524.8     55.2     u_core_1
+``cfg_*``       output     325.2     50.3     568.1     18.1     u_core_5
+``spk_credit``  input      263.4     127.9    556.4     46.8     u_core_7
+``evt_credit``  output     467.9     -0.4     639.6     -6.4     u_core_6
+``rst_n``       input      234.5     198.6    505.7     83.9     u_core_6
+``scan_in``     input      -116.0    641.3    155.9     506.6    u_core_5
+==============  =========  ========  =======  ========  =======  ========
 
-Every group keeps more than half the period at SS in this run, so the
-budgets themselves are not yet in question. The routed top's clock tree
-decides the rest: at its global route the cores' registers ran up to 44 ps
-ahead of the top registers that exchange data with them.
+Every setup budget holds at SS except ``scan_in`` in ``func``, where the
+lockup latch's path into the core's first scan flop is timed although
+``scan_en`` is low. In ``shift`` the same path keeps 4,440 ps. The hold
+misses come from the top's clock tree, not from the budgets: the top's
+registers at the spike outputs sit 784 ps into the tree at SS against
+750 ps for the cores' registers, and no hold repair ran at the top. The
+worst is ``u_core_1/u_spike_packer/spk_data[14]`` into
+``u_merge/g_buffer[1]``, -71.6 ps at SS and -52.2 ps at FF.
+
+Inside the cores the flat run gives +6.5 ps of setup at SS and +6.1 ps of
+hold at FF, against +5.6 and +5.7 ps in the core's own sign-off, so the
+core keeps its margins across the hierarchy. Register paths inside the top
+miss setup by 185.7 ps and hold by 130.9 ps at SS. The top's own sign-off,
+which also times its ports, misses setup by 263.7 ps, from ``spk_out_ready``
+to a clock gate's enable.
+
+The cores' clock pins are reached at 490 ps (463 to 513 ps) at SS, their
+registers at 756 ps and the top's at 787 ps. Each session took 7 to 9
+minutes and 5.8 GB.

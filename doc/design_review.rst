@@ -36,7 +36,7 @@ outcome recorded.
                   the array's own traffic. Eight cores of 128   entry and the others from the incoming    entry, a miss and a label matched by two
                   groups, or a 128x128 camera of 512 groups,    label, and the lowest matching index      entries.
                   overflow the 64 entries.                      wins.
-   R3   High      The IR-drop split does not close. The SRAMs   The limit is split into 0.4% for the      IR drop at both levels, with a project    not run
+   R3   High      The IR-drop split does not close. The SRAMs   The limit is split into 0.4% for the      IR drop at both levels, with a project    fail
                   alone give 0.99 W/mm2, and at 2.7% per 1.6    core and 2.1% for the top. The bumps      script that adds the two levels' drops
                   W/mm2 for point feeds at 50 um bumps the top  feed the M9 straps as points under the    on each rail.
                   alone reaches 2.2 to 2.5% against a share of  16 um pad, and the logic power is taken
@@ -62,7 +62,7 @@ outcome recorded.
                   ``rst_n`` while the credit counter is reset,                                            four-state reset simulation in Icarus.
                   and gated banks stay X in four-state
                   simulation.
-   R8   Medium    A registered ``scan_en`` in the core breaks   ``clk``, ``scan_en``, ``scan_in`` and     Scan shift simulation through every       partial
+   R8   Medium    A registered ``scan_en`` in the core breaks   ``clk``, ``scan_en``, ``scan_in`` and     Scan shift simulation through every       pass
                   the shift.                                    ``scan_out`` are exempt from port         chain at both levels.
                                                                 registering. ``scan_en`` drives the scan
                                                                 flops and the clock-gate test enables
@@ -97,17 +97,21 @@ which every bench run named above passes. The four-state reset simulation
 of R7 passes at both levels (*Four-state reset and core scan shift
 simulations*). The scan shift simulation of R8 passes through both chains
 of the routed core's final netlist and through all sixteen chains of the
-array, built from the scan-stitched placed top and the routed core
-(*Top placement with scan chains*). R10 is shown by *Routed core on the
-denser grid*: the loop from the membrane SRAM's read data to its write data
-keeps 31.7 ps of setup slack at SS after routing, and the write data's hold
-padding stands on the register outputs outside the loop. For R9, 30 delay
-cells at the ``aclk`` root put it 5.6 ps after ``clk`` at SS and 15.3 ps at
-FF at the crossing registers after the tree, and 30.7 ps before it at SS at
-global route (*First top global route, no timing repair*), just outside the
-30 ps; sign-off and flat timing of the routed top are still to come. R3 and
-S1 need the routed top. R13 is settled by the cell counts of the run record *First
-synthesis of both levels*.
+routed top's final netlist with the routed core (``make check-scan-array``
+on the layout of *Top detailed route, routing ECO and GDS*). R10 is shown by
+*Routed core on the denser grid*: the loop from the membrane SRAM's read
+data to its write data keeps 31.7 ps of setup slack at SS after routing,
+and the write data's hold padding stands on the register outputs outside
+the loop. For R9, 30 delay cells at the ``aclk`` root put it 2.7 ps before
+``clk`` at SS and 3.5 ps after it at FF at the crossing registers of the
+routed top, within the 30 ps. Its sign-off still misses hold at FF at the
+top, where no hold repair ran after the tree, and the worst ``aclk`` hold
+paths there are the AXI4-Lite inputs, so R9 stays partial until the top's
+hold repair is in. R3 and S1 fail: with the bumps as sources and each
+core's own power, the top's grid drops 6.89% on VDD and 6.69% on VSS at
+``u_core_7`` (*First top sign-off run*), against a share of 2.1%,
+and the two levels together reach 7.2% against 2.5%. R13 is settled by the
+cell counts of the run record *First synthesis of both levels*.
 
 2 Second reading
 ================
@@ -120,7 +124,7 @@ table gives the settlement of each in place of a fix.
    ===  ============================================  ============================================  ==================================  ========
    row  failing case                                  settlement                                    coverage                            result
    ===  ============================================  ============================================  ==================================  ========
-   S1   An IR-drop analysis of the top that leaves    The sign-off command adds each hardened       IR drop at both levels.             not run
+   S1   An IR-drop analysis of the top that leaves    The sign-off command adds each hardened       IR drop at both levels.             fail
         out the power of the eight cores lets a weak  core's own measured power to every instance
         top mesh pass. Each core draws about 29.2 mW  at the top unless a value is given, so the
         (19.2 mW of SRAM and about 10 mW of logic).   top's mesh carries the cores' current. The
