@@ -8,15 +8,77 @@ source $::env(SNN_SCRIPTS)/timing_summary.tcl
 # ----------------------------------------------------------------------------
 # Register branches
 # ----------------------------------------------------------------------------
-# The tree builder balances the gated branches against the free tree only
-# coarsely, so they are raised to a common target as in the core. The
-# cores are sinks there but no registers, and are left alone.
+# The cores' clock pins were taken off the tree before it was built, and
+# go onto their trunk first, so that the balance sees their load. The tree
+# builder balances the gated branches against the free tree only coarsely,
+# so they are raised to a common target as in the core.
 set_propagated_clock [all_clocks]
+source $::env(SNN_SCRIPTS)/top_core_clock.tcl
 source $::env(SNN_SCRIPTS)/clock_balance.tcl
 
-# Latencies below are midway arrivals at the slow corner. The tree builder
-# takes the cores' clock tree path from their Liberty view, and the balance
-# below only trims what it leaves.
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# The balance puts each leaf's delay ahead of its leaf buffer. The part
+# that every leaf of a clock gate has goes ahead of the gate instead,
+# because the gate's enable gains what its clock pin is raised. A gate
+# with delay on leaves nested below one another is left alone.
+proc skew_chain {iterm} {
+    set count 0
+    while 1 {
+        set driver ""
+        set loads 0
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isInputSignal]} { incr loads }
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$loads != 1 || $driver eq "" || ![string match *clkskew_buf_* [$driver getName]]} break
+        incr count
+        set iterm [input_pin $driver]
+    }
+    return $count
+}
+
+proc path_skew {nets name} {
+    set count 0
+    while {$name ne ""} {
+        set driver [dict get $nets $name driver]
+        if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} break
+        if {[string match *clkskew_buf_* [$driver getName]]} { incr count }
+        set name [dict get $nets $name parent]
+    }
+    return $count
+}
+
+estimate_parasitics -placement
+set nets [clock_walk $block]
+set gate_leaves {}
+dict for {name entry} [leaf_means $nets] {
+    set gate [dict get $nets $name gate]
+    if {$gate eq ""} continue
+    set driver [dict get $nets $name driver]
+    set own [expr {[string match ICG* [[$driver getMaster] getName]] ? 0 : [skew_chain [input_pin $driver]]}]
+    dict lappend gate_leaves $gate [list $driver $own [path_skew $nets $name]]
+}
+# Every removal comes before the first insertion, since the resizer stops
+# on parasitics that the database edits have left stale (EST-0104).
+set lifts {}
+dict for {gate leaves} $gate_leaves {
+    set common [tcl::mathfunc::min {*}[lmap leaf $leaves { lindex $leaf 1 }]]
+    set nested [llength [lmap leaf $leaves { if {[lindex $leaf 1] == [lindex $leaf 2]} continue; set leaf }]]
+    if {$common < 1 || $nested} continue
+    foreach leaf $leaves { bypass_pin [input_pin [lindex $leaf 0]] $common }
+    dict set lifts $gate $common
+}
+estimate_parasitics -placement
+dict for {gate count} $lifts {
+    delay_pin [[$block findInst $gate] findITerm CLK] $count
+    puts "top_post_cts: $gate raised by $count delay cells"
+}
+puts [format "top_post_cts: %d delay cells moved ahead of %d clock gates" \
+    [tcl::mathop::+ 0 {*}[dict values $lifts]] [dict size $lifts]]
+
+# Latencies below are midway arrivals at the slow corner.
 set block     [ord::get_db_block]
 set step      $::env(SNN_CLOCK_DELAY_STEP)
 set tolerance $::env(SNN_CLOCK_TOLERANCE)
@@ -40,23 +102,10 @@ proc delay_clock_loads {loads count {cell ""}} {
 # ----------------------------------------------------------------------------
 # Core clock pins
 # ----------------------------------------------------------------------------
-# A core whose registers run ahead of the top registers it exchanges data
-# with gets delay cells in front of its clock pin. A core that runs behind
-# them is only reported, since its pin cannot be moved earlier here.
+# Each core's tap gets delay cells until the core's registers meet the top
+# registers that it exchanges data with.
 core_summary tree
-set count 0
-dict for {core corners} [core_offsets] {
-    set offset [lindex [dict get $corners slow] 3]
-    set cells [expr {int(round(-$offset / $::env(SNN_CORE_PIN_STEP)))}]
-    if {$offset < -$tolerance && $cells >= 1} {
-        delay_clock_loads [list $core/clk] $cells
-        incr count $cells
-    } elseif {$offset > $tolerance} {
-        puts [format "top_post_cts: %s runs %.1f ps behind its top registers" $core $offset]
-    }
-}
-puts "top_post_cts: $count delay cells ahead of core clock pins"
-estimate_parasitics -placement
+source $::env(SNN_SCRIPTS)/top_core_clock.tcl
 core_summary balanced
 
 # ----------------------------------------------------------------------------
@@ -124,7 +173,24 @@ clock_summary "tree aclk" aclk
 # ----------------------------------------------------------------------------
 repair_design_helper
 if {$::env(TOP_REPAIR_TIMING)} {
+    # Database ahead of repair, for repair trials
+    if {$::env(CTS_SNAPSHOTS)} { save_progress 4_1_pre_repair_timing }
+
+    # The clock tree is kept out of timing repair. Left open, setup repair
+    # swapped 16 buffers near the root to SLVT, which moved four cores'
+    # registers 35 to 39 ps behind their top registers at SS.
+    set tree {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                lappend tree $inst
+                break
+            }
+        }
+    }
+    foreach inst $tree { $inst setDoNotTouch 1 }
     repair_timing_helper
+    foreach inst $tree { $inst setDoNotTouch 0 }
 }
 
 global_connect

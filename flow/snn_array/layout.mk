@@ -19,19 +19,22 @@ export TOP_FLOW_SDC = $(SNN_ROOT)/flow/snn_array/snn_array_layout.sdc
 export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
 export LAYER_PARASITICS_FILE = $(SNN_SCRIPTS)/core_rc.tcl
 
+# The cores' clock pins leave the port's net before the tree is built, and
+# the post-CTS hook feeds them from a trunk of their own.
+export PRE_CTS_TCL           = $(SNN_SCRIPTS)/top_core_clock.tcl
+
 # Port budgets count from the mean register arrival, which exists only once
 # the tree is built, so timing is repaired in the post-CTS hook instead.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SNN_SCRIPTS)/top_post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
-# Timing repair is off for the first pass. With the cores' clock pins on the
-# register tree, the top's registers sit about 800 ps into the tree, and
-# repair after it spent 35 minutes on setup without passing -67 ps at clock
-# gate enables, then stopped at its buffer limit (RSZ-0060) after 10,854
-# hold buffers with 33.6 ns of hold TNS left. Only slew and load are
-# repaired until the cores get an early clock trunk.
-export TOP_REPAIR_TIMING      = 0
+# Timing is repaired after the tree. With the cores on their own trunk the
+# top's registers sit about 650 ps into the tree at SS. Hold repair meets
+# both corners at the tree with about 10,300 buffers, close to the
+# resizer's limit (RSZ-0060). Setup repair takes about 35 minutes and
+# leaves about -50 ps at clock gate enables fed from input ports.
+export TOP_REPAIR_TIMING      = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # With propagated clocks, a setup move in the label table's lookup cone
@@ -56,14 +59,15 @@ export SNN_CLOCK_TAP_CELL     = BUFx12_ASAP7_75t_L
 
 # Midway arrivals (ps). The cores' registers sit SNN_CORE_CLOCK_LATENCY
 # after their clock pin (the routed core's final report) and are balanced
-# against the top registers they exchange data with. A delay cell in front
-# of a core pin also drives the pin's wire, which makes its step longer.
+# against the top registers they exchange data with. The core trunk has a
+# repeater at least every SNN_CORE_TRUNK_SPAN um along the spine.
 # aclk is balanced against clk at the crossing registers by a chain of
 # SLVT cells at its root. Their delay falls from SS to FF by about the
 # factor of the clk tree (1.65 against 1.6, where LVT has 1.73), so one
 # count suits both corners.
 export SNN_CORE_CLOCK_LATENCY = slow 293 fast 171
-export SNN_CORE_PIN_STEP      = 30
+export SNN_CORE_TRUNK_CELL    = BUFx12f_ASAP7_75t_L
+export SNN_CORE_TRUNK_SPAN    = 150
 export SNN_ACLK_DELAY_CELL    = BUFx4_ASAP7_75t_SL
 export SNN_ACLK_TOLERANCE     = 30
 
