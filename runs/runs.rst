@@ -32,7 +32,7 @@ stage did not produce the figure.
    top clock tree 1      top     work tree  CTS        -193.7       -11,610      -102.7    \-     stopped, RSZ-0060
    top global route 1    top     2133f0d    GRT        -325.3       -34,337      -99.9     \-     47,175 cells, 0 overflow
    top route 1           top     2133f0d    route      \-           \-           \-        59     killed (out of memory)
-   top clock trial 2     top     2e2c399+   GRT        -62.5        -1,480       -41.4 FF  \-     57,212 cells, patch only
+   top clock trial 2     top     08bece2    GRT        -62.5        -1,480       -41.4 FF  \-     57,212 cells, 0 overflow
    top route 2           top     2e2c399    GDS        -260.2       -26,305      -130.9    1      47,175 cells, ECO
    top sign-off 1        top     2e2c399    sign-off   -263.7       -26,360      -130.9    pass   SIGNOFF FAIL, 11 failed
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
@@ -40,5 +40,5 @@ stage did not produce the figure.
 The core's first global route had no overflow. The DRC column of a routed
 run counts the router's violations left, and that of a sign-off run gives
 the deck's verdict. The top's clock trial 2 ran from a patch against
-commit 2e2c399 that the flow does not hold yet. The hold figure of a placed run uses ideal clocks at FF and
+commit 2e2c399 that commit 08bece2 adopted unchanged. The hold figure of a placed run uses ideal clocks at FF and
 is not a sign-off figure.

@@ -12,7 +12,7 @@ stamps unchanged) took the core trunk of *Top clock tree with a core trunk,
 trial* into the flow's clock tree stage and switched timing repair on after
 the tree, with both corners and the flow's hold margin. The repo's flow was
 left as it is, and the trial's changes were kept as a patch against commit
-2e2c399. Two runs were made.
+2e2c399, which commit 08bece2 adopted unchanged. Two runs were made.
 
 - Run 1: the trunk (``PRE_CTS_TCL = top_core_clock.tcl``, a BUFx12f repeater
   at least every 150 um, the core pins' delay cells replaced by the trunk's
