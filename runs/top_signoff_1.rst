@@ -48,6 +48,12 @@ them, or had nothing to judge (frozen, antenna, rebuilt, faults).
    routing      1 M4 spacing error                              fail
    ===========  ==============================================  ===========
 
+The second run passed 23 checks and failed five (slack, electrical, clocks,
+ir, routing), each of which stands in ``signoff/pending``. It wrote the
+top's 14 figures to ``runs/signoff.csv`` (``--record``), so its record
+check compared nothing. A run of the ir check alone with the pending rows
+in place reads OPEN.
+
 The worst paths::
 
     fail setup/func/SS: -0.2637 ns (at least 0), spk_out_ready to u_merge/u_out_gate/u_icg/ENA; 567 of 30751 endpoints miss, by 26.36 ns in all
