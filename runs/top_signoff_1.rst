@@ -62,6 +62,13 @@ The worst paths::
     fail drop/VDD: 6.8851 % (at most 2.1), 48.2 mV at u_core_7 (352.188, 65.157)
     fail drop/VSS: 6.6893 % (at most 2.1), 46.8 mV at u_core_7 (352.188, 64.773)
 
+The eight worst nodes of the drop are those that the solver reports for
+the eight cores, each at the core's centre, at 0.652 to 0.662 V on VDD.
+Each core counts with 65.1 mW (93 mA). The top's own
+cells see at most 13.6 mV on VDD and 13.8 mV on VSS (1.94% and 1.98%).
+How the solver spreads a core's current over its M6 supply pins was not
+traced.
+
 The first run's figures::
 
     figures: bench_updates_per_cycle=31.79 bench_short_packets_per_cycle=0.39 synth_cells=40527 die_area_um2=2.4108e+05 core_area_um2=2.4108e+05 cell_area_um2=8443.6 wire_length_um=9.4973e+05 power_mw=526.62 period_ns=0.889 setup_slack_ns=-0.2637 hold_slack_ns=-0.13087 timed_endpoints=62208 exceptions=3 excepted_endpoints=16
