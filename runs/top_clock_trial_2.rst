@@ -34,23 +34,23 @@ timing repair* at the same stages (ps unless noted, SS unless noted).
 
 .. table:: Top clock tree and global route, present flow against the trunk with repair
 
-   =========================================  ================  ================  ================
-   figure                                     present flow,     trial, after      trial, global
-                                              global route      repair            route
-   =========================================  ================  ================  ================
-   ``clk`` insertion, SS (mean, skew)         860.1, 141.8      654.8, 101.6      693.8, 111.5
-   ``clk`` insertion, FF (mean, skew)         541.1, 85.6       408.4, 75.1       439.9, 118.2
-   core clock pins, SS                        552 to 557        339 to 382        348 to 423
-   cores against their top registers, SS      -44.1 to +1.6     -21.8 to +21.3    -40.8 to -0.2
-   ``aclk`` against ``clk``, SS / FF          -30.7 / -19.0     +12.6 / +11.0     -3.9 / -4.8
-   setup WNS / TNS, SS                        -325.3 / -34.3 ns -50.7 / -0.27 ns  -62.5 / -1.48 ns
-   setup WNS, FF                              -39.8             +135.0            +126.9
-   hold WNS / TNS, SS                         -99.9 / -85.3 ns  +9.3 / 0          -15.0 / -1.7 ns
-   hold WNS / TNS, FF                         -73.1 / -87.8 ns  +6.7 / 0          -41.4 / -11.6 ns
-   hold buffers                               0                 10,261            10,261
-   cells, SLVT share                          47,175, 12.2%     57,212, 11.4%     57,212, 11.4%
-   global-route overflow                      0                 \-                0
-   =========================================  ================  ================  ================
+   =========================================  ==================  ==================  ==================
+   figure                                     present flow,       trial, after        trial, global
+                                              global route        repair              route
+   =========================================  ==================  ==================  ==================
+   ``clk`` insertion, SS (mean, skew)         860.1, 141.8        654.8, 101.6        693.8, 111.5
+   ``clk`` insertion, FF (mean, skew)         541.1, 85.6         408.4, 75.1         439.9, 118.2
+   core clock pins, SS                        552 to 557          339 to 382          348 to 423
+   cores against their top registers, SS      -44.1 to +1.6       -21.8 to +21.3      -40.8 to -0.2
+   ``aclk`` against ``clk``, SS / FF          -30.7 / -19.0       +12.6 / +11.0       -3.9 / -4.8
+   setup WNS / TNS, SS                        -325.3 / -34.3 ns   -50.7 / -0.27 ns    -62.5 / -1.48 ns
+   setup WNS, FF                              -39.8               +135.0              +126.9
+   hold WNS / TNS, SS                         -99.9 / -85.3 ns    +9.3 / 0            -15.0 / -1.7 ns
+   hold WNS / TNS, FF                         -73.1 / -87.8 ns    +6.7 / 0            -41.4 / -11.6 ns
+   hold buffers                               0                   10,261              10,261
+   cells, SLVT share                          47,175, 12.2%       57,212, 11.4%       57,212, 11.4%
+   global-route overflow                      0                   \-                  0
+   =========================================  ==================  ==================  ==================
 
 The clock tree stage took 53 minutes (2.6 GB), 45 of them in
 ``repair_timing``: about 35 on setup and 10 on hold (6,875 endpoints). It

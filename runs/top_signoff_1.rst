@@ -96,20 +96,20 @@ netlist with the routed core's. Their results are listed below.
 
 .. table:: Project checks on the routed top
 
-   =====================  ======  ==================================================
-   check                  result  figures
-   =====================  ======  ==================================================
-   ``check-scan-array``   pass    16 chains of 3,842 to 3,955 flops shifted
-   ``check-vt-mix``       pass    SLVT: core 1.18%, top 12.24%, array 2.39%
-   ``check-clock-tree``   pass    top ``clk`` 781.4 ps mean at SS, skew 152.9 ps;
-                                  top registers 6.9 ps after the cores'; ``aclk``
-                                  3.0 ps before ``clk`` at the crossing registers
-   ``check-pins-macros``  pass    8.64 um channels, cores R0 and MY, ports on
-                                  their edges
-   ``check-spine-latency`` pass   5 cycles at every site, 12 runs
-   ``check-utilization``  fail    core 57.58% against 53% at freeze
-   ``check-ir-sum``       fail    VDD 7.24%, VSS 7.05% against 2.5% per rail
-   =====================  ======  ==================================================
+   =======================  ======  ==================================================
+   check                    result  figures
+   =======================  ======  ==================================================
+   ``check-scan-array``     pass    16 chains of 3,842 to 3,955 flops shifted
+   ``check-vt-mix``         pass    SLVT: core 1.18%, top 12.24%, array 2.39%
+   ``check-clock-tree``     pass    top ``clk`` 781.4 ps mean at SS, skew 152.9 ps;
+                                    top registers 6.9 ps after the cores'; ``aclk``
+                                    3.0 ps before ``clk`` at the crossing registers
+   ``check-pins-macros``    pass    8.64 um channels, cores R0 and MY, ports on
+                                    their edges
+   ``check-spine-latency``  pass    5 cycles at every site, 12 runs
+   ``check-utilization``    fail    core 57.58% against 53% at freeze
+   ``check-ir-sum``         fail    VDD 7.24%, VSS 7.05% against 2.5% per rail
+   =======================  ======  ==================================================
 
 4 Not checked
 =============
