@@ -27,22 +27,22 @@ clock arrivals are taken midway between early and late.
 
 .. table:: Core stages of this run
 
-   ====================================  ============  ============  ============  ============
-   figure                                placement     clock tree    global route  final
-   ====================================  ============  ============  ============  ============
-   setup WNS / TNS at SS (ps)            -5.9 / -48.9  -22.0 / -64.5 -2.5 / -2.5   +5.6 / 0
-   setup WNS at FF (ps)                  \-            +150.9        +137.5        +146.8
-   hold WNS at SS / FF (ps)              \-            +16.5 / +9.5  +15.3 / +10.0 +19.8 / +5.7
-   hold buffers                          0             2,523         2,603         2,603
-   insertion delay at SS / FF (ps)       \-            312.0 / 179.3 326.0 / 188.3 293.0 / 171.0
-   register skew at SS / FF (ps)         \-            38.9 / 31.5   40.2 / 32.5   45.2 / 33.0
-   global-route overflow                 \-            \-            0             \-
-   router violations                     \-            \-            \-            0
-   SLVT share                            0.0%          0.0%          1.2%          1.2%
-   cells                                 44,069        48,171        48,249        48,249
-   cell area (um2)                       6,005.6       6,471.2       6,477.6       6,477.6
-   utilization                           55.5%         57.6%         57.6%         57.6%
-   ====================================  ============  ============  ============  ============
+   ====================================  ==============  ==============  ==============  ==============
+   figure                                placement       clock tree      global route    final
+   ====================================  ==============  ==============  ==============  ==============
+   setup WNS / TNS at SS (ps)            -5.9 / -48.9    -22.0 / -64.5   -2.5 / -2.5     +5.6 / 0
+   setup WNS at FF (ps)                  \-              +150.9          +137.5          +146.8
+   hold WNS at SS / FF (ps)              \-              +16.5 / +9.5    +15.3 / +10.0   +19.8 / +5.7
+   hold buffers                          0               2,523           2,603           2,603
+   insertion delay at SS / FF (ps)       \-              312.0 / 179.3   326.0 / 188.3   293.0 / 171.0
+   register skew at SS / FF (ps)         \-              38.9 / 31.5     40.2 / 32.5     45.2 / 33.0
+   global-route overflow                 \-              \-              0               \-
+   router violations                     \-              \-              \-              0
+   SLVT share                            0.0%            0.0%            1.2%            1.2%
+   cells                                 44,069          48,171          48,249          48,249
+   cell area (um2)                       6,005.6         6,471.2         6,477.6         6,477.6
+   utilization                           55.5%           57.6%           57.6%           57.6%
+   ====================================  ==============  ==============  ==============  ==============
 
 The hooks' own summary line counts only hold buffers at the core's top
 level (1,926); the table counts those inside the units too. Repair at global
