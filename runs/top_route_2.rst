@@ -52,8 +52,12 @@ them (PSM-0069, 24 unconnected shapes on VDD).
 
 One violation is left, an M4 spacing error between the clock net
 ``delaynet_108_clk`` and a routing blockage at (206.44, 134.22) um. It
-names no supply net, and rerouting it means another pass of the router
-over the whole top, which did not run.
+names no supply net. A reroute round of the ECO (``ECO_ROUNDS = 1``, the
+net's wire destroyed) was tried on a copy of the routed database with 8
+threads. The router worked through the whole die again, at 20 to 23 GB,
+and its first iteration stood at 1,318 violations at 80% after 17
+minutes, no faster than the first route. It was stopped there, and the
+violation stays in the layout.
 
 3 Final figures
 ===============
