@@ -741,7 +741,8 @@ faces the spine. Rows are numbered 1 (north) to 4 (south) at a pitch of
 142.08 um, which leaves 6.0 um channels between the rows. The pitch is the
 core height and 6 um rounded up to 0.192 um, the common step of the M4 and
 M6 tracks, so that the cores' pins stay on the top's tracks. The die is
-455.868 x 562.32 um. Standard cell rows exist only in the spine and stop
+455.868 x 562.41 um, its height rounded up to a whole number of 0.27 um
+rows. Standard cell rows exist only in the spine and stop
 2 um from the cores' port edges. The PLL keep-out is 30 x 30 um, centred on
 the spine and on the channel between rows 3 and 4, with a placement
 blockage and routing blockages on M1 to M7.
