@@ -271,6 +271,7 @@ include flow/snn_array/top.mk
 include flow/checks.mk
 include flow/flat_timing.mk
 include flow/own_checks.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Tests
