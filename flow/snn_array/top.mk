@@ -220,12 +220,21 @@ TOP_LAYOUT       := $(TOP_ROOT)/flow/snn_array/layout.mk
 TOP_CORE_GDS     := $(TOP_CORE_RESULTS)/6_final.gds
 TOP_ORFS_LAYOUT   = $(TOP_ORFS) DESIGN_CONFIG=$(TOP_LAYOUT) TOP_CORE_GDS=$(TOP_CORE_GDS)
 
+# From the views ECO on, the top is timed on the core views that sign-off
+# reads. They are the views it was laid out on, unless the core has been
+# implemented again since (the rebudget) or the top was started on an
+# earlier core stage's views.
+TOP_SIGNOFF_ABSTRACT ?= $(TOP_ROOT)/build/flow/core_abstract
+TOP_SIGNOFF_VIEWS    := $(TOP_SIGNOFF_ABSTRACT)/snn_core.lef $(TOP_SIGNOFF_ABSTRACT)/snn_core_slow.lib \
+    $(TOP_SIGNOFF_ABSTRACT)/snn_core_fast.lib
+TOP_ORFS_SIGNOFF      = $(TOP_ORFS_LAYOUT) TOP_ABSTRACT_DIR=$(TOP_SIGNOFF_ABSTRACT)
+
 TOP_CTS_SCRIPTS   := $(addprefix $(TOP_SCRIPTS)/,top_clock_trunk.tcl top_post_cts.tcl top_clock_balance.tcl \
     top_clock_report.tcl timing_summary.tcl core_rc.tcl top_chain_order.tcl)
 TOP_GRT_SCRIPTS   := $(addprefix $(TOP_SCRIPTS)/,top_post_global_route.tcl timing_summary.tcl)
 TOP_FINAL_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_final_timing.tcl timing_summary.tcl top_rc.tcl)
 
-.PHONY: top-cts top-grt top-route top-route-eco top-final top-gds top-final-image
+.PHONY: top-cts top-grt top-route top-views-eco top-route-eco top-final top-gds top-final-image
 
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.done top-force
 	$(call TOP_HASH,$(TOP_STAMPS)/place.hash $(TOP_LAYOUT) $(TOP_CTS_SCRIPTS) $(TOP_SDC) \
@@ -261,17 +270,40 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
 
 top-route: $(TOP_STAMPS)/route.done
 
+# Views ECO: the routed top is timed on the sign-off views with extracted
+# parasitics, and setup and hold are repaired with the clock network held.
+# The wires of every net whose pins or cells changed are routed again. The
+# core's LEF must not have changed, since its outline and pins are fixed.
+TOP_VIEWS_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_views_eco_extract.tcl top_views_eco.tcl \
+    timing_summary.tcl top_clock_report.tcl)
+TOP_ECO_SETUP_MARGIN  ?= 5
+
+$(TOP_STAMPS)/views_eco.hash: $(TOP_STAMPS)/route.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/route.hash $(TOP_VIEWS_ECO_SCRIPTS) $(TOP_SIGNOFF_VIEWS),$(TOP_ECO_SETUP_MARGIN))
+
+$(TOP_STAMPS)/views_eco.done: $(TOP_STAMPS)/views_eco.hash
+	@cmp -s $(TOP_ABSTRACT)/snn_core.lef $(TOP_SIGNOFF_ABSTRACT)/snn_core.lef \
+	    || { echo "top: the core's LEF differs from the one the top was laid out on"; exit 1; }
+	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_views_eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=5_2_views_extract
+	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_views_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_2_views_eco TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+	@touch $@
+
+top-views-eco: $(TOP_STAMPS)/views_eco.done
+
 # Routing ECO: the wires of the nets in the router's last violations are
 # destroyed and routed again, in rounds, on the routed database.
 TOP_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_route_eco.tcl)
 
-$(TOP_STAMPS)/route_eco.hash: $(TOP_STAMPS)/route.done top-force
-	$(call TOP_HASH,$(TOP_STAMPS)/route.hash $(TOP_ECO_SCRIPTS),)
+$(TOP_STAMPS)/route_eco.hash: $(TOP_STAMPS)/views_eco.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/views_eco.hash $(TOP_ECO_SCRIPTS),)
 
 $(TOP_STAMPS)/route_eco.done: $(TOP_STAMPS)/route_eco.hash
-	$(TOP_ORFS_LAYOUT) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_route_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_2_route_eco
-	$(TOP_ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_route_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_2_route_eco ECO_IN_ODB=$(TOP_RESULTS)/5_2_route_views.odb \
+	    ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_views.rpt
+	$(TOP_ORFS_SIGNOFF) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
 top-route-eco: $(TOP_STAMPS)/route_eco.done
@@ -280,7 +312,7 @@ $(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/route_eco.done top-force
 	$(call TOP_HASH,$(TOP_STAMPS)/route_eco.hash $(TOP_FINAL_SCRIPTS),)
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
-	$(TOP_ORFS_LAYOUT) do-finish
+	$(TOP_ORFS_SIGNOFF) do-finish
 	@touch $@
 
 top-final: $(TOP_STAMPS)/final.done
@@ -290,14 +322,14 @@ $(TOP_STAMPS)/gds.hash: $(TOP_STAMPS)/final.done top-force
 	$(call TOP_HASH,$(TOP_STAMPS)/final.hash $(TOP_CORE_GDS),)
 
 $(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/gds.hash
-	$(TOP_ORFS_LAYOUT) do-gds
+	$(TOP_ORFS_SIGNOFF) do-gds
 	@touch $@
 
 top-gds: $(TOP_STAMPS)/gds.done
 
 # Routed picture for the run records
 top-final-image: $(TOP_STAMPS)/final.done
-	QT_QPA_PLATFORM=offscreen $(TOP_ORFS_LAYOUT) run RUN_SCRIPT=$(TOP_SCRIPTS)/core_image.tcl \
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/core_image.tcl \
 	    RUN_LOG_NAME_STEM=top_image_final IMAGE_STAGE=6_final IMAGE_ROUTED=1
 	convert $(TOP_REPORTS)/6_final.png -resize 800x -colors 64 \
 	    $(TOP_ROOT)/runs/snn_array_route.png

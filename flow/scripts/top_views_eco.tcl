@@ -1,0 +1,120 @@
+# ============================================================================
+# top_views_eco.tcl
+# Timing ECO of the routed top on the cores' sign-off views
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SNN_SCRIPTS)/timing_summary.tcl
+source $::env(SNN_SCRIPTS)/top_clock_report.tcl
+
+# The routed database as the router left it, timed on the views that
+# sign-off reads (TOP_ABSTRACT_DIR of this stage), with the extracted
+# parasitics of the other session for each corner
+load_design 5_2_route_raw.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_views.spef
+}
+set block [ord::get_db_block]
+
+timing_summary views_before
+crossing_summary views_before
+core_summary views_before
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+
+# ----------------------------------------------------------------------------
+# Net signatures
+# ----------------------------------------------------------------------------
+# A net whose pins, cells or cell positions change keeps wires that no
+# longer fit it, so its wires are destroyed and routed again.
+proc net_signatures {block} {
+    set signatures [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The clock network stays as the tree and its balance left it, and only new
+# and resized cells move in legalisation.
+set tree {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            lappend tree $inst
+            break
+        }
+    }
+}
+set before [net_signatures $block]
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+global_route -start_incremental
+foreach inst $tree { $inst setDoNotTouch 1 }
+repair_timing_helper -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+repair_timing_helper -hold
+foreach inst $tree { $inst setDoNotTouch 0 }
+
+set unchanged {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        lappend unchanged $inst
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst $unchanged { $inst setPlacementStatus PLACED }
+
+set after [net_signatures $block]
+set rerouted 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+puts "views_eco: $added cells added, wires of $rerouted nets destroyed"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_views.rpt -verbose 1]
+foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
+                    VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+                    DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+    if {[env_var_exists_and_non_empty $var]} { lappend route_args $flag $::env($var) }
+}
+if {$rerouted || $added} {
+    log_cmd detailed_route {*}$route_args
+    if {[check_antennas]} {
+        repair_antennas
+        log_cmd detailed_route {*}$route_args
+    }
+} else {
+    file copy -force $::env(REPORTS_DIR)/5_route_drc_raw.rpt $::env(REPORTS_DIR)/5_route_drc_views.rpt
+}
+check_antennas -report_file $::env(REPORTS_DIR)/views_eco_antennas.log
+if {![design_is_routed]} { error "views_eco: design has unrouted nets" }
+
+# Estimated on the new wires only, so the figures below are a guide. The
+# final stage extracts again.
+timing_summary views_after_repair
+cell_summary views_after_repair
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_views.odb
