@@ -72,20 +72,19 @@ exception: two copies of the netlist run 400 mission-mode cycles, one
 with ``scan_in`` held low and one with random ``scan_in``, and every flop,
 latch, SRAM output and port must agree in every cycle.
 
-==========================================================  =========  ===============
-Ports                                                       Direction  Maximum delay
-==========================================================  =========  ===============
-``evt_valid``, ``evt_marker``, ``evt_data[303:0]``          input      533 ps
-``evt_credit``                                              output     533 ps
-``spk_credit``                                              input      533 ps
-``spk_valid``, ``spk_marker``, ``spk_data[303:0]``          output     533 ps
-``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,    input      533 ps
-``cfg_wstrb``
-``cfg_ack``, ``cfg_err``, ``cfg_rdata[31:0]``               output     533 ps
-``rst_n``                                                   input      533 ps
-``scan_in[1:0]``                                            input      533 ps
-``scan_out[1:0]``                                           output     533 ps
-==========================================================  =========  ===============
+======================================================================  =========  ===============
+Ports                                                                   Direction  Maximum delay
+======================================================================  =========  ===============
+``evt_valid``, ``evt_marker``, ``evt_data[303:0]``                      input      533 ps
+``evt_credit``                                                          output     533 ps
+``spk_credit``                                                          input      533 ps
+``spk_valid``, ``spk_marker``, ``spk_data[303:0]``                      output     533 ps
+``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_wstrb``  input      533 ps
+``cfg_ack``, ``cfg_err``, ``cfg_rdata[31:0]``                           output     533 ps
+``rst_n``                                                               input      533 ps
+``scan_in[1:0]``                                                        input      533 ps
+``scan_out[1:0]``                                                       output     533 ps
+======================================================================  =========  ===============
 
 2.3 Scan Shift
 --------------

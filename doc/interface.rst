@@ -123,17 +123,20 @@ below.
 
 .. table:: Event input handshake
 
-   ==========================================  ==========================================================
-   state                                       ``evt_in_ready``
-   ==========================================  ==========================================================
-   S0 takes a packet in every cycle            high in every cycle, so one packet is taken a cycle
-   S0 stops taking, because S1 waits for       at most two more packets are taken, and it is low from the
-   credits or a register read waits for the    cycle after the second until the cycle after the one in
-   label table                                 which the older entry moves into S0
-   one entry full, S0 stopped, no packet       can alternate between high and low, and no packet is
-   offered                                     lost or taken twice
-   core domain in reset                        low (section 8)
-   ==========================================  ==========================================================
+   +--------------------------------------------+------------------------------------------------------------+
+   | state                                      | ``evt_in_ready``                                           |
+   +============================================+============================================================+
+   | S0 takes a packet in every cycle           | high in every cycle, so one packet is taken a cycle        |
+   +--------------------------------------------+------------------------------------------------------------+
+   | S0 stops taking, because S1 waits for      | at most two more packets are taken, and it is low from the |
+   | credits or a register read waits for the   | cycle after the second until the cycle after the one in    |
+   | label table                                | which the older entry moves into S0                        |
+   +--------------------------------------------+------------------------------------------------------------+
+   | one entry full, S0 stopped, no packet      | can alternate between high and low, and no packet is       |
+   | offered                                    | lost or taken twice                                        |
+   +--------------------------------------------+------------------------------------------------------------+
+   | core domain in reset                       | low (section 8)                                            |
+   +--------------------------------------------+------------------------------------------------------------+
 
 The event path has the stages listed below. A packet taken on ``evt_in`` at
 one clock edge is loaded into S0 at the next edge at the earliest. A packet
@@ -258,15 +261,14 @@ routed layout can move a few flops between chains.
 
 .. table:: Scan chain lengths
 
-   ====================  ==========  ===========  ==========  =========
-   chains                top flops   core flops   total       inverted
-   ====================  ==========  ===========  ==========  =========
-   0                     1,006       2,986        3,992       no
-   1, 3, 5, 7, 9, 11,    895         2,985        3,880       no
-   13, 15
-   2, 4, 8, 10, 12       894         2,986        3,880       no
-   6, 14                 895         2,986        3,881       yes
-   ====================  ==========  ===========  ==========  =========
+   =========================  ==========  ===========  ==========  =========
+   chains                     top flops   core flops   total       inverted
+   =========================  ==========  ===========  ==========  =========
+   0                          1,006       2,986        3,992       no
+   1, 3, 5, 7, 9, 11, 13, 15  895         2,985        3,880       no
+   2, 4, 8, 10, 12            894         2,986        3,880       no
+   6, 14                      895         2,986        3,881       yes
+   =========================  ==========  ===========  ==========  =========
 
 4 Top registers
 ===============
@@ -413,29 +415,29 @@ writes.
 
 .. table:: Core registers and memories
 
-   ===================  ============  ======  =========  ==================================================
-   word address         name          access  reset      fields
-   ===================  ============  ======  =========  ==================================================
-   8L + 0               LAYER_INPUT   RW      0          [15:0] input label base, [22:16] groups,
-                                                         [31] enable
-   8L + 1               LAYER_WEIGHT  RW      0          [8:0] weight base
-   8L + 2               LAYER_OUTPUT  RW      0          [6:0] row base, [15:8] rows (0 to 128)
-   8L + 3               LAYER_LABEL   RW      0          [15:0] output label base
-   8L + 4               LAYER_FIRE    RW      0          [14:0] threshold, [19:16] leak shift,
-                                                         [27:24] output shift
-   0x020                CORE_STATUS   RO      0          [7:0] markers processed (wrapping),
-                                                         [15:8] unmatched packets (saturating),
-                                                         [16] datapath busy
-   0x021                CORE_UPDATES  W-clr   0          synaptic updates applied (wrapping)
-   0x022                CORE_CYCLES   RO      0          cycles since the core domain left reset
-                                                         (wrapping)
-   0x023                CORE_LAST     RO      \-         CORE_CYCLES in the cycle of the latest
-                                                         packet update
-   0x800 + 4m + w       MEMBRANE      RW      not reset  row m (0 to 127), word w (0 to 3):
-                                                         [15:0] neuron 8m+2w, [31:16] neuron 8m+2w+1
-   0x1000 + 1024l       WEIGHT        RW      not reset  lane l (0 to 3), row a (0 to 511), half h:
-   + 2a + h                                              byte b is the weight to neuron 4h+b
-   ===================  ============  ======  =========  ==================================================
+   =======================  ============  ======  =========  ==================================================
+   word address             name          access  reset      fields
+   =======================  ============  ======  =========  ==================================================
+   8L + 0                   LAYER_INPUT   RW      0          [15:0] input label base, [22:16] groups,
+                                                             [31] enable
+   8L + 1                   LAYER_WEIGHT  RW      0          [8:0] weight base
+   8L + 2                   LAYER_OUTPUT  RW      0          [6:0] row base, [15:8] rows (0 to 128)
+   8L + 3                   LAYER_LABEL   RW      0          [15:0] output label base
+   8L + 4                   LAYER_FIRE    RW      0          [14:0] threshold, [19:16] leak shift,
+                                                             [27:24] output shift
+   0x020                    CORE_STATUS   RO      0          [7:0] markers processed (wrapping),
+                                                             [15:8] unmatched packets (saturating),
+                                                             [16] datapath busy
+   0x021                    CORE_UPDATES  W-clr   0          synaptic updates applied (wrapping)
+   0x022                    CORE_CYCLES   RO      0          cycles since the core domain left reset
+                                                             (wrapping)
+   0x023                    CORE_LAST     RO      \-         CORE_CYCLES in the cycle of the latest
+                                                             packet update
+   0x800 + 4m + w           MEMBRANE      RW      not reset  row m (0 to 127), word w (0 to 3):
+                                                             [15:0] neuron 8m+2w, [31:16] neuron 8m+2w+1
+   0x1000 + 1024l + 2a + h  WEIGHT        RW      not reset  lane l (0 to 3), row a (0 to 511), half h:
+                                                             byte b is the weight to neuron 4h+b
+   =======================  ============  ======  =========  ==================================================
 
 Every other word address, including ``8L + 5`` to ``8L + 7``, is answered
 with ``cfg_err`` and changes nothing. CORE_CYCLES reads 0 in the first cycle
@@ -480,49 +482,63 @@ resource is listed below.
 
 .. table:: Ordering and conflicts
 
-   ========================================  ==========================================================
-   case                                      outcome
-   ========================================  ==========================================================
-   AXI4-Lite write and read of one core      Both need the core and the write goes first, so the read
-   address taken in the same cycle           returns the value after the write (the old value when the
-                                             write was refused).
-   write and read both needing a core        One core access is outstanding at a time. The older
-                                             access goes first, and a tie goes to the write.
-   top register access while a core          Answered at once, unless its channel holds the core
-   access is outstanding                     access. A STATUS read waits only behind a core read.
-   CORE_STATUS or counter read while         Waits for the outstanding core access on either channel,
-   another core access is outstanding        and is then answered at once by the core.
-   descriptor or memory access during        Taken when the datapath is idle. The core pops nothing
-   traffic                                   while the access is pending. Packets popped before it use
-                                             the old values and packets popped after it the new ones.
-                                             Packets for that core collect in its FIFO and, once its
-                                             credits run out, wait in S1.
-   consecutive updates of one membrane row   Each step adds its lane sum once, in step order, to the
-                                             result of the step before, through the forward path of
-                                             stage U. Nothing stalls, also from one packet to the next.
-   marker behind packet updates              The fire sweep starts after all updates of the earlier
-                                             packets have been written.
-   label matched by two table entries        The entry with the lowest index wins.
-   packet matched by two enabled layers      The layer with the lowest index wins.
-   label-table write while packets are       A packet looked up after the cycle of the write sees the
-   looked up                                 new entry. Between the two writes of one entry a packet can
-                                             see a mix, which software avoids by clearing valid first.
-   packet in S1 with cores short of          The packet waits in S1 until every core in its mask holds
-   credits                                   a credit. Packets behind it keep their order.
-   two inputs of a merge node with spike     The node serves its inputs in round-robin order.
-   packets
-   marker at one input of a merge node       The node takes nothing more from that input and serves the
-                                             other one until it also shows a marker, then takes both
-                                             and passes one. Order within one core is kept, and order
-                                             across cores is free.
-   core access while ``spk_out`` is blocked  A descriptor or memory access waits, because the sweep
-                                             stops on a full output FIFO. Top registers are answered at
-                                             once. The access completes when ``spk_out`` moves again,
-                                             and the integration rules (section 7) require the fabric
-                                             to let it move.
-   access after ``aresetn`` while the        Not handed on until the abandoned access has completed,
-   abandoned core access still waits         also for a top register.
-   ========================================  ==========================================================
+   +------------------------------------------+-------------------------------------------------------------+
+   | case                                     | outcome                                                     |
+   +==========================================+=============================================================+
+   | AXI4-Lite write and read of one core     | Both need the core and the write goes first, so the read    |
+   | address taken in the same cycle          | returns the value after the write (the old value when the   |
+   |                                          | write was refused).                                         |
+   +------------------------------------------+-------------------------------------------------------------+
+   | write and read both needing a core       | One core access is outstanding at a time. The older         |
+   |                                          | access goes first, and a tie goes to the write.             |
+   +------------------------------------------+-------------------------------------------------------------+
+   | top register access while a core         | Answered at once, unless its channel holds the core         |
+   | access is outstanding                    | access. A STATUS read waits only behind a core read.        |
+   +------------------------------------------+-------------------------------------------------------------+
+   | CORE_STATUS or counter read while        | Waits for the outstanding core access on either channel,    |
+   | another core access is outstanding       | and is then answered at once by the core.                   |
+   +------------------------------------------+-------------------------------------------------------------+
+   | descriptor or memory access during       | Taken when the datapath is idle. The core pops nothing      |
+   | traffic                                  | while the access is pending. Packets popped before it use   |
+   |                                          | the old values and packets popped after it the new ones.    |
+   |                                          | Packets for that core collect in its FIFO and, once its     |
+   |                                          | credits run out, wait in S1.                                |
+   +------------------------------------------+-------------------------------------------------------------+
+   | consecutive updates of one membrane row  | Each step adds its lane sum once, in step order, to the     |
+   |                                          | result of the step before, through the forward path of      |
+   |                                          | stage U. Nothing stalls, also from one packet to the next.  |
+   +------------------------------------------+-------------------------------------------------------------+
+   | marker behind packet updates             | The fire sweep starts after all updates of the earlier      |
+   |                                          | packets have been written.                                  |
+   +------------------------------------------+-------------------------------------------------------------+
+   | label matched by two table entries       | The entry with the lowest index wins.                       |
+   +------------------------------------------+-------------------------------------------------------------+
+   | packet matched by two enabled layers     | The layer with the lowest index wins.                       |
+   +------------------------------------------+-------------------------------------------------------------+
+   | label-table write while packets are      | A packet looked up after the cycle of the write sees the    |
+   | looked up                                | new entry. Between the two writes of one entry a packet can |
+   |                                          | see a mix, which software avoids by clearing valid first.   |
+   +------------------------------------------+-------------------------------------------------------------+
+   | packet in S1 with cores short of         | The packet waits in S1 until every core in its mask holds   |
+   | credits                                  | a credit. Packets behind it keep their order.               |
+   +------------------------------------------+-------------------------------------------------------------+
+   | two inputs of a merge node with spike    | The node serves its inputs in round-robin order.            |
+   | packets                                  |                                                             |
+   +------------------------------------------+-------------------------------------------------------------+
+   | marker at one input of a merge node      | The node takes nothing more from that input and serves the  |
+   |                                          | other one until it also shows a marker, then takes both     |
+   |                                          | and passes one. Order within one core is kept, and order    |
+   |                                          | across cores is free.                                       |
+   +------------------------------------------+-------------------------------------------------------------+
+   | core access while ``spk_out`` is blocked | A descriptor or memory access waits, because the sweep      |
+   |                                          | stops on a full output FIFO. Top registers are answered at  |
+   |                                          | once. The access completes when ``spk_out`` moves again,    |
+   |                                          | and the integration rules (section 7) require the fabric    |
+   |                                          | to let it move.                                             |
+   +------------------------------------------+-------------------------------------------------------------+
+   | access after ``aresetn`` while the       | Not handed on until the abandoned access has completed,     |
+   | abandoned core access still waits        | also for a top register.                                    |
+   +------------------------------------------+-------------------------------------------------------------+
 
 7 Integration rules
 ===================
@@ -558,32 +574,39 @@ The outcome of each reset asserted alone in mid-traffic is listed below.
 
 .. table:: Reset outcomes
 
-   ===============================  ====================================  ====================================
-   state                            ``rst_n`` alone                       ``aresetn`` alone
-   ===============================  ====================================  ====================================
-   packets in the input buffer,     discarded                             unchanged
-   spine, FIFOs, pipelines and
-   merge
-   ``evt_in_ready``,                low from the first cycle in which     unchanged
-   ``spk_out_valid``                ``rst_n`` reads low until 4 cycles
-                                    after release
-   descriptors, label table,        cleared, so every layer and entry is  unchanged
-   counters                         disabled
-   input credits in                 set to 4                              unchanged
-   ``event_ingress``
-   output credits of each core      set to 2                              unchanged
-   AXI4-Lite channels               ready outputs low from the first      reset, with no response pending
-                                    ``aclk`` cycle after an ``aclk``      and the ready outputs low
-                                    edge samples ``rst_n`` low until the
-                                    core domain leaves reset, so no
-                                    transfer is taken in its reset
-   access handed to the core        answered with SLVERR                  completes in the core domain (a
-   domain and not yet answered                                            write takes effect), and its
-                                                                          answer is discarded
-   next AXI4-Lite access            taken in the first cycle in which     taken in the first ``aclk`` cycle
-                                    the port shows ready, and handled     after release, and handed on once
-                                    as usual                              the abandoned access has finished
-   ===============================  ====================================  ====================================
+   +---------------------------------+--------------------------------------+--------------------------------------+
+   | state                           | ``rst_n`` alone                      | ``aresetn`` alone                    |
+   +=================================+======================================+======================================+
+   | packets in the input buffer,    | discarded                            | unchanged                            |
+   | spine, FIFOs, pipelines and     |                                      |                                      |
+   | merge                           |                                      |                                      |
+   +---------------------------------+--------------------------------------+--------------------------------------+
+   | ``evt_in_ready``,               | low from the first cycle in which    | unchanged                            |
+   | ``spk_out_valid``               | ``rst_n`` reads low until 4 cycles   |                                      |
+   |                                 | after release                        |                                      |
+   +---------------------------------+--------------------------------------+--------------------------------------+
+   | descriptors, label table,       | cleared, so every layer and entry is | unchanged                            |
+   | counters                        | disabled                             |                                      |
+   +---------------------------------+--------------------------------------+--------------------------------------+
+   | input credits in                | set to 4                             | unchanged                            |
+   | ``event_ingress``               |                                      |                                      |
+   +---------------------------------+--------------------------------------+--------------------------------------+
+   | output credits of each core     | set to 2                             | unchanged                            |
+   +---------------------------------+--------------------------------------+--------------------------------------+
+   | AXI4-Lite channels              | ready outputs low from the first     | reset, with no response pending      |
+   |                                 | ``aclk`` cycle after an ``aclk``     | and the ready outputs low            |
+   |                                 | edge samples ``rst_n`` low until the |                                      |
+   |                                 | core domain leaves reset, so no      |                                      |
+   |                                 | transfer is taken in its reset       |                                      |
+   +---------------------------------+--------------------------------------+--------------------------------------+
+   | access handed to the core       | answered with SLVERR                 | completes in the core domain (a      |
+   | domain and not yet answered     |                                      | write takes effect), and its         |
+   |                                 |                                      | answer is discarded                  |
+   +---------------------------------+--------------------------------------+--------------------------------------+
+   | next AXI4-Lite access           | taken in the first cycle in which    | taken in the first ``aclk`` cycle    |
+   |                                 | the port shows ready, and handled    | after release, and handed on once    |
+   |                                 | as usual                             | the abandoned access has finished    |
+   +---------------------------------+--------------------------------------+--------------------------------------+
 
 When ``aresetn`` is asserted alone, the request level of the handshake falls
 before its answer arrives. ``array_regs``, which only ``rst_n`` resets, marks

@@ -116,27 +116,32 @@ contents (weights and membranes) are never cleared by a reset.
 
 .. table:: Reset outcomes
 
-   ================================  ===================================  ===================================
-   state                             ``rst_n`` alone                      ``aresetn`` alone
-   ================================  ===================================  ===================================
-   packets in the input buffer,      discarded                            unchanged
-   spine, FIFOs, pipelines and
-   merge
-   ``evt_in_ready``,                 low from the first cycle that the    unchanged
-   ``spk_out_valid``                 port reads low until 4 cycles after
-                                     release
-   descriptors, label table,         reset to zero (every layer and       unchanged
-   counters, credits                 entry disabled); input credits to
-                                     4, output credits to 2
-   AXI4-Lite channels                accept no transfer while the core    reset: no response pending,
-                                     domain is in reset                   ready outputs low during reset
-   transaction handed to the         answered with SLVERR                 completes in the core domain
-   core domain, not yet answered                                          (a write takes effect); its
-                                                                          answer is discarded
-   next AXI transaction after        accepted in the first cycle that     accepted in the first ``aclk``
-   the reset                         the port shows ready; normal         cycle after release; waits for
-                                                                          the abandoned one to finish
-   ================================  ===================================  ===================================
+   +----------------------------------+-------------------------------------+-------------------------------------+
+   | state                            | ``rst_n`` alone                     | ``aresetn`` alone                   |
+   +==================================+=====================================+=====================================+
+   | packets in the input buffer,     | discarded                           | unchanged                           |
+   | spine, FIFOs, pipelines and      |                                     |                                     |
+   | merge                            |                                     |                                     |
+   +----------------------------------+-------------------------------------+-------------------------------------+
+   | ``evt_in_ready``,                | low from the first cycle that the   | unchanged                           |
+   | ``spk_out_valid``                | port reads low until 4 cycles after |                                     |
+   |                                  | release                             |                                     |
+   +----------------------------------+-------------------------------------+-------------------------------------+
+   | descriptors, label table,        | reset to zero (every layer and      | unchanged                           |
+   | counters, credits                | entry disabled); input credits to   |                                     |
+   |                                  | 4, output credits to 2              |                                     |
+   +----------------------------------+-------------------------------------+-------------------------------------+
+   | AXI4-Lite channels               | accept no transfer while the core   | reset: no response pending,         |
+   |                                  | domain is in reset                  | ready outputs low during reset      |
+   +----------------------------------+-------------------------------------+-------------------------------------+
+   | transaction handed to the        | answered with SLVERR                | completes in the core domain        |
+   | core domain, not yet answered    |                                     | (a write takes effect); its         |
+   |                                  |                                     | answer is discarded                 |
+   +----------------------------------+-------------------------------------+-------------------------------------+
+   | next AXI transaction after       | accepted in the first cycle that    | accepted in the first ``aclk``      |
+   | the reset                        | the port shows ready; normal        | cycle after release; waits for      |
+   |                                  |                                     | the abandoned one to finish         |
+   +----------------------------------+-------------------------------------+-------------------------------------+
 
 Every clock gate of a register bank with a reset value is enabled while the
 core-domain reset is asserted, so the synchronous reset reaches the bank.
@@ -533,24 +538,24 @@ listed below. Layer L (0 to 3) has its descriptor at ``8L + k``.
 
 .. table:: Core address map
 
-   ===================  ==============  ======  ======================================================
-   word address         name            access  content
-   ===================  ==============  ======  ======================================================
-   8L + 0               LAYER_INPUT     RW      [15:0] input label base, [22:16] groups, [31] enable
-   8L + 1               LAYER_WEIGHT    RW      [8:0] weight base
-   8L + 2               LAYER_OUTPUT    RW      [6:0] row base, [15:8] rows (0 to 128)
-   8L + 3               LAYER_LABEL     RW      [15:0] output label base
-   8L + 4               LAYER_FIRE      RW      [14:0] threshold, [19:16] leak shift, [27:24] output shift
-   0x020                CORE_STATUS     RO      [7:0] markers processed (wrapping), [15:8] unmatched
-                                                packets (saturating), [16] datapath busy
-   0x021                CORE_UPDATES    W-clr   synaptic updates applied (wrapping); any write clears
-   0x022                CORE_CYCLES     RO      cycles since the core domain left reset (wrapping)
-   0x023                CORE_LAST       RO      CORE_CYCLES in the cycle of the latest packet update
-   0x800 + 4m + w       MEMBRANE        RW      row m (0 to 127), word w: [15:0] neuron 8m+2w,
-                                                [31:16] neuron 8m+2w+1
-   0x1000 + 1024l       WEIGHT          RW      lane l, row a (0 to 511), half h: byte b is weight
-   + 2a + h                                     to neuron 4h+b
-   ===================  ==============  ======  ======================================================
+   =======================  ==============  ======  ======================================================
+   word address             name            access  content
+   =======================  ==============  ======  ======================================================
+   8L + 0                   LAYER_INPUT     RW      [15:0] input label base, [22:16] groups, [31] enable
+   8L + 1                   LAYER_WEIGHT    RW      [8:0] weight base
+   8L + 2                   LAYER_OUTPUT    RW      [6:0] row base, [15:8] rows (0 to 128)
+   8L + 3                   LAYER_LABEL     RW      [15:0] output label base
+   8L + 4                   LAYER_FIRE      RW      [14:0] threshold, [19:16] leak shift, [27:24] output shift
+   0x020                    CORE_STATUS     RO      [7:0] markers processed (wrapping), [15:8] unmatched
+                                                    packets (saturating), [16] datapath busy
+   0x021                    CORE_UPDATES    W-clr   synaptic updates applied (wrapping); any write clears
+   0x022                    CORE_CYCLES     RO      cycles since the core domain left reset (wrapping)
+   0x023                    CORE_LAST       RO      CORE_CYCLES in the cycle of the latest packet update
+   0x800 + 4m + w           MEMBRANE        RW      row m (0 to 127), word w: [15:0] neuron 8m+2w,
+                                                    [31:16] neuron 8m+2w+1
+   0x1000 + 1024l + 2a + h  WEIGHT          RW      lane l, row a (0 to 511), half h: byte b is weight
+                                                    to neuron 4h+b
+   =======================  ==============  ======  ======================================================
 
 Unused bits read as zero and ignore writes. Read-only and W-clr registers
 behave as at the top (section 4.4). Every other address, including 8L + 5 to
@@ -1051,21 +1056,19 @@ builder otherwise moves a tap's driver to the root of the tree below it.
 
 .. table:: Trunk cells and rules
 
-   ============================  ====================================
-   item                          value
-   ============================  ====================================
-   trunk, branch and tap cells   ``BUFx12f_ASAP7_75t_SL``
-   greatest distance between     200 um
-   trunk buffers
-   routing rule                  width 2x, spacing 2x, M2 to M7
-   layers of non-leaf clock      M6 and M7
-   nets
-   distance from keep-outs       5 um
-   tree buffers                  ``BUFx12_ASAP7_75t_L``
-   delay cells, ``clk``          ``BUFx4_ASAP7_75t_L``, about 27 ps at SS
-   delay cells, ``aclk`` root    ``BUFx4_ASAP7_75t_SL``, 20.1 ps at SS,
-                                 13.1 ps at FF
-   ============================  ====================================
+   =======================================  ====================================
+   item                                     value
+   =======================================  ====================================
+   trunk, branch and tap cells              ``BUFx12f_ASAP7_75t_SL``
+   greatest distance between trunk buffers  200 um
+   routing rule                             width 2x, spacing 2x, M2 to M7
+   layers of non-leaf clock nets            M6 and M7
+   distance from keep-outs                  5 um
+   tree buffers                             ``BUFx12_ASAP7_75t_L``
+   delay cells, ``clk``                     ``BUFx4_ASAP7_75t_L``, about 27 ps at SS
+   delay cells, ``aclk`` root               ``BUFx4_ASAP7_75t_SL``, 20.1 ps at SS,
+                                            13.1 ps at FF
+   =======================================  ====================================
 
 The trunk's geometry follows from the rows of cores, as listed below for
 the first routed outline of the top, on which the structure was tried, and
