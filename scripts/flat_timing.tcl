@@ -355,6 +355,117 @@ close $port_table
 step ports
 
 # ----------------------------------------------------------------------------
+# Boundary arrivals
+# ----------------------------------------------------------------------------
+# A core pin is hierarchical and has no timing vertex. An input is read at
+# the cells it drives inside the core, and an output at the top's loads less
+# the wire from the core's driver, because that driver may also feed cells
+# inside the core. The boundary net thus counts to the top. Only paths that
+# end in a check count.
+sta::find_requireds
+
+proc finite {value} {
+    expr {[string is double -strict $value] && abs($value) < 1e20}
+}
+
+# Transition, arrival and required time (ps) of the checked paths at a pin
+proc checked_paths {pin min_max} {
+    set found {}
+    foreach vertex [$pin vertices] {
+        foreach rf {rise fall} {
+            set iterator [$vertex path_iterator $rf $min_max]
+            while {[$iterator has_next]} {
+                set path [$iterator next]
+                set required [get_property $path required]
+                if {[finite $required]} { lappend found [list $rf [get_property $path arrival] $required] }
+            }
+            $iterator finish
+        }
+    }
+    return $found
+}
+
+# Arrivals at an input pin, or required times at an output pin, for setup
+# (max) and hold (min)
+proc boundary_times {pin site direction} {
+    set inside {}
+    set outside {}
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set each [$iterator next]
+        if {[$each is_hierarchical]} continue
+        if {[string match $site/* [get_full_name $each]]} { lappend inside $each } else { lappend outside $each }
+    }
+    $iterator finish
+
+    set times {max {} min {}}
+    foreach min_max {max min} {
+        if {$direction eq "in"} {
+            foreach load $inside {
+                if {![$load is_load]} continue
+                foreach path [checked_paths $load $min_max] { dict lappend times $min_max [lindex $path 1] }
+            }
+            continue
+        }
+        foreach driver $inside {
+            if {![$driver is_driver]} continue
+            foreach load $outside {
+                if {![$load is_load]} continue
+                foreach path [checked_paths $load $min_max] {
+                    lassign $path rf arrival required
+                    set wire_end [get_property $load arrival_${min_max}_$rf]
+                    set wire_start [get_property $driver arrival_${min_max}_$rf]
+                    if {![finite $wire_end] || ![finite $wire_start]} continue
+                    dict lappend times $min_max [expr {$required - ($wire_end - $wire_start)}]
+                }
+            }
+        }
+    }
+    return $times
+}
+
+# Worst figure over a group: the latest and earliest arrival at inputs, the
+# earliest setup and latest hold required time at outputs
+set boundary_table [open $out/boundary.csv w]
+puts $boundary_table "mode,corner,group,direction,site,period_ps,site_clock_ps,late_arrival_ps,early_arrival_ps,setup_required_ps,hold_required_ps,setup_pin,hold_pin"
+set period [get_property [get_clocks clk] period]
+foreach {group direction patterns} $groups {
+    foreach site $sites {
+        set worst {max {} min {}}
+        foreach pin [get_pins [lmap port $patterns { string cat $site/ $port }]] {
+            set times [boundary_times $pin $site $direction]
+            foreach min_max {max min} {
+                if {![llength [dict get $times $min_max]]} continue
+                set larger [expr {($direction eq "in") == ($min_max eq "max")}]
+                set value [tcl::mathfunc::[expr {$larger ? "max" : "min"}] {*}[dict get $times $min_max]]
+                set held [dict get $worst $min_max]
+                if {$held eq "" || ($larger ? $value > [lindex $held 0] : $value < [lindex $held 0])} {
+                    dict set worst $min_max [list $value [get_full_name $pin]]
+                }
+            }
+        }
+
+        set cells {}
+        set pins {}
+        foreach min_max {max min} {
+            set check [expr {$min_max eq "max" ? "setup" : "hold"}]
+            lassign [dict get $worst $min_max] value worst_pin
+            if {$value eq "" && "$mode,$group,$direction,$min_max" ni $unchecked} {
+                set what [expr {$direction eq "in" ? "arrival" : "required time"}]
+                fail "no $check $what at the $group $direction pins of $site"
+            }
+            lappend cells [expr {$value eq "" ? "" : [format %.1f [expr {$value - $site_mean($site)}]]}]
+            lappend pins $worst_pin
+        }
+        if {$direction eq "in"} { lappend cells {} {} } else { set cells [list {} {} {*}$cells] }
+        puts $boundary_table [join [list $mode $corner $group $direction $site [format %.1f $period] \
+            [format %.1f $site_mean($site)] {*}$cells {*}$pins] ,]
+    }
+}
+close $boundary_table
+step boundary
+
+# ----------------------------------------------------------------------------
 # Worst paths by kind
 # ----------------------------------------------------------------------------
 set core_cells {}
