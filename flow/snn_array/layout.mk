@@ -59,7 +59,7 @@ export TNS_END_PERCENT        = 5
 # SNN_CLOCK_TARGET_PCT of its registers are short of them, then each clock
 # gate and leaf buffer. A step is the delay of one delay cell. A run on an
 # older core abstract gives that core's latency on the command line.
-export SNN_CORE_CLOCK_LATENCY ?= slow 256 fast 159
+export SNN_CORE_CLOCK_LATENCY ?= slow 261 fast 162
 export SNN_CLOCK_TARGET_PCT   = 0.85
 export SNN_CLOCK_DELAY_CELL   = BUFx4_ASAP7_75t_L
 export SNN_CLOCK_DELAY_STEP   = 22
