@@ -92,7 +92,7 @@ GRT_INPUTS       := $(CORE_LAYOUT) $(addprefix flow/scripts/, \
     post_global_route.tcl membrane_loop.tcl timing_summary.tcl core_rc.tcl)
 ROUTE_INPUTS     := $(CORE_LAYOUT)
 ECO_INPUTS       := $(CORE_LAYOUT) $(addprefix flow/scripts/,core_eco_extract.tcl core_timing_eco.tcl \
-    timing_summary.tcl core_rc.tcl)
+    core_electrical_eco.tcl eco_swaps.tcl timing_summary.tcl core_rc.tcl)
 FINAL_INPUTS     := $(CORE_LAYOUT) $(addprefix flow/scripts/,final_timing.tcl timing_summary.tcl core_rc.tcl)
 GDS_INPUTS       := $(CORE_LAYOUT)
 
@@ -154,16 +154,27 @@ $(CORE_STAMPS)/route.done: $(CORE_STAMPS)/route.hash
 	cp $(CORE_RESULTS)/5_route.odb $(CORE_RESULTS)/5_route_raw.odb
 	touch $@
 
-# Setup ECO on the routed database. It reads the route stage's result, kept
-# as 5_route_raw.odb, and writes 5_route.odb for the final report.
+# Setup and slew ECO on the routed database. It reads the route stage's
+# result, kept as 5_route_raw.odb, and writes 5_route.odb for the final
+# report. Slew limits (ps): data nets are held below sign-off's 320 ps with
+# margin, and register clock pins to sign-off's 60 ps at SS, which covers its
+# TT check.
 CORE_ECO_SETUP_MARGIN ?= 5
+CORE_ECO_SLEW_LIMIT   ?= 300
+CORE_ECO_CLOCK_SLEW   ?= 60
+CORE_ECO_HOLD_MARGIN  ?= 5
 
 $(CORE_STAMPS)/eco.hash: $(CORE_STAMPS)/route.done FORCE
-	$(call refresh_hash,$@,$(ECO_INPUTS) $(CORE_STAMPS)/route.hash,$(CORE_SETTINGS) $(CORE_ECO_SETUP_MARGIN),$(CORE_RESULTS)/5_route.odb)
+	$(call refresh_hash,$@,$(ECO_INPUTS) $(CORE_STAMPS)/route.hash,$(CORE_SETTINGS) $(CORE_ECO_SETUP_MARGIN) \
+	    $(CORE_ECO_SLEW_LIMIT) $(CORE_ECO_CLOCK_SLEW) $(CORE_ECO_HOLD_MARGIN),$(CORE_RESULTS)/5_route.odb)
 
 $(CORE_STAMPS)/eco.done: $(CORE_STAMPS)/eco.hash
 	$(CORE_ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/core_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(CORE_ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/core_timing_eco.tcl RUN_LOG_NAME_STEM=5_4_timing_eco \
+	    CORE_ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN)
+	$(CORE_ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/core_electrical_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_electrical_eco SNN_ECO_SLEW_LIMIT=$(CORE_ECO_SLEW_LIMIT) \
+	    SNN_CLOCK_SLEW_LIMIT=$(CORE_ECO_CLOCK_SLEW) SNN_ECO_HOLD_MARGIN=$(CORE_ECO_HOLD_MARGIN) \
 	    CORE_ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN)
 	touch $@
 

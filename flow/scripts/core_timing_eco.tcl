@@ -20,41 +20,8 @@ timing_summary eco_before
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Cells on the failing paths move to SLVT, whose cells have the same
-# footprint and pin shapes, so every wire stays as routed and no routing is
-# redone. repair_timing's own threshold-voltage move crashed here
-# (VTSwapSpeedMove, segmentation fault), so the swap is made directly.
-proc slvt_master {master} {
-    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} { return "" }
-    set faster [[ord::get_db] findMaster ${stem}SL]
-    return [expr {$faster eq "NULL" ? "" : $faster}]
-}
-
-set margin  $::env(CORE_ECO_SETUP_MARGIN)
-set swaps   0
-set swapped [dict create]
-for {set round 1} {$round <= 10} {incr round} {
-    set path_ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 \
-        -endpoint_path_count 1 -sort_by_slack]
-    if {![llength $path_ends]} break
-    set moved 0
-    foreach path_end $path_ends {
-        foreach point [get_property $path_end points] {
-            set pin [get_property $point pin]
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-            set faster [slvt_master [$inst getMaster]]
-            if {$faster eq ""} continue
-            $inst swapMaster $faster
-            dict set swapped [$inst getName] [$faster getName]
-            incr moved
-        }
-    }
-    puts "core_timing_eco: round $round, [llength $path_ends] endpoints under $margin ps, $moved cells to SLVT"
-    incr swaps $moved
-    if {!$moved} break
-}
-puts "core_timing_eco: $swaps cells moved to SLVT"
+source $::env(SNN_SCRIPTS)/eco_swaps.tcl
+set swapped [swap_failing_paths $::env(CORE_ECO_SETUP_MARGIN) core_timing_eco]
 
 timing_summary eco_after
 cell_summary eco_after

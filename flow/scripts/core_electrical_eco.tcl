@@ -1,0 +1,175 @@
+# ============================================================================
+# core_electrical_eco.tcl
+# Slew ECO on the routed core after the setup swaps
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SNN_SCRIPTS)/timing_summary.tcl
+source $::env(SNN_SCRIPTS)/eco_swaps.tcl
+
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
+}
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Largest slew at a pin over both corners and edges (ps)
+proc pin_slew {pin} {
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+# A net whose pins, cells or cell positions change keeps wires that no
+# longer fit it.
+proc net_signatures {block} {
+    set signatures [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+set before [net_signatures $block]
+
+# ----------------------------------------------------------------------------
+# Data nets
+# ----------------------------------------------------------------------------
+# A driver whose loads see more than SNN_ECO_SLEW_LIMIT moves to SLVT.
+# Sign-off's extraction read up to 10 ps more than the flow's on such nets.
+set limit $::env(SNN_ECO_SLEW_LIMIT)
+set drivers [dict create]
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+    set slew [pin_slew $pin]
+    if {$slew <= $limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set name [[$iterm getInst] getName]
+        if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} { dict set drivers $name $slew }
+    }
+}
+set swapped 0
+dict for {name slew} $drivers {
+    set driver [$block findInst $name]
+    if {[[$driver getMaster] isBlock]} continue
+    set faster [slvt_master [$driver getMaster]]
+    if {$faster eq ""} {
+        puts [format "core_electrical_eco: driver %s (%.1f ps at a load) has no SLVT twin" $name $slew]
+        continue
+    }
+    puts [format "core_electrical_eco: driver %s (%.1f ps at a load) to %s" $name $slew [$faster getName]]
+    $driver swapMaster $faster
+    incr swapped
+}
+
+# ----------------------------------------------------------------------------
+# Register clock pins
+# ----------------------------------------------------------------------------
+# The tree builder can leave a register on a branch net that also feeds
+# leaf buffers, at the far end of a long wire. A register clock pin over
+# SNN_CLOCK_SLEW_LIMIT (at SS, which covers sign-off's TT check) moves to
+# the nearest leaf buffer on the same net, one buffer lower in the tree.
+set clock_limit $::env(SNN_CLOCK_SLEW_LIMIT)
+set moved 0
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set slew [pin_slew $pin]
+    if {$slew <= $clock_limit} continue
+    set net [$iterm getNet]
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set best ""
+    foreach other [$net getITerms] {
+        set buffer [$other getInst]
+        if {![$other isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} continue
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $buffer
+        }
+    }
+    if {$nearest eq ""} {
+        puts [format "core_electrical_eco: %s at %.1f ps has no leaf buffer on its net" [get_full_name $pin] $slew]
+        continue
+    }
+    set leaf [[$nearest findITerm Y] getNet]
+    puts [format "core_electrical_eco: %s at %.1f ps, from %s to %s (%.1f um away)" [get_full_name $pin] $slew \
+        [$net getName] [$leaf getName] [expr {double($best) / $dbu}]]
+    $iterm disconnect
+    $iterm connect $leaf
+    incr moved
+}
+puts "core_electrical_eco: $swapped drivers to SLVT, $moved register clock pins moved"
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+# A moved register is clocked one buffer later. Setup is mended by SLVT
+# swaps, hold by buffers, which are legalised with every other cell held.
+# Nets whose connections changed have lost their parasitics here and are
+# timed without wire.
+timing_summary electrical_moves
+set setup_swaps [swap_failing_paths $::env(CORE_ECO_SETUP_MARGIN) core_electrical_eco]
+
+# The route stage's fillers leave no room for a buffer, so they go first
+# and are placed again after legalisation.
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] 1 }
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(SNN_ECO_HOLD_MARGIN) -verbose
+set unchanged {}
+foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        lappend unchanged $inst
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst $unchanged { $inst setPlacementStatus PLACED }
+filler_placement $::env(FILL_CELLS)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set rerouted 0
+dict for {name pins} [net_signatures $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]] && ![[$inst getMaster] isFiller]} { incr added }
+}
+puts "core_electrical_eco: $added hold buffers, wires of $rerouted nets destroyed"
+global_route -end_incremental
+
+if {$rerouted || $added} {
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
+    foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
+                        VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+        if {[env_var_exists_and_non_empty $var]} { lappend route_args $flag $::env($var) }
+    }
+    log_cmd detailed_route {*}$route_args
+}
+if {![design_is_routed]} { error "core_electrical_eco: design has unrouted nets" }
+
+# Parasitics are those of before the ECO on unchanged nets, so these figures
+# are a guide. The final stage extracts again.
+timing_summary electrical_eco
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

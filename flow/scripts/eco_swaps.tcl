@@ -1,0 +1,41 @@
+# ============================================================================
+# eco_swaps.tcl
+# SLVT swaps on failing setup paths of a routed block
+# ============================================================================
+
+# SLVT cells have the same footprint and pin shapes as their LVT and RVT
+# twins, so a swap leaves every wire as routed. repair_timing's own
+# threshold-voltage move crashed on the core (VTSwapSpeedMove, segmentation
+# fault), so the swap is made directly.
+proc slvt_master {master} {
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} { return "" }
+    set faster [[ord::get_db] findMaster ${stem}SL]
+    return [expr {$faster eq "NULL" ? "" : $faster}]
+}
+
+# Cells of the paths under margin (ps) move to SLVT, in rounds. Returns a
+# dict of instance name to new master name.
+proc swap_failing_paths {margin tag} {
+    set swapped [dict create]
+    for {set round 1} {$round <= 10} {incr round} {
+        set path_ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 \
+            -endpoint_path_count 1 -sort_by_slack]
+        if {![llength $path_ends]} break
+        set moved 0
+        foreach path_end $path_ends {
+            foreach point [get_property $path_end points] {
+                set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+                if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+                set faster [slvt_master [$inst getMaster]]
+                if {$faster eq ""} continue
+                $inst swapMaster $faster
+                dict set swapped [$inst getName] [$faster getName]
+                incr moved
+            }
+        }
+        puts "$tag: round $round, [llength $path_ends] endpoints under $margin ps, $moved cells to SLVT"
+        if {!$moved} break
+    }
+    puts "$tag: [dict size $swapped] cells moved to SLVT"
+    return $swapped
+}
