@@ -27,8 +27,8 @@ handoff:
 	    echo "handoff: $$stage"; \
 	    $(MAKE) --no-print-directory $$stage; \
 	done
-	@test "$(abspath $(CORE_RESULTS))" = "$(TOP_CORE_RESULTS)" || \
-	    { echo "handoff: the top reads the core from $(TOP_CORE_RESULTS), not $(CORE_RESULTS)"; exit 1; }
+	@test "$(abspath $(CORE_RESULTS))" = "$(abspath $(TOP_SIGNOFF_CORE))" || \
+	    { echo "handoff: the top merges the core from $(TOP_SIGNOFF_CORE), not $(CORE_RESULTS)"; exit 1; }
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_DIR) --logs $(HANDOFF_LOGS) \
 	    --core-results $(CORE_RESULTS) --core-stamps $(CORE_STAMPS) --abstract $(HANDOFF_ABSTRACT) \
 	    --top-results $(TOP_RESULTS) --top-stamps $(TOP_STAMPS) --rcx-rules $(HANDOFF_RCX_RULES) \

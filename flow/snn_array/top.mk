@@ -216,15 +216,18 @@ top-place: $(TOP_STAMPS)/place_report.done
 # These stages read layout.mk, which includes config.mk, so that their
 # settings leave the earlier stages' hashes alone. A later assignment on
 # make's command line wins, so DESIGN_CONFIG is replaced here.
-TOP_LAYOUT       := $(TOP_ROOT)/flow/snn_array/layout.mk
-TOP_CORE_GDS     := $(TOP_CORE_RESULTS)/6_final.gds
-TOP_ORFS_LAYOUT   = $(TOP_ORFS) DESIGN_CONFIG=$(TOP_LAYOUT) TOP_CORE_GDS=$(TOP_CORE_GDS)
-
 # From the views ECO on, the top is timed on the core views that sign-off
-# reads. They are the views it was laid out on, unless the core has been
-# implemented again since (the rebudget) or the top was started on an
-# earlier core stage's views.
+# reads, and its GDS merges the core's layout that sign-off reads. They are
+# the views and the layout it was laid out on, unless the core has changed
+# since (an ECO or the rebudget). The top then keeps TOP_CORE_WORK and
+# TOP_ABSTRACT at a copy of the core it was laid out on, so that its earlier
+# stages stand.
 TOP_SIGNOFF_ABSTRACT ?= $(TOP_ROOT)/build/flow/core_abstract
+TOP_SIGNOFF_CORE     ?= $(TOP_ROOT)/build/flow/core/results/asap7/snn_core/base
+
+TOP_LAYOUT       := $(TOP_ROOT)/flow/snn_array/layout.mk
+TOP_CORE_GDS     := $(TOP_SIGNOFF_CORE)/6_final.gds
+TOP_ORFS_LAYOUT   = $(TOP_ORFS) DESIGN_CONFIG=$(TOP_LAYOUT) TOP_CORE_GDS=$(TOP_CORE_GDS)
 TOP_SIGNOFF_VIEWS    := $(TOP_SIGNOFF_ABSTRACT)/snn_core.lef $(TOP_SIGNOFF_ABSTRACT)/snn_core_slow.lib \
     $(TOP_SIGNOFF_ABSTRACT)/snn_core_fast.lib
 TOP_ORFS_SIGNOFF      = $(TOP_ORFS_LAYOUT) TOP_ABSTRACT_DIR=$(TOP_SIGNOFF_ABSTRACT)
