@@ -156,24 +156,24 @@ $(CORE_STAMPS)/route.done: $(CORE_STAMPS)/route.hash
 
 # Setup and slew ECO on the routed database. It reads the route stage's
 # result, kept as 5_route_raw.odb, and writes 5_route.odb for the final
-# report. Slew limits (ps): data nets are held below sign-off's 320 ps with
-# margin, and register clock pins to sign-off's 60 ps at SS, which covers its
-# TT check.
+# report. Data nets are buffered to a margin (percent) below the 320 ps
+# limit, and register clock pins are held to sign-off's 60 ps at SS, which
+# covers its TT check.
 CORE_ECO_SETUP_MARGIN ?= 5
-CORE_ECO_SLEW_LIMIT   ?= 300
+CORE_ECO_SLEW_MARGIN  ?= 10
 CORE_ECO_CLOCK_SLEW   ?= 60
 CORE_ECO_HOLD_MARGIN  ?= 5
 
 $(CORE_STAMPS)/eco.hash: $(CORE_STAMPS)/route.done FORCE
 	$(call refresh_hash,$@,$(ECO_INPUTS) $(CORE_STAMPS)/route.hash,$(CORE_SETTINGS) $(CORE_ECO_SETUP_MARGIN) \
-	    $(CORE_ECO_SLEW_LIMIT) $(CORE_ECO_CLOCK_SLEW) $(CORE_ECO_HOLD_MARGIN),$(CORE_RESULTS)/5_route.odb)
+	    $(CORE_ECO_SLEW_MARGIN) $(CORE_ECO_CLOCK_SLEW) $(CORE_ECO_HOLD_MARGIN),$(CORE_RESULTS)/5_route.odb)
 
 $(CORE_STAMPS)/eco.done: $(CORE_STAMPS)/eco.hash
 	$(CORE_ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/core_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(CORE_ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/core_timing_eco.tcl RUN_LOG_NAME_STEM=5_4_timing_eco \
 	    CORE_ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN)
 	$(CORE_ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/core_electrical_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_4_electrical_eco SNN_ECO_SLEW_LIMIT=$(CORE_ECO_SLEW_LIMIT) \
+	    RUN_LOG_NAME_STEM=5_4_electrical_eco SNN_ECO_SLEW_MARGIN=$(CORE_ECO_SLEW_MARGIN) \
 	    SNN_CLOCK_SLEW_LIMIT=$(CORE_ECO_CLOCK_SLEW) SNN_ECO_HOLD_MARGIN=$(CORE_ECO_HOLD_MARGIN) \
 	    CORE_ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN)
 	touch $@

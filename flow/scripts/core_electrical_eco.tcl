@@ -38,38 +38,6 @@ proc net_signatures {block} {
 set before [net_signatures $block]
 
 # ----------------------------------------------------------------------------
-# Data nets
-# ----------------------------------------------------------------------------
-# A driver whose loads see more than SNN_ECO_SLEW_LIMIT moves to SLVT.
-# Sign-off's extraction read up to 10 ps more than the flow's on such nets.
-set limit $::env(SNN_ECO_SLEW_LIMIT)
-set drivers [dict create]
-foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
-    set slew [pin_slew $pin]
-    if {$slew <= $limit} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set name [[$iterm getInst] getName]
-        if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} { dict set drivers $name $slew }
-    }
-}
-set swapped 0
-dict for {name slew} $drivers {
-    set driver [$block findInst $name]
-    if {[[$driver getMaster] isBlock]} continue
-    set faster [slvt_master [$driver getMaster]]
-    if {$faster eq ""} {
-        puts [format "core_electrical_eco: driver %s (%.1f ps at a load) has no SLVT twin" $name $slew]
-        continue
-    }
-    puts [format "core_electrical_eco: driver %s (%.1f ps at a load) to %s" $name $slew [$faster getName]]
-    $driver swapMaster $faster
-    incr swapped
-}
-
-# ----------------------------------------------------------------------------
 # Register clock pins
 # ----------------------------------------------------------------------------
 # The tree builder can leave a register on a branch net that also feeds
@@ -109,24 +77,26 @@ foreach pin [all_registers -clock_pins] {
     $iterm connect $leaf
     incr moved
 }
-puts "core_electrical_eco: $swapped drivers to SLVT, $moved register clock pins moved"
+puts "core_electrical_eco: $moved register clock pins moved"
 
 # ----------------------------------------------------------------------------
-# Timing
+# Slew and timing
 # ----------------------------------------------------------------------------
-# A moved register is clocked one buffer later. Setup is mended by SLVT
-# swaps, hold by buffers, which are legalised with every other cell held.
-# Nets whose connections changed have lost their parasitics here and are
-# timed without wire.
-timing_summary electrical_moves
-set setup_swaps [swap_failing_paths $::env(CORE_ECO_SETUP_MARGIN) core_electrical_eco]
-
-# The route stage's fillers leave no room for a buffer, so they go first
-# and are placed again after legalisation.
+# Data nets are buffered to SNN_ECO_SLEW_MARGIN percent below the Liberty
+# limit of 320 ps. A 45-load net in the event FIFO read 328 ps at FF in
+# sign-off, bound by its wire, where an SLVT driver gained 2 ps only. A moved
+# register is clocked one buffer later. Setup is then mended by SLVT swaps
+# and hold by buffers, and new cells are legalised with every other cell
+# held. Nets whose connections changed have lost their parasitics here and
+# are timed without wire. The route stage's fillers leave no room for a new
+# cell, so they go first and are placed again after legalisation.
 remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] 1 }
 global_route -start_incremental
+repair_design -slew_margin $::env(SNN_ECO_SLEW_MARGIN) -verbose
+timing_summary electrical_moves
+set setup_swaps [swap_failing_paths $::env(CORE_ECO_SETUP_MARGIN) core_electrical_eco]
 repair_timing -hold -hold_margin $::env(SNN_ECO_HOLD_MARGIN) -verbose
 set unchanged {}
 foreach inst [$block getInsts] {
@@ -156,7 +126,7 @@ set added 0
 foreach inst [$block getInsts] {
     if {![dict exists $masters [$inst getName]] && ![[$inst getMaster] isFiller]} { incr added }
 }
-puts "core_electrical_eco: $added hold buffers, wires of $rerouted nets destroyed"
+puts "core_electrical_eco: $added cells added, wires of $rerouted nets destroyed"
 global_route -end_incremental
 
 if {$rerouted || $added} {
