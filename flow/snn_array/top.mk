@@ -298,14 +298,15 @@ top-views-eco: $(TOP_STAMPS)/views_eco.done
 # Routing ECO: the wires of the nets in the router's last violations are
 # destroyed and routed again, in rounds, on the routed database.
 TOP_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_route_eco.tcl)
+TOP_ECO_ROUNDS  ?= 3
 
 $(TOP_STAMPS)/route_eco.hash: $(TOP_STAMPS)/views_eco.done top-force
-	$(call TOP_HASH,$(TOP_STAMPS)/views_eco.hash $(TOP_ECO_SCRIPTS),)
+	$(call TOP_HASH,$(TOP_STAMPS)/views_eco.hash $(TOP_ECO_SCRIPTS),$(TOP_ECO_ROUNDS))
 
 $(TOP_STAMPS)/route_eco.done: $(TOP_STAMPS)/route_eco.hash
 	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_route_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_2_route_eco ECO_IN_ODB=$(TOP_RESULTS)/5_2_route_views.odb \
-	    ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_views.rpt
+	    ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_views.rpt ECO_ROUNDS=$(TOP_ECO_ROUNDS)
 	$(TOP_ORFS_SIGNOFF) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
