@@ -43,6 +43,76 @@ proc net_signatures {block} {
 }
 
 # ----------------------------------------------------------------------------
+# aclk root
+# ----------------------------------------------------------------------------
+# Extracted, the clk trunk reads slower than its estimate and the aclk chain
+# faster, so the two clocks part again at the crossing registers (-31.3 ps
+# at SS and -69.3 ps at FF on the freeze outline). The chain at the aclk
+# root takes the count of delay cells that leaves the smaller of the two
+# corners' offsets, each cell timed as placed.
+proc cell_delay {name} {
+    set input [clock_arrivals $name/A]
+    set output [clock_arrivals $name/Y]
+    set clock [lindex [dict keys $input] 0]
+    return [dict map {corner time} [dict get $output $clock] { expr {$time - [dict get $input $clock $corner]} }]
+}
+
+set aclk_cells {}
+foreach inst [$block getInsts] {
+    if {[string match aclk_*delay_* [$inst getName]]} { lappend aclk_cells $inst }
+}
+set aclk_cell [cell_delay [[lindex $aclk_cells 0] getName]]
+set offsets [crossing_offsets aclk clk]
+set aclk_offset [dict map {corner time} [dict get $offsets aclk] { expr {$time - [dict get $offsets clk $corner]} }]
+set aclk_count 0
+set best ""
+for {set count -[llength $aclk_cells]} {$count <= [llength $aclk_cells]} {incr count} {
+    set worst 0.0
+    dict for {corner offset} $aclk_offset {
+        set worst [expr {max($worst, abs($offset + $count * [dict get $aclk_cell $corner]))}]
+    }
+    if {$best eq "" || $worst < $best - 0.5} {
+        set best $worst
+        set aclk_count $count
+    }
+}
+
+set before [net_signatures $block]
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+global_route -start_incremental
+
+set dbu [$block getDbUnitsPerMicron]
+if {$aclk_count > 0} {
+    set loads {}
+    foreach iterm [[[$block findBTerm aclk] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    for {set i 1} {$i <= $aclk_count} {incr i} {
+        insert_buffer -buffer_cell $::env(SNN_ACLK_DELAY_CELL) -load_pins $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name aclk_views_delay_$i -net_name aclk_views_delay_net_$i
+        set loads [list aclk_views_delay_$i/A]
+    }
+}
+for {set i 0} {$i < -$aclk_count} {incr i} {
+    set inst [lindex $aclk_cells end-$i]
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    set loads [lmap iterm [$output getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+}
+puts [format "views_eco: %+d delay cells at the aclk root" $aclk_count]
+crossing_summary views_aclk
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # The clock network stays as the tree and its balance left it, and only new
@@ -56,11 +126,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set before [net_signatures $block]
-set masters [dict create]
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-
-global_route -start_incremental
 foreach inst $tree { $inst setDoNotTouch 1 }
 repair_timing_helper -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
 repair_timing_helper -hold

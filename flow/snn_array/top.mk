@@ -274,9 +274,12 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
 top-route: $(TOP_STAMPS)/route.done
 
 # Views ECO: the routed top is timed on the sign-off views with extracted
-# parasitics, and setup and hold are repaired with the clock network held.
-# The wires of every net whose pins or cells changed are routed again. The
-# core's LEF must not have changed, since its outline and pins are fixed.
+# parasitics, the aclk root is balanced again, and setup and hold are
+# repaired with the clock network held. The wires of every net whose pins or
+# cells changed are routed again. The core's LEF must not have changed,
+# since its outline and pins are fixed. Buffer removal is left out, because
+# its slew estimate crashed on the routed top (signal 11 in
+# Resizer::stitchTrees).
 TOP_VIEWS_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_views_eco_extract.tcl top_views_eco.tcl \
     timing_summary.tcl top_clock_report.tcl)
 TOP_ECO_SETUP_MARGIN  ?= 5
@@ -290,7 +293,7 @@ $(TOP_STAMPS)/views_eco.done: $(TOP_STAMPS)/views_eco.hash
 	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_views_eco_extract.tcl \
 	    RUN_LOG_NAME_STEM=5_2_views_extract
 	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_views_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_2_views_eco TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+	    RUN_LOG_NAME_STEM=5_2_views_eco TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) SKIP_BUFFER_REMOVAL=1
 	@touch $@
 
 top-views-eco: $(TOP_STAMPS)/views_eco.done
