@@ -40,6 +40,15 @@ stage did not produce the figure.
    top placement 4       top     b4e49cc    placement  -54.1        -307         \-        \-     44,956 cells, 0 overflow
    top clock tree 3      top     b4e49cc    CTS        -17.6        -20.2        +8.3 FF   \-     56,197 cells, 7,381 hold bufs
    top global route 3    top     b4e49cc    GRT        -153.1       -22,775      -58.6 FF  \-     0 overflow, stopped here
+   core membrane grid    core    e8ae6a9    GDS        +5.4         0            +5.1 FF   0      47,671 cells, 52.7% util, ECO
+   core sign-off 5a      core    e8ae6a9    sign-off   +5.4         0            +5.1 FF   pass   FAIL, clock and data slew
+   core slew ECO 1       core    work tree  GDS        -9.5         -22.6        -3.7 FF   0      moves only, not signed off
+   core sign-off 5b      core    713ff9c    sign-off   +5.3         0            +4.5 FF   pass   FAIL, 13 pins slew at FF
+   core sign-off 5c      core    9c02831    sign-off   +5.4         0            +4.5 FF   pass   SIGNOFF PASS, 29 checks
+   top clock-tree views  top     0d01716    CTS        \-           \-           \-        \-     stopped, RSZ-0060 (11,141)
+   top clock tree 5      top     39f68cb    CTS        -32.0        -1,157       -43.3 FF  \-     54,705 cells, 6,274 hold bufs
+   top global route 5    top     39f68cb    GRT        -30.3        -220         +3.2 FF   \-     56,151 cells, 0 overflow
+   top route 5           top     39f68cb    route      -74.2        -1,731       -60.8 FF  90     extracted, before views ECO
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 The core's first global route had no overflow. The runs from *core freeze
