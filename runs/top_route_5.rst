@@ -64,8 +64,9 @@ Extracted, the trunk of ``clk`` reads slower than its estimate, since the
 flow estimates every clock wire at M5's RC while the trunk runs on M7 at
 double width, and the SLVT chain at the aclk root faster. At the crossing
 registers aclk came 31.3 ps ahead of clk at SS and 69.3 ps at FF, against
-+21.6 and -20.2 ps at global route, and most of the 17,945 ps of hold TNS at
-FF lies on paths from aclk registers into clk. Because the chain's cells
++21.6 and -20.2 ps at global route. The worst hold endpoints at FF are the
+S1 data registers of the event ingress (``u_ingress/s1_data``, -59 to
+-61 ps), whose cause was not traced in this run. Because the chain's cells
 scale by 1.54 between SS and FF and the wire-heavy trunk much less, no
 count of chain cells brings both corners within the 30 ps of design review
 R9: three more cells give about +28 and -31 ps.

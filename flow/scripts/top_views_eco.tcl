@@ -94,7 +94,6 @@ if {$aclk_count > 0} {
         insert_buffer -buffer_cell $::env(SNN_ACLK_DELAY_CELL) -load_pins $loads \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name aclk_views_delay_$i -net_name aclk_views_delay_net_$i
-        set loads [list aclk_views_delay_$i/A]
     }
 }
 for {set i 0} {$i < -$aclk_count} {incr i} {
