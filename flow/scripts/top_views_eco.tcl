@@ -127,6 +127,13 @@ foreach inst [$block getInsts] {
 }
 foreach inst $tree { $inst setDoNotTouch 1 }
 repair_timing_helper -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+
+# Hold repair buffers a clock gate's enable only if the gate may be
+# touched, and stopped otherwise (RSZ-3009, no loads), so the gates are
+# free for it while the tree's buffers stay held.
+foreach inst $tree {
+    if {[string match ICG* [[$inst getMaster] getName]]} { $inst setDoNotTouch 0 }
+}
 repair_timing_helper -hold
 foreach inst $tree { $inst setDoNotTouch 0 }
 

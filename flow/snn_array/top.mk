@@ -280,18 +280,24 @@ top-route: $(TOP_STAMPS)/route.done
 # since its outline and pins are fixed. Buffer removal is left out, because
 # its slew estimate crashed on the routed top (signal 11 in
 # Resizer::stitchTrees).
-TOP_VIEWS_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_views_eco_extract.tcl top_views_eco.tcl \
-    timing_summary.tcl top_clock_report.tcl)
+TOP_VIEWS_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_views_eco.tcl timing_summary.tcl top_clock_report.tcl)
 TOP_ECO_SETUP_MARGIN  ?= 5
 
-$(TOP_STAMPS)/views_eco.hash: $(TOP_STAMPS)/route.done top-force
-	$(call TOP_HASH,$(TOP_STAMPS)/route.hash $(TOP_VIEWS_ECO_SCRIPTS) $(TOP_SIGNOFF_VIEWS),$(TOP_ECO_SETUP_MARGIN))
+# Extraction needs no timing views, so it is a stage of its own.
+$(TOP_STAMPS)/views_extract.hash: $(TOP_STAMPS)/route.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/route.hash $(TOP_SCRIPTS)/top_views_eco_extract.tcl,)
+
+$(TOP_STAMPS)/views_extract.done: $(TOP_STAMPS)/views_extract.hash
+	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_views_eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=5_2_views_extract
+	@touch $@
+
+$(TOP_STAMPS)/views_eco.hash: $(TOP_STAMPS)/views_extract.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/views_extract.hash $(TOP_VIEWS_ECO_SCRIPTS) $(TOP_SIGNOFF_VIEWS),$(TOP_ECO_SETUP_MARGIN))
 
 $(TOP_STAMPS)/views_eco.done: $(TOP_STAMPS)/views_eco.hash
 	@cmp -s $(TOP_ABSTRACT)/snn_core.lef $(TOP_SIGNOFF_ABSTRACT)/snn_core.lef \
 	    || { echo "top: the core's LEF differs from the one the top was laid out on"; exit 1; }
-	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_views_eco_extract.tcl \
-	    RUN_LOG_NAME_STEM=5_2_views_extract
 	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_views_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_2_views_eco TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) SKIP_BUFFER_REMOVAL=1
 	@touch $@
