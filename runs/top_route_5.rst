@@ -89,9 +89,31 @@ The router left 90 violations after its last iteration:
 4 Views ECO
 ===========
 
-The first views ECO stopped in setup repair with signal 11 in
-``Resizer::stitchTrees``, called from the buffer removal move's slew
-estimate, after ``makeBufferedNet failed`` warnings on routed nets. Buffer
-removal is now left out of that stage, which also balances the aclk root
-again on the extracted parasitics before repair. Its second run had not
-finished when this record was written.
+The views ECO ran four times on the routed database, and none finished:
+
+.. table:: Views ECO attempts
+
+   =========================================  ==============================================
+   attempt                                    end
+   =========================================  ==============================================
+   1, with every repair move                  signal 11 in ``Resizer::stitchTrees``, from
+                                              the buffer removal move's slew estimate
+   2, buffer removal left out, aclk root      ``insert_buffer`` renamed the first delay
+   balanced again                             cell, and the second was asked to drive its
+                                              pin by the given name (STA-0132)
+   3, delay cells inserted ahead of the same  hold repair stopped on a clock gate's enable
+   loads each time                            while the gates were held (RSZ-3009)
+   4, clock gates free for hold repair        detailed route stopped on a scan flop's SE
+                                              pin without an access point (DRT-1231)
+   =========================================  ==============================================
+
+In the fourth attempt two delay cells at the aclk root moved aclk to
++7.3 ps at SS and -44.6 ps at FF against clk at the crossing registers. A
+third would have given about +27 and -32 ps; the count was chosen with the
+delay of the first chain cell in the database, which drives the aclk tree
+and is slower than a cell inside the chain. Setup repair resized 307 cells
+and cloned 6, and hold repair inserted 844 buffers for 990 endpoints, so
+1,461 cells were added and the wires of 2,396 nets destroyed. Detailed
+routing then stopped at the 0th iteration on
+``u_merge/g_pair[1].data[121]`` SE, a pin of a register that the repair
+had not touched.
