@@ -61,7 +61,16 @@ set aclk_cells {}
 foreach inst [$block getInsts] {
     if {[string match aclk_*delay_* [$inst getName]]} { lappend aclk_cells $inst }
 }
-set aclk_cell [cell_delay [[lindex $aclk_cells 0] getName]]
+# A cell inside the chain, whose load is the next cell, gives the step. The
+# last cell drives the aclk tree and is slower.
+set sample [lindex $aclk_cells 0]
+foreach inst $aclk_cells {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match aclk_*delay_* [[$iterm getInst] getName]]} { set sample $inst }
+    }
+}
+set aclk_cell [cell_delay [$sample getName]]
+puts [format "views_eco: aclk delay cell %.1f ps at SS and %.1f ps at FF" [dict get $aclk_cell slow] [dict get $aclk_cell fast]]
 set offsets [crossing_offsets aclk clk]
 set aclk_offset [dict map {corner time} [dict get $offsets aclk] { expr {$time - [dict get $offsets clk $corner]} }]
 set aclk_count 0
@@ -172,11 +181,38 @@ foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
                     DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
     if {[env_var_exists_and_non_empty $var]} { lappend route_args $flag $::env($var) }
 }
+# The router can stop on a pin of an untouched cell that a new neighbour
+# left without an access point (DRT-1231). The wires of that cell's nets are
+# destroyed as well, and the route runs again.
+proc route_changed {route_args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        if {![catch {log_cmd detailed_route {*}$route_args} message]} return
+        set stream [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+        set text [read $stream]
+        close $stream
+        set pins [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] { set pin }]]
+        if {![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
+        foreach name $pins {
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL"} { error "views_eco: pin $name of the router's report is not in the database" }
+            foreach each [[$iterm getInst] getITerms] {
+                set net [$each getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                set wire [$net getWire]
+                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            }
+        }
+        puts "views_eco: route attempt $attempt stopped on [llength $pins] pins without access point, their cells' nets routed again"
+    }
+    error "views_eco: detailed route did not complete in four attempts"
+}
+
 if {$rerouted || $added} {
-    log_cmd detailed_route {*}$route_args
+    route_changed $route_args
     if {[check_antennas]} {
         repair_antennas
-        log_cmd detailed_route {*}$route_args
+        route_changed $route_args
     }
 } else {
     file copy -force $::env(REPORTS_DIR)/5_route_drc_raw.rpt $::env(REPORTS_DIR)/5_route_drc_views.rpt
