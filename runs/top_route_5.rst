@@ -89,7 +89,8 @@ The router left 90 violations after its last iteration:
 4 Views ECO
 ===========
 
-The views ECO ran four times on the routed database, and none finished:
+The views ECO ran five times on the routed database, and the fifth
+finished:
 
 .. table:: Views ECO attempts
 
@@ -105,6 +106,9 @@ The views ECO ran four times on the routed database, and none finished:
    loads each time                            while the gates were held (RSZ-3009)
    4, clock gates free for hold repair        detailed route stopped on a scan flop's SE
                                               pin without an access point (DRT-1231)
+   5, route again with the wires of the       finished on the third route, after DRT-1231
+   named pins' cells destroyed, aclk step     on two more pins, with 5,009 violations left
+   timed inside the chain                     after the router's seven iterations
    =========================================  ==============================================
 
 In the fourth attempt two delay cells at the aclk root moved aclk to
@@ -117,3 +121,15 @@ and cloned 6, and hold repair inserted 844 buffers for 990 endpoints, so
 routing then stopped at the 0th iteration on
 ``u_merge/g_pair[1].data[121]`` SE, a pin of a register that the repair
 had not touched.
+
+In the fifth attempt the step, timed on a cell inside the chain (21.0 ps at
+SS, 13.4 ps at FF), gave three cells and +27.7 / -31.5 ps at the crossing
+registers. Repair added 1,468 cells (850 hold buffers) and destroyed the
+wires of 2,402 nets. Timed on the old parasitics with the changed nets
+estimated, the result read setup -27.2 ps at SS and hold +3.7 ps at FF, a
+guide only. The router stopped twice more on pins without an access point
+(``u_merge/g_pair[1].data[121]`` SE and ``u_spine/g_request_row[3].wstrb[2]``
+D), each time in an iteration after the 0th, and left 5,009 violations
+after its last run (2,331 shorts, 1,662 end-of-line keep-outs, 442 metal
+spacing), against 90 after the first route. The routing ECO's three rounds
+on those nets were running when this record was written.
