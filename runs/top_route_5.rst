@@ -131,5 +131,13 @@ guide only. The router stopped twice more on pins without an access point
 (``u_merge/g_pair[1].data[121]`` SE and ``u_spine/g_request_row[3].wstrb[2]``
 D), each time in an iteration after the 0th, and left 5,009 violations
 after its last run (2,331 shorts, 1,662 end-of-line keep-outs, 442 metal
-spacing), against 90 after the first route. The routing ECO's three rounds
-on those nets were running when this record was written.
+spacing), against 90 after the first route. The routing ECO destroyed the wires of the
+3,308 signal nets named in those violations, and its first round stopped
+on DRT-1231 as well (``u_merge/g_buffer[2].g_slot[1].data[286]`` SI).
+
+The router met pins without an access point only when it ran on a
+database that already held routes, never in the first route from global
+routing, and always on flop pins in the dense spine and merge. The next
+attempt routes the repaired top afresh: a full global route on the
+legalised result, every signal wire destroyed, and a detailed route from
+those guides, as the first route ran (26 minutes).
