@@ -6,6 +6,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SNN_SCRIPTS)/timing_summary.tcl
 source $::env(SNN_SCRIPTS)/eco_swaps.tcl
+source $::env(SNN_SCRIPTS)/eco_nets.tcl
+source $::env(SNN_SCRIPTS)/route_retry.tcl
 
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -20,21 +22,6 @@ proc pin_slew {pin} {
     expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
 }
 
-# A net whose pins, cells or cell positions change keeps wires that no
-# longer fit it.
-proc net_signatures {block} {
-    set signatures [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
 set before [net_signatures $block]
 
 # ----------------------------------------------------------------------------
@@ -112,16 +99,7 @@ filler_placement $::env(FILL_CELLS)
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set rerouted 0
-dict for {name pins} [net_signatures $block] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
+set rerouted [destroy_changed_wires $block $before]
 set added 0
 foreach inst [$block getInsts] {
     if {![dict exists $masters [$inst getName]] && ![[$inst getMaster] isFiller]} { incr added }
@@ -135,7 +113,7 @@ if {$rerouted || $added} {
                         VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
         if {[env_var_exists_and_non_empty $var]} { lappend route_args $flag $::env($var) }
     }
-    log_cmd detailed_route {*}$route_args
+    route_retry core_electrical_eco $route_args
 }
 if {![design_is_routed]} { error "core_electrical_eco: design has unrouted nets" }
 

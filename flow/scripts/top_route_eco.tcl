@@ -10,7 +10,8 @@
 # the count falls. The router still visits the whole layout in such a round,
 # which at the top costs about as much as an iteration of the first route.
 # Supply wires and vias are never touched: a violation that names no signal
-# net is reported and left for the grid to be fixed.
+# net is reported and left for the grid to be fixed. The trunk's routing
+# rule is narrowed below M6 first (see below).
 #
 # Inputs, from the environment:
 #   ECO_IN_ODB    routed database (default 5_2_route_raw.odb in RESULTS_DIR)
@@ -22,6 +23,7 @@
 # would be, and listed by type and layer in the log.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SNN_SCRIPTS)/route_retry.tcl
 
 proc eco_env {name default} {
   if { [info exists ::env($name)] && $::env($name) ne "" } {
@@ -112,6 +114,24 @@ set block [ord::get_db_block]
 set violations [eco_read_report $in_drc]
 eco_summary "router result" $violations
 
+# The clock trunk's routing rule doubles width and spacing from M2 up. At
+# the trunk buffers' pins the wide wires meet the pin and via shapes in
+# outlines that are not rectangles: 84 of the first route's 90 violations
+# were Rect Only on M2, M4 and M5 on the trunk nets. The trunk runs on M6 and
+# M7, so below M6 the rule takes the layers' own width and spacing, and the
+# trunk nets in the report are routed again with it.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule ne "NULL"} {
+  foreach name {M2 M3 M4 M5} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set layer_rule [$trunk_rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    $layer_rule setWidth [$layer getWidth]
+    $layer_rule setSpacing [$layer getSpacing]
+  }
+  puts "ECO: trunk rule at the layers' own width and spacing on M2 to M5"
+}
+
 set report $in_drc
 set route_args [list -droute_end_iter $end_iter -verbose 1]
 foreach {var flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
@@ -140,7 +160,7 @@ for {set round 1} {$round <= $rounds && [llength $violations] > 0} {incr round} 
   }
   puts "ECO round $round: wires of $destroyed of [llength $names] signal nets destroyed"
   set report $::env(REPORTS_DIR)/5_route_drc_eco$round.rpt
-  log_cmd detailed_route -output_drc $report {*}$route_args
+  route_retry route_eco [concat [list -output_drc $report] $route_args]
   set before [llength $violations]
   set violations [eco_read_report $report]
   eco_summary "round $round" $violations

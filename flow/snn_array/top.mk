@@ -237,7 +237,7 @@ TOP_CTS_SCRIPTS   := $(addprefix $(TOP_SCRIPTS)/,top_clock_trunk.tcl top_post_ct
 TOP_GRT_SCRIPTS   := $(addprefix $(TOP_SCRIPTS)/,top_post_global_route.tcl timing_summary.tcl)
 TOP_FINAL_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_final_timing.tcl timing_summary.tcl top_rc.tcl)
 
-.PHONY: top-cts top-grt top-route top-views-eco top-route-eco top-final top-gds top-final-image
+.PHONY: top-cts top-grt top-route top-views-eco top-reroute top-route-eco top-timing-eco top-final top-gds top-final-image
 
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.done top-force
 	$(call TOP_HASH,$(TOP_STAMPS)/place.hash $(TOP_LAYOUT) $(TOP_CTS_SCRIPTS) $(TOP_SDC) \
@@ -304,25 +304,60 @@ $(TOP_STAMPS)/views_eco.done: $(TOP_STAMPS)/views_eco.hash
 
 top-views-eco: $(TOP_STAMPS)/views_eco.done
 
+# Fresh route: the views ECO's reroute of the nets it changed, on a
+# database full of routes, left thousands of violations, so every signal
+# wire is destroyed and the repaired top is routed as the first route was.
+TOP_REROUTE_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_reroute.tcl route_retry.tcl)
+
+$(TOP_STAMPS)/reroute.hash: $(TOP_STAMPS)/views_eco.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/views_eco.hash $(TOP_REROUTE_SCRIPTS),)
+
+$(TOP_STAMPS)/reroute.done: $(TOP_STAMPS)/reroute.hash
+	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_reroute.tcl \
+	    RUN_LOG_NAME_STEM=5_2_reroute
+	@touch $@
+
+top-reroute: $(TOP_STAMPS)/reroute.done
+
 # Routing ECO: the wires of the nets in the router's last violations are
 # destroyed and routed again, in rounds, on the routed database.
-TOP_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_route_eco.tcl)
+TOP_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_route_eco.tcl route_retry.tcl)
 TOP_ECO_ROUNDS  ?= 3
 
-$(TOP_STAMPS)/route_eco.hash: $(TOP_STAMPS)/views_eco.done top-force
-	$(call TOP_HASH,$(TOP_STAMPS)/views_eco.hash $(TOP_ECO_SCRIPTS),$(TOP_ECO_ROUNDS))
+$(TOP_STAMPS)/route_eco.hash: $(TOP_STAMPS)/reroute.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/reroute.hash $(TOP_ECO_SCRIPTS),$(TOP_ECO_ROUNDS))
 
 $(TOP_STAMPS)/route_eco.done: $(TOP_STAMPS)/route_eco.hash
 	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_route_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_2_route_eco ECO_IN_ODB=$(TOP_RESULTS)/5_2_route_views.odb \
-	    ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_views.rpt ECO_ROUNDS=$(TOP_ECO_ROUNDS)
+	    RUN_LOG_NAME_STEM=5_2_route_eco ECO_IN_ODB=$(TOP_RESULTS)/5_2_route_fresh.odb \
+	    ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_fresh.rpt ECO_ROUNDS=$(TOP_ECO_ROUNDS)
 	$(TOP_ORFS_SIGNOFF) do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_raw.odb
 	@touch $@
 
 top-route-eco: $(TOP_STAMPS)/route_eco.done
 
-$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/route_eco.done top-force
-	$(call TOP_HASH,$(TOP_STAMPS)/route_eco.hash $(TOP_FINAL_SCRIPTS),)
+# Setup ECO on the routed and filled top: parasitics extracted in a session
+# of their own, then SLVT swaps, which keep every wire, on the paths under
+# TOP_ECO_SWAP_MARGIN (ps) at SS. It reads 5_route_raw.odb and writes
+# 5_route.odb.
+TOP_TIMING_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,eco_extract.tcl eco_timing.tcl eco_swaps.tcl \
+    timing_summary.tcl)
+TOP_ECO_SWAP_MARGIN    ?= 5
+
+$(TOP_STAMPS)/timing_eco.hash: $(TOP_STAMPS)/route_eco.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/route_eco.hash $(TOP_TIMING_ECO_SCRIPTS),$(TOP_ECO_SWAP_MARGIN))
+
+$(TOP_STAMPS)/timing_eco.done: $(TOP_STAMPS)/timing_eco.hash
+	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_timing_eco \
+	    ECO_TAG=top_timing_eco ECO_SETUP_MARGIN=$(TOP_ECO_SWAP_MARGIN)
+	@touch $@
+
+top-timing-eco: $(TOP_STAMPS)/timing_eco.done
+
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/timing_eco.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/timing_eco.hash $(TOP_FINAL_SCRIPTS),)
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS_SIGNOFF) do-finish

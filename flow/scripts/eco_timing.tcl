@@ -1,10 +1,14 @@
 # ============================================================================
-# core_timing_eco.tcl
-# Setup ECO on the routed core by footprint-equal swaps
+# eco_timing.tcl
+# Setup ECO on a routed block by footprint-equal swaps
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SNN_SCRIPTS)/timing_summary.tcl
+
+# ECO_TAG names the stage in the log, and ECO_SETUP_MARGIN (ps) is the slack
+# under which a path's cells move to SLVT.
+set tag $::env(ECO_TAG)
 
 # The routed and filled database of the route stage, kept as it was
 load_design 5_route_raw.odb 5_route.sdc
@@ -21,14 +25,14 @@ timing_summary eco_before
 # Repair
 # ----------------------------------------------------------------------------
 source $::env(SNN_SCRIPTS)/eco_swaps.tcl
-set swapped [swap_failing_paths $::env(CORE_ECO_SETUP_MARGIN) core_timing_eco]
+set swapped [swap_failing_paths $::env(ECO_SETUP_MARGIN) $tag]
 
 timing_summary eco_after
 cell_summary eco_after
 report_checks -path_delay max -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
 
-if {![design_is_routed]} { error "core_timing_eco: design has unrouted nets" }
+if {![design_is_routed]} { error "$tag: design has unrouted nets" }
 
 # ----------------------------------------------------------------------------
 # Result
@@ -52,6 +56,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     set copy [$result_block findInst [$inst getName]]
     if {$copy eq "NULL" || [[$copy getMaster] getName] ne [[$inst getMaster] getName]} { incr differ }
 }
-if {$differ} { error "core_timing_eco: $differ instances differ between the timed and the written database" }
-puts "core_timing_eco: [dict size $swapped] swaps written on the routed database"
+if {$differ} { error "$tag: $differ instances differ between the timed and the written database" }
+puts "$tag: [dict size $swapped] swaps written on the routed database"
 odb::write_db $result $::env(RESULTS_DIR)/5_route.odb
