@@ -92,7 +92,7 @@ GRT_INPUTS       := $(CORE_LAYOUT) $(addprefix flow/scripts/, \
     post_global_route.tcl membrane_loop.tcl timing_summary.tcl core_rc.tcl)
 ROUTE_INPUTS     := $(CORE_LAYOUT)
 ECO_INPUTS       := $(CORE_LAYOUT) $(addprefix flow/scripts/,eco_extract.tcl eco_timing.tcl \
-    core_electrical_eco.tcl eco_swaps.tcl eco_nets.tcl route_retry.tcl timing_summary.tcl core_rc.tcl)
+    eco_electrical.tcl eco_swaps.tcl eco_nets.tcl route_retry.tcl timing_summary.tcl core_rc.tcl)
 FINAL_INPUTS     := $(CORE_LAYOUT) $(addprefix flow/scripts/,final_timing.tcl timing_summary.tcl core_rc.tcl)
 GDS_INPUTS       := $(CORE_LAYOUT)
 
@@ -172,10 +172,10 @@ $(CORE_STAMPS)/eco.done: $(CORE_STAMPS)/eco.hash
 	$(CORE_ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(CORE_ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_timing_eco \
 	    ECO_TAG=core_timing_eco ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN)
-	$(CORE_ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/core_electrical_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_4_electrical_eco SNN_ECO_SLEW_MARGIN=$(CORE_ECO_SLEW_MARGIN) \
+	$(CORE_ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_electrical.tcl \
+	    RUN_LOG_NAME_STEM=5_4_electrical_eco ECO_TAG=core_electrical_eco SNN_ECO_SLEW_MARGIN=$(CORE_ECO_SLEW_MARGIN) \
 	    SNN_CLOCK_SLEW_LIMIT=$(CORE_ECO_CLOCK_SLEW) SNN_ECO_HOLD_MARGIN=$(CORE_ECO_HOLD_MARGIN) \
-	    CORE_ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN)
+	    ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN)
 	touch $@
 
 $(CORE_STAMPS)/final.hash: $(CORE_STAMPS)/eco.done FORCE

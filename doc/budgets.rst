@@ -32,19 +32,28 @@ Minimum port delay         0 ps on every input and output
 --------------
 
 Every functional port of the core is registered inside it. An input goes
-straight into a flop and an output comes straight from one. The top is
-therefore given the larger share of each period, 60%, for its own flop,
-its wiring across the die and the core's pin. That leaves 40% to the core.
-
-The core's input and output delays equal the top's share:
+straight into a flop and an output comes straight from one. The budgets
+were set twice. Until the array was routed, every port had the same
+share: the top was given 60% of each period for its own flop, its wiring
+across the die and the core's pin, and the core kept 40%:
 
     0.6 x 889 ps = 533.4 ps, taken as 533 ps.
 
-Within the core, an input path then has 889 - 533 - 27 = 329 ps from the
-pin to the setup of its first flop, and an output path has the same 329 ps
+Within the core, an input path then had 889 - 533 - 27 = 329 ps from the
+pin to the setup of its first flop, and an output path the same 329 ps
 from the clock edge at its last flop to the pin. Either path is a pin
 buffer and a wire of at most the core width (165 um), which needs about a
 third of that.
+
+Once the array was routed, flat timing measured what the top actually
+imposes at each group of core pins, and the budgets were set from it once,
+by group (section 5). A group's maximum delay is now the top's latest
+arrival at its input pins at SS, or the top's required time at its output
+pins, at the worst of the eight sites, plus 25 ps. Its minimum delay is the
+top's earliest arrival, or its hold requirement, at FF at the worst site,
+less 25 ps. The margin is the top's: it covers its repair after the
+rebudget and the difference between the core's timing views and its
+netlist in the flat run.
 
 Delays count from the mean clock arrival at the core's registers, not
 from the clock pin. Before the clock tree is built the budgets refer to
@@ -53,38 +62,41 @@ nearest the mean at every corner, so the budget stays a share of the
 period whatever the insertion delay of the tree. The top balances its own
 flops to the same mean.
 
-The reset ``rst_n`` is registered in the core like any data input and
-has the same budget.
+The reset ``rst_n`` is registered in the core like any data input.
 
 2.2 Mission Mode
 ----------------
 
 The budgets of the core in mission mode (``func``) are listed below.
 ``scan_en`` is held low by case analysis, so every scan flop takes its D
-input and the scan data ports carry no data. They keep the mission budget
-below, but lose their setup check in this mode and keep their hold check,
-because the kit's setup arc on SI does not depend on SE. This holds for
-the core's ``scan_in`` and ``scan_out``, the top's ``scan_out`` and the
-cores' ``scan_in`` pins at the top. The core's own constraints drop the
-``scan_in`` setup check only while ``scan_en`` is held, so its timing views
-keep the arc for scan shift. The core's scan simulation proves the
-exception: two copies of the netlist run 400 mission-mode cycles, one
-with ``scan_in`` held low and one with random ``scan_in``, and every flop,
-latch, SRAM output and port must agree in every cycle.
+input and the scan data ports carry no data. They lose their setup check
+in this mode and keep their hold check, because the kit's setup arc on SI
+does not depend on SE. This holds for the core's ``scan_in`` and
+``scan_out``, the top's ``scan_out`` and the cores' ``scan_in`` pins at
+the top. The core's own constraints drop the ``scan_in`` setup check only
+while ``scan_en`` is held, so its timing views keep the arc for scan
+shift. The core's scan simulation proves the exception: two copies of the
+netlist run 400 mission-mode cycles, one with ``scan_in`` held low and one
+with random ``scan_in``, and every flop, latch, SRAM output and port must
+agree in every cycle.
 
-======================================================================  =========  ===============
-Ports                                                                   Direction  Maximum delay
-======================================================================  =========  ===============
-``evt_valid``, ``evt_marker``, ``evt_data[303:0]``                      input      533 ps
-``evt_credit``                                                          output     533 ps
-``spk_credit``                                                          input      533 ps
-``spk_valid``, ``spk_marker``, ``spk_data[303:0]``                      output     533 ps
-``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_wstrb``  input      533 ps
-``cfg_ack``, ``cfg_err``, ``cfg_rdata[31:0]``                           output     533 ps
-``rst_n``                                                               input      533 ps
-``scan_in[1:0]``                                                        input      533 ps
-``scan_out[1:0]``                                                       output     533 ps
-======================================================================  =========  ===============
+A negative minimum output delay asks the core to hold its output that long
+after the clock edge, because the top's register that captures it is
+clocked later than the core's registers.
+
+======================================================================  =========  =======  =======
+Ports                                                                   Direction  Maximum  Minimum
+======================================================================  =========  =======  =======
+``evt_valid``, ``evt_marker``, ``evt_data[303:0]``                      input      524 ps   12 ps
+``evt_credit``                                                          output     297 ps   -49 ps
+``spk_credit``                                                          input      363 ps   -20 ps
+``spk_valid``, ``spk_marker``, ``spk_data[303:0]``                      output     679 ps   -53 ps
+``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_wstrb``  input      593 ps   -9 ps
+``cfg_ack``, ``cfg_err``, ``cfg_rdata[31:0]``                           output     498 ps   -84 ps
+``rst_n``                                                               input      339 ps   14 ps
+``scan_in[1:0]``                                                        input      533 ps   0 ps
+``scan_out[1:0]``                                                       output     533 ps   25 ps
+======================================================================  =========  =======  =======
 
 2.3 Scan Shift
 --------------
@@ -123,17 +135,20 @@ Ports                                                Clock    Maximum delay
 ``aresetn``                                          aclk     400 ps
 ===================================================  =======  ===============
 
-4. Flat Timing Before the Rebudget
-==================================
+4. Flat Timing
+==============
 
 The budgets are checked across the hierarchy by ``make flat-timing``, which
 times both levels' sign-off netlists in OpenSTA with each core instance's
 parasitics, at SS and FF in ``func`` and ``shift``, and reports each core
-port group's worst slack over the eight sites. The figures below come from
-its run on the first routed top (*Top detailed route, routing ECO and
-GDS*, with no timing repair after the top's clock tree) and the signed-off
-core, both as written by their sign-off runs. They are the figures before
-the rebudget. Slack is in ps, in ``func``.
+port group's worst slack over the eight sites. Slack is in ps, in ``func``.
+
+4.1 First Routed Top
+--------------------
+
+The figures below come from its run on the first routed top (*Top detailed
+route, routing ECO and GDS*, with no timing repair after the top's clock
+tree) and the signed-off core, both as written by their sign-off runs.
 
 ==============  =========  ========  =======  ========  =======  ========
 Ports           Direction  SS setup  SS hold  FF setup  FF hold  Worst at
@@ -167,3 +182,110 @@ to a clock gate's enable.
 The cores' clock pins are reached at 490 ps (463 to 513 ps) at SS, their
 registers at 756 ps and the top's at 787 ps. Each session took 7 to 9
 minutes and 5.8 GB.
+
+4.2 Rebuilt Top, Before the Rebudget
+------------------------------------
+
+The rebudget of section 5 comes from this run, on the rebuilt top (*Top
+fresh route and ECO*, run record ``runs/top_route_6.rst``: the views ECO,
+a fresh route and the routing ECO, with its SLVT setup swaps, flow of
+f8b7585) and the signed-off core of 9c02831, both as written by their
+sign-off runs (the top's with the timing and layout checks only). Each
+session took about 5 minutes and 5.8 GB on 4 threads.
+
+==============  =========  ========  =======  ========  =======  ========
+Ports           Direction  SS setup  SS hold  FF setup  FF hold  Worst at
+==============  =========  ========  =======  ========  =======  ========
+``evt_*``       input      65.9      174.7    461.1     71.0     u_core_5
+``spk_*``       output     66.9      6.8      389.3     -3.0     u_core_0
+``cfg_*``       input      79.8      167.8    439.4     47.1     u_core_7
+``cfg_*``       output     212.5     19.0     552.8     -8.4     u_core_7
+``spk_credit``  input      314.6     149.8    530.7     43.0     u_core_1
+``evt_credit``  output     451.3     53.5     640.3     8.0      u_core_7
+``rst_n``       input      232.7     207.8    496.6     84.1     u_core_7
+``scan_in``     input      none      615.6    none      492.6    none
+``scan_out``    output     none      670.1    none      555.3    none
+==============  =========  ========  =======  ========  =======  ========
+
+``scan_in`` and ``scan_out`` have no setup check in ``func`` (section 2.2);
+in ``shift`` they keep 4,511 ps and 343 ps at SS. Every port group meets
+setup, and two miss hold at FF by a few ps: ``cfg_*`` outputs by 8.4 ps
+(``u_core_7`` ``cfg_rdata[22]`` into ``u_spine/g_answer_row[3]``) and
+``spk_*`` outputs by 3.0 ps, where the top's capturing registers are
+clocked 10 to 20 ps after the core's launching ones at FF.
+
+Inside the cores the run gives +6.3 ps of setup at SS and +4.5 ps of hold
+at FF, against +5.4 and +4.5 ps in the core's own sign-off. Register paths
+inside the top miss setup by 70.5 ps at SS (``u_ingress/s0_data`` into
+``u_ingress/s1_valid``) and hold by 25.5 ps at FF (``u_spine/s2_data``
+into the scan input of ``u_spine/g_s3[0]``), the figures of the top's own
+sign-off. The cores' clock pins are reached at 318.0 ps (311.7 to
+324.2 ps) at SS and their registers at 553.1 ps on average over the
+sites.
+
+5. The Rebudget
+===============
+
+5.1 Derivation
+--------------
+
+``scripts/rebudget.py`` reads the boundary table of the run of section
+4.2: for each site and port group, the top's latest and earliest arrival at
+the core's input pins and its setup and hold required times at the output
+pins, counted from that site's mean register clock arrival. It takes the
+worst site of either orientation for each figure, adds the 25 ps margin on
+the side that is harder for the core, and rounds outwards. The table below
+is its output; ``In force`` is what the core's constraints now hold.
+
+==============  =========  ========  =============  ========  ========  ========
+Ports           Direction  Delay     Worst site     Measured  Proposed  In force
+==============  =========  ========  =============  ========  ========  ========
+``evt_*``       input      max (SS)  u_core_5 (MY)  498.6     524       524
+``evt_*``       input      min (FF)  u_core_3 (MY)  37.6      12        12
+``evt_credit``  output     max (SS)  u_core_7 (MY)  271.2     297       297
+``evt_credit``  output     min (FF)  u_core_0 (R0)  -23.2     -49       -49
+``spk_credit``  input      max (SS)  u_core_0 (R0)  337.5     363       363
+``spk_credit``  input      min (FF)  u_core_5 (MY)  5.8       -20       -20
+``spk_*``       output     max (SS)  u_core_0 (R0)  653.8     679       679
+``spk_*``       output     min (FF)  u_core_0 (R0)  -27.8     -53       -53
+``cfg_*``       input      max (SS)  u_core_7 (MY)  567.8     593       593
+``cfg_*``       input      min (FF)  u_core_4 (R0)  16.0      -9        -9
+``cfg_*``       output     max (SS)  u_core_7 (MY)  472.5     498       498
+``cfg_*``       output     min (FF)  u_core_7 (MY)  -59.0     -84       -84
+``rst_n``       input      max (SS)  u_core_7 (MY)  313.3     339       339
+``rst_n``       input      min (FF)  u_core_4 (R0)  39.4      14        14
+``scan_in``     input      max (SS)  none           none      533       533
+``scan_in``     input      min (FF)  u_core_3 (MY)  456.9     431       0
+``scan_out``    output     max (SS)  none           none      533       533
+``scan_out``    output     min (FF)  u_core_1 (MY)  50.8      25        25
+==============  =========  ========  =============  ========  ========  ========
+
+Against the first budgets of 533 ps and 0 ps:
+
+- The ``spk_*`` outputs (679 ps) and the ``cfg_*`` inputs (593 ps) lose
+  146 ps and 60 ps of the core's share: the merge tree and the spine's
+  answer registers sit across the die from the far cores. The other
+  groups gain, most of all ``evt_credit`` (297 ps) and ``rst_n``
+  (339 ps).
+- Every output gets a negative minimum delay, down to -84 ps on
+  ``cfg_*``: the core holds its outputs that long after the edge, which
+  moves the two hold misses of section 4.2 into the core, where they are
+  padded once rather than at each of eight sites.
+- ``scan_in`` and ``scan_out`` keep the maximum in force, since ``func``
+  times no setup on them. ``scan_in`` also keeps its minimum of 0 ps, in
+  place of the proposed 431 ps, which would ease the core's hold: sign-off's
+  port entries bound the minimum of every input by one figure (14 ps, from
+  ``rst_n``), which a group's own entry can only tighten.
+
+The core is re-implemented with these budgets on the same outline and pin
+positions, and the top is brought onto its new views by a scripted ECO on
+its routed database.
+
+5.2 Slack Before and After
+--------------------------
+
+The worst slack (ps) over the eight sites of each port group in ``func``,
+before the rebudget (section 4.2) and after it, is listed below. The
+column after the rebudget is filled from the flat run with the
+re-implemented core.
+

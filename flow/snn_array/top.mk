@@ -337,21 +337,38 @@ $(TOP_STAMPS)/route_eco.done: $(TOP_STAMPS)/route_eco.hash
 
 top-route-eco: $(TOP_STAMPS)/route_eco.done
 
-# Setup ECO on the routed and filled top: parasitics extracted in a session
-# of their own, then SLVT swaps, which keep every wire, on the paths under
-# TOP_ECO_SWAP_MARGIN (ps) at SS. It reads 5_route_raw.odb and writes
-# 5_route.odb.
+# Timing and electrical ECO on the routed and filled top, as on the core:
+# parasitics extracted in a session of their own, SLVT swaps, which keep
+# every wire, on the paths under TOP_ECO_SWAP_MARGIN (ps) at SS, then
+# register clock pins over TOP_ECO_CLOCK_SLEW (ps) moved to their nearest
+# leaf buffer, data nets buffered to TOP_ECO_SLEW_MARGIN (percent) below the
+# slew limit, and hold repaired to TOP_ECO_HOLD_MARGIN (ps). The nets that
+# changed are routed again, and the routing ECO's rounds then take out what
+# that route left. It reads 5_route_raw.odb and writes 5_route.odb.
 TOP_TIMING_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,eco_extract.tcl eco_timing.tcl eco_swaps.tcl \
-    timing_summary.tcl)
+    eco_electrical.tcl eco_nets.tcl route_retry.tcl top_route_eco.tcl timing_summary.tcl)
 TOP_ECO_SWAP_MARGIN    ?= 5
+TOP_ECO_SLEW_MARGIN    ?= 10
+TOP_ECO_CLOCK_SLEW     ?= 60
+TOP_ECO_HOLD_MARGIN    ?= 5
+TOP_ECO_SETTINGS        = $(TOP_ECO_SWAP_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_HOLD_MARGIN) \
+    $(TOP_ECO_ROUNDS)
 
 $(TOP_STAMPS)/timing_eco.hash: $(TOP_STAMPS)/route_eco.done top-force
-	$(call TOP_HASH,$(TOP_STAMPS)/route_eco.hash $(TOP_TIMING_ECO_SCRIPTS),$(TOP_ECO_SWAP_MARGIN))
+	$(call TOP_HASH,$(TOP_STAMPS)/route_eco.hash $(TOP_TIMING_ECO_SCRIPTS),$(TOP_ECO_SETTINGS))
 
 $(TOP_STAMPS)/timing_eco.done: $(TOP_STAMPS)/timing_eco.hash
 	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_timing_eco \
 	    ECO_TAG=top_timing_eco ECO_SETUP_MARGIN=$(TOP_ECO_SWAP_MARGIN)
+	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco_electrical.tcl \
+	    RUN_LOG_NAME_STEM=5_4_electrical_eco ECO_TAG=top_electrical_eco ECO_SETUP_MARGIN=$(TOP_ECO_SWAP_MARGIN) \
+	    SNN_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) SNN_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW) \
+	    SNN_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_route_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_route_eco ECO_IN_ODB=$(TOP_RESULTS)/5_route.odb \
+	    ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_eco.rpt ECO_OUT_ODB=$(TOP_RESULTS)/5_route.odb \
+	    ECO_ROUNDS=$(TOP_ECO_ROUNDS)
 	@touch $@
 
 top-timing-eco: $(TOP_STAMPS)/timing_eco.done

@@ -1,6 +1,6 @@
 # ============================================================================
-# core_electrical_eco.tcl
-# Slew ECO on the routed core after the setup swaps
+# eco_electrical.tcl
+# Slew and hold ECO on a routed block after the setup swaps
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -8,6 +8,12 @@ source $::env(SNN_SCRIPTS)/timing_summary.tcl
 source $::env(SNN_SCRIPTS)/eco_swaps.tcl
 source $::env(SNN_SCRIPTS)/eco_nets.tcl
 source $::env(SNN_SCRIPTS)/route_retry.tcl
+
+# ECO_TAG names the stage in the log. ECO_SETUP_MARGIN (ps) is the swaps'
+# slack margin, SNN_ECO_SLEW_MARGIN (percent) the data slew margin,
+# SNN_CLOCK_SLEW_LIMIT (ps) the register clock pin slew limit and
+# SNN_ECO_HOLD_MARGIN (ps) the hold margin.
+set tag $::env(ECO_TAG)
 
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -54,17 +60,17 @@ foreach pin [all_registers -clock_pins] {
         }
     }
     if {$nearest eq ""} {
-        puts [format "core_electrical_eco: %s at %.1f ps has no leaf buffer on its net" [get_full_name $pin] $slew]
+        puts [format "$tag: %s at %.1f ps has no leaf buffer on its net" [get_full_name $pin] $slew]
         continue
     }
     set leaf [[$nearest findITerm Y] getNet]
-    puts [format "core_electrical_eco: %s at %.1f ps, from %s to %s (%.1f um away)" [get_full_name $pin] $slew \
+    puts [format "$tag: %s at %.1f ps, from %s to %s (%.1f um away)" [get_full_name $pin] $slew \
         [$net getName] [$leaf getName] [expr {double($best) / $dbu}]]
     $iterm disconnect
     $iterm connect $leaf
     incr moved
 }
-puts "core_electrical_eco: $moved register clock pins moved"
+puts "$tag: $moved register clock pins moved"
 
 # ----------------------------------------------------------------------------
 # Slew and timing
@@ -83,7 +89,7 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] 1 }
 global_route -start_incremental
 repair_design -slew_margin $::env(SNN_ECO_SLEW_MARGIN) -verbose
 timing_summary electrical_moves
-set setup_swaps [swap_failing_paths $::env(CORE_ECO_SETUP_MARGIN) core_electrical_eco]
+set setup_swaps [swap_failing_paths $::env(ECO_SETUP_MARGIN) $tag]
 repair_timing -hold -hold_margin $::env(SNN_ECO_HOLD_MARGIN) -verbose
 set unchanged {}
 foreach inst [$block getInsts] {
@@ -104,18 +110,32 @@ set added 0
 foreach inst [$block getInsts] {
     if {![dict exists $masters [$inst getName]] && ![[$inst getMaster] isFiller]} { incr added }
 }
-puts "core_electrical_eco: $added cells added, wires of $rerouted nets destroyed"
+puts "$tag: $added cells added, wires of $rerouted nets destroyed"
 global_route -end_incremental
 
 if {$rerouted || $added} {
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
     foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
-                        VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+                        VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+                        DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
         if {[env_var_exists_and_non_empty $var]} { lappend route_args $flag $::env($var) }
     }
-    route_retry core_electrical_eco $route_args
+    # The router keeps the pin access points of the global route stage.
+    # New cells can leave a neighbour's pin without one, and the router then
+    # stops after its first iterations (DRT-1231, four times in a row on the
+    # top), so pin access is computed again first.
+    set access_args {}
+    foreach {var flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+                        VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+        if {[env_var_exists_and_non_empty $var]} { lappend access_args $flag $::env($var) }
+    }
+    log_cmd pin_access {*}$access_args
+    route_retry $tag $route_args
+} else {
+    # Nothing was routed, so the route stage's report stands.
+    file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_route_drc_eco.rpt
 }
-if {![design_is_routed]} { error "core_electrical_eco: design has unrouted nets" }
+if {![design_is_routed]} { error "$tag: design has unrouted nets" }
 
 # Parasitics are those of before the ECO on unchanged nets, so these figures
 # are a guide. The final stage extracts again.
