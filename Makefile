@@ -92,7 +92,8 @@ GRT_INPUTS       := $(CORE_LAYOUT) $(addprefix flow/scripts/, \
     post_global_route.tcl membrane_loop.tcl timing_summary.tcl core_rc.tcl)
 ROUTE_INPUTS     := $(CORE_LAYOUT)
 ECO_INPUTS       := $(CORE_LAYOUT) $(addprefix flow/scripts/,eco_extract.tcl eco_timing.tcl \
-    eco_electrical.tcl eco_swaps.tcl eco_nets.tcl route_retry.tcl timing_summary.tcl core_rc.tcl)
+    eco_electrical.tcl eco_port_hold.tcl eco_swaps.tcl eco_nets.tcl route_retry.tcl timing_summary.tcl \
+    core_rc.tcl)
 FINAL_INPUTS     := $(CORE_LAYOUT) $(addprefix flow/scripts/,final_timing.tcl timing_summary.tcl core_rc.tcl)
 GDS_INPUTS       := $(CORE_LAYOUT)
 

@@ -85,19 +85,47 @@ puts "$tag: $moved register clock pins moved"
 # cell, so they go first and are placed again after legalisation.
 remove_fillers
 set masters [dict create]
-foreach inst [$block getInsts] { dict set masters [$inst getName] 1 }
+proc footprint {inst} {
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
+    return $name
+}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [footprint $inst] }
 global_route -start_incremental
 repair_design -slew_margin $::env(SNN_ECO_SLEW_MARGIN) -verbose
 timing_summary electrical_moves
 set setup_swaps [swap_failing_paths $::env(ECO_SETUP_MARGIN) $tag]
+# Useful skew where ECO_USEFUL_SKEW is 1 (the top): delay cells of
+# SNN_CLOCK_DELAY_CELL ahead of the clock pins of the registers that still
+# miss setup (eco_skew.tcl), before hold is repaired.
+if {[env_var_exists_and_non_empty ECO_USEFUL_SKEW] && $::env(ECO_USEFUL_SKEW)} {
+    source $::env(SNN_SCRIPTS)/eco_skew.tcl
+    useful_skew $tag $::env(ECO_SETUP_MARGIN) $::env(SNN_CLOCK_DELAY_CELL) $::env(SNN_CLOCK_DELAY_STEP) 5
+    timing_summary electrical_skew
+}
 repair_timing -hold -hold_margin $::env(SNN_ECO_HOLD_MARGIN) -verbose
+source $::env(SNN_SCRIPTS)/eco_port_hold.tcl
+repair_port_hold $tag $::env(SNN_ECO_HOLD_MARGIN) BUFx2_ASAP7_75t_R 23
+# Cells whose footprint is unchanged (threshold-voltage swaps included) are
+# held. New and resized cells are legalised with a site of padding on
+# either side, so that they leave the held cells' pins room for access. On
+# the top, without padding, the router stopped four times in a row on pins
+# of held cells without an access point (DRT-1231), and computing pin
+# access again did not cure it.
 set unchanged {}
+set placed 0
 foreach inst [$block getInsts] {
-    if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isFiller]} continue
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [footprint $inst]} {
         lappend unchanged $inst
         $inst setPlacementStatus LOCKED
+    } else {
+        # set_placement_padding -instances does this for each cell.
+        dpl::set_padding_inst $inst 1 1
+        incr placed
     }
 }
+puts "$tag: $placed new or resized cells legalised"
 detailed_placement
 foreach inst $unchanged { $inst setPlacementStatus PLACED }
 filler_placement $::env(FILL_CELLS)

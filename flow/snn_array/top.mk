@@ -283,6 +283,13 @@ top-route: $(TOP_STAMPS)/route.done
 TOP_VIEWS_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_views_eco.tcl timing_summary.tcl top_clock_report.tcl)
 TOP_ECO_SETUP_MARGIN  ?= 5
 
+# The views the views ECO repairs on: the sign-off views, unless the core
+# has changed since the top was routed on them. The timing ECO below then
+# brings the routed top onto the new sign-off views.
+TOP_VIEWS_ECO_ABSTRACT ?= $(TOP_SIGNOFF_ABSTRACT)
+TOP_VIEWS_ECO_VIEWS    := $(TOP_VIEWS_ECO_ABSTRACT)/snn_core.lef $(TOP_VIEWS_ECO_ABSTRACT)/snn_core_slow.lib \
+    $(TOP_VIEWS_ECO_ABSTRACT)/snn_core_fast.lib
+
 # Extraction needs no timing views, so it is a stage of its own.
 $(TOP_STAMPS)/views_extract.hash: $(TOP_STAMPS)/route.done top-force
 	$(call TOP_HASH,$(TOP_STAMPS)/route.hash $(TOP_SCRIPTS)/top_views_eco_extract.tcl,)
@@ -293,12 +300,13 @@ $(TOP_STAMPS)/views_extract.done: $(TOP_STAMPS)/views_extract.hash
 	@touch $@
 
 $(TOP_STAMPS)/views_eco.hash: $(TOP_STAMPS)/views_extract.done top-force
-	$(call TOP_HASH,$(TOP_STAMPS)/views_extract.hash $(TOP_VIEWS_ECO_SCRIPTS) $(TOP_SIGNOFF_VIEWS),$(TOP_ECO_SETUP_MARGIN))
+	$(call TOP_HASH,$(TOP_STAMPS)/views_extract.hash $(TOP_VIEWS_ECO_SCRIPTS) $(TOP_VIEWS_ECO_VIEWS),$(TOP_ECO_SETUP_MARGIN))
 
 $(TOP_STAMPS)/views_eco.done: $(TOP_STAMPS)/views_eco.hash
-	@cmp -s $(TOP_ABSTRACT)/snn_core.lef $(TOP_SIGNOFF_ABSTRACT)/snn_core.lef \
+	@cmp -s $(TOP_ABSTRACT)/snn_core.lef $(TOP_VIEWS_ECO_ABSTRACT)/snn_core.lef \
 	    || { echo "top: the core's LEF differs from the one the top was laid out on"; exit 1; }
-	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_views_eco.tcl \
+	$(TOP_ORFS_LAYOUT) TOP_ABSTRACT_DIR=$(TOP_VIEWS_ECO_ABSTRACT) NUM_CORES=$(TOP_ROUTE_CORES) run \
+	    RUN_SCRIPT=$(TOP_SCRIPTS)/top_views_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_2_views_eco TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) SKIP_BUFFER_REMOVAL=1
 	@touch $@
 
@@ -342,29 +350,36 @@ top-route-eco: $(TOP_STAMPS)/route_eco.done
 # every wire, on the paths under TOP_ECO_SWAP_MARGIN (ps) at SS, then
 # register clock pins over TOP_ECO_CLOCK_SLEW (ps) moved to their nearest
 # leaf buffer, data nets buffered to TOP_ECO_SLEW_MARGIN (percent) below the
-# slew limit, and hold repaired to TOP_ECO_HOLD_MARGIN (ps). The nets that
+# slew limit, the registers that still miss setup given delay cells ahead
+# of their clock pins where TOP_ECO_USEFUL_SKEW is 1 (the paths that they
+# launch keeping the margin), and hold repaired to TOP_ECO_HOLD_MARGIN (ps),
+# all on the sign-off views of the core. The nets that
 # changed are routed again, and the routing ECO's rounds then take out what
 # that route left. It reads 5_route_raw.odb and writes 5_route.odb.
 TOP_TIMING_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,eco_extract.tcl eco_timing.tcl eco_swaps.tcl \
-    eco_electrical.tcl eco_nets.tcl route_retry.tcl top_route_eco.tcl timing_summary.tcl)
+    eco_electrical.tcl eco_port_hold.tcl eco_skew.tcl eco_nets.tcl route_retry.tcl top_route_eco.tcl \
+    timing_summary.tcl)
 TOP_ECO_SWAP_MARGIN    ?= 5
 TOP_ECO_SLEW_MARGIN    ?= 10
 TOP_ECO_CLOCK_SLEW     ?= 60
 TOP_ECO_HOLD_MARGIN    ?= 5
+TOP_ECO_USEFUL_SKEW    ?= 1
 TOP_ECO_SETTINGS        = $(TOP_ECO_SWAP_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_HOLD_MARGIN) \
-    $(TOP_ECO_ROUNDS)
+    $(TOP_ECO_ROUNDS) $(TOP_ECO_USEFUL_SKEW)
 
 $(TOP_STAMPS)/timing_eco.hash: $(TOP_STAMPS)/route_eco.done top-force
-	$(call TOP_HASH,$(TOP_STAMPS)/route_eco.hash $(TOP_TIMING_ECO_SCRIPTS),$(TOP_ECO_SETTINGS))
+	$(call TOP_HASH,$(TOP_STAMPS)/route_eco.hash $(TOP_TIMING_ECO_SCRIPTS) $(TOP_SIGNOFF_VIEWS),$(TOP_ECO_SETTINGS))
 
 $(TOP_STAMPS)/timing_eco.done: $(TOP_STAMPS)/timing_eco.hash
+	@cmp -s $(TOP_ABSTRACT)/snn_core.lef $(TOP_SIGNOFF_ABSTRACT)/snn_core.lef \
+	    || { echo "top: the core's LEF differs from the one the top was laid out on"; exit 1; }
 	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_timing_eco \
 	    ECO_TAG=top_timing_eco ECO_SETUP_MARGIN=$(TOP_ECO_SWAP_MARGIN)
 	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco_electrical.tcl \
 	    RUN_LOG_NAME_STEM=5_4_electrical_eco ECO_TAG=top_electrical_eco ECO_SETUP_MARGIN=$(TOP_ECO_SWAP_MARGIN) \
 	    SNN_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) SNN_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW) \
-	    SNN_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+	    SNN_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_USEFUL_SKEW=$(TOP_ECO_USEFUL_SKEW)
 	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_route_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_route_eco ECO_IN_ODB=$(TOP_RESULTS)/5_route.odb \
 	    ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_eco.rpt ECO_OUT_ODB=$(TOP_RESULTS)/5_route.odb \
