@@ -51,9 +51,12 @@ by group (section 5). A group's maximum delay is now the top's latest
 arrival at its input pins at SS, or the top's required time at its output
 pins, at the worst of the eight sites, plus 25 ps. Its minimum delay is the
 top's earliest arrival, or its hold requirement, at FF at the worst site,
-less 25 ps. The margin is the top's: it covers its repair after the
-rebudget and the difference between the core's timing views and its
-netlist in the flat run.
+with no margin. The setup margin is the top's: it covers its repair after
+the rebudget and the difference between the core's timing views and its
+netlist in the flat run. The top keeps its hold margin itself, since it
+repairs hold at its own registers; a 25 ps margin on both sides left the
+``spk_*`` outputs a window narrower than their paths' spread between SS and
+FF (section 5.1).
 
 Delays count from the mean clock arrival at the core's registers, not
 from the clock pin. Before the clock tree is built the budgets refer to
@@ -87,15 +90,15 @@ clocked later than the core's registers.
 ======================================================================  =========  =======  =======
 Ports                                                                   Direction  Maximum  Minimum
 ======================================================================  =========  =======  =======
-``evt_valid``, ``evt_marker``, ``evt_data[303:0]``                      input      524 ps   12 ps
-``evt_credit``                                                          output     297 ps   -49 ps
-``spk_credit``                                                          input      363 ps   -20 ps
-``spk_valid``, ``spk_marker``, ``spk_data[303:0]``                      output     679 ps   -53 ps
-``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_wstrb``  input      593 ps   -9 ps
-``cfg_ack``, ``cfg_err``, ``cfg_rdata[31:0]``                           output     498 ps   -84 ps
-``rst_n``                                                               input      339 ps   14 ps
+``evt_valid``, ``evt_marker``, ``evt_data[303:0]``                      input      524 ps   37 ps
+``evt_credit``                                                          output     297 ps   -24 ps
+``spk_credit``                                                          input      363 ps   5 ps
+``spk_valid``, ``spk_marker``, ``spk_data[303:0]``                      output     679 ps   -28 ps
+``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_wstrb``  input      593 ps   16 ps
+``cfg_ack``, ``cfg_err``, ``cfg_rdata[31:0]``                           output     498 ps   -59 ps
+``rst_n``                                                               input      339 ps   39 ps
 ``scan_in[1:0]``                                                        input      533 ps   0 ps
-``scan_out[1:0]``                                                       output     533 ps   25 ps
+``scan_out[1:0]``                                                       output     533 ps   50 ps
 ======================================================================  =========  =======  =======
 
 2.3 Scan Shift
@@ -233,31 +236,33 @@ sites.
 4.2: for each site and port group, the top's latest and earliest arrival at
 the core's input pins and its setup and hold required times at the output
 pins, counted from that site's mean register clock arrival. It takes the
-worst site of either orientation for each figure, adds the 25 ps margin on
-the side that is harder for the core, and rounds outwards. The table below
-is its output; ``In force`` is what the core's constraints now hold.
+worst site of either orientation for each figure, adds the 25 ps setup
+margin to the maximum delays, takes the minimum delays as measured, and
+rounds outwards. The table below is its output (``--margin 25``, the
+default ``--hold-margin 0``); ``In force`` is what the core's constraints
+now hold.
 
 ==============  =========  ========  =============  ========  ========  ========
 Ports           Direction  Delay     Worst site     Measured  Proposed  In force
 ==============  =========  ========  =============  ========  ========  ========
 ``evt_*``       input      max (SS)  u_core_5 (MY)  498.6     524       524
-``evt_*``       input      min (FF)  u_core_3 (MY)  37.6      12        12
+``evt_*``       input      min (FF)  u_core_3 (MY)  37.6      37        37
 ``evt_credit``  output     max (SS)  u_core_7 (MY)  271.2     297       297
-``evt_credit``  output     min (FF)  u_core_0 (R0)  -23.2     -49       -49
+``evt_credit``  output     min (FF)  u_core_0 (R0)  -23.2     -24       -24
 ``spk_credit``  input      max (SS)  u_core_0 (R0)  337.5     363       363
-``spk_credit``  input      min (FF)  u_core_5 (MY)  5.8       -20       -20
+``spk_credit``  input      min (FF)  u_core_5 (MY)  5.8       5         5
 ``spk_*``       output     max (SS)  u_core_0 (R0)  653.8     679       679
-``spk_*``       output     min (FF)  u_core_0 (R0)  -27.8     -53       -53
+``spk_*``       output     min (FF)  u_core_0 (R0)  -27.8     -28       -28
 ``cfg_*``       input      max (SS)  u_core_7 (MY)  567.8     593       593
-``cfg_*``       input      min (FF)  u_core_4 (R0)  16.0      -9        -9
+``cfg_*``       input      min (FF)  u_core_4 (R0)  16.0      16        16
 ``cfg_*``       output     max (SS)  u_core_7 (MY)  472.5     498       498
-``cfg_*``       output     min (FF)  u_core_7 (MY)  -59.0     -84       -84
+``cfg_*``       output     min (FF)  u_core_7 (MY)  -59.0     -59       -59
 ``rst_n``       input      max (SS)  u_core_7 (MY)  313.3     339       339
-``rst_n``       input      min (FF)  u_core_4 (R0)  39.4      14        14
+``rst_n``       input      min (FF)  u_core_4 (R0)  39.4      39        39
 ``scan_in``     input      max (SS)  none           none      533       533
-``scan_in``     input      min (FF)  u_core_3 (MY)  456.9     431       0
+``scan_in``     input      min (FF)  u_core_3 (MY)  456.9     456       0
 ``scan_out``    output     max (SS)  none           none      533       533
-``scan_out``    output     min (FF)  u_core_1 (MY)  50.8      25        25
+``scan_out``    output     min (FF)  u_core_1 (MY)  50.8      50        50
 ==============  =========  ========  =============  ========  ========  ========
 
 Against the first budgets of 533 ps and 0 ps:
@@ -267,15 +272,29 @@ Against the first budgets of 533 ps and 0 ps:
   answer registers sit across the die from the far cores. The other
   groups gain, most of all ``evt_credit`` (297 ps) and ``rst_n``
   (339 ps).
-- Every output gets a negative minimum delay, down to -84 ps on
+- Every functional output gets a negative minimum delay, down to -59 ps on
   ``cfg_*``: the core holds its outputs that long after the edge, which
   moves the two hold misses of section 4.2 into the core, where they are
   padded once rather than at each of eight sites.
 - ``scan_in`` and ``scan_out`` keep the maximum in force, since ``func``
   times no setup on them. ``scan_in`` also keeps its minimum of 0 ps, in
-  place of the proposed 431 ps, which would ease the core's hold: sign-off's
-  port entries bound the minimum of every input by one figure (14 ps, from
+  place of the proposed 456 ps, which would ease the core's hold: sign-off's
+  port entries bound the minimum of every input by one figure (39 ps, from
   ``rst_n``), which a group's own entry can only tighten.
+
+The first derivation also took 25 ps from every minimum delay (``spk_*``
+outputs -53 ps, ``cfg_*`` outputs -84 ps). The core re-implemented with it
+(flow of cda5576 and 2b3f027) could not meet both sides at the ``spk_*``
+outputs: its output paths take about 2.5 times as long at SS as at FF, from
+the launching register's clock on, and the 25 ps on each side left them a
+window of 183 ps at SS and 61 ps at FF after the mean clock. repair_timing
+inserted no hold buffer on the port paths, and the project's own port hold
+repair (``eco_port_hold.tcl``) padded 257 outputs, after which the
+``spk_*`` outputs missed setup at SS by up to 10.0 ps (TNS -34.3 ps) once
+routed. The hold margin went to
+the top, which repairs hold at its own registers, and the core was
+re-implemented again with the budgets above. The budgets were derived from
+the one flat run of section 4.2 both times.
 
 The core is re-implemented with these budgets on the same outline and pin
 positions, and the top is brought onto its new views by a scripted ECO on

@@ -49,6 +49,11 @@ stage did not produce the figure.
    top clock tree 5      top     39f68cb    CTS        -32.0        -1,157       -43.3 FF  \-     54,705 cells, 6,274 hold bufs
    top global route 5    top     39f68cb    GRT        -30.3        -220         +3.2 FF   \-     56,151 cells, 0 overflow
    top route 5           top     39f68cb    route      -74.2        -1,731       -60.8 FF  90     extracted, before views ECO
+   top views ECO 5       top     c36f4a5    route      -27.2 est.   -72.9        +3.7 FF   5,009  reroute of 2,402 nets
+   top fresh route 6     top     f8b7585    GDS        -92.4        -3,966       -25.5 FF  0      extracted, 508 SLVT swaps
+   top sign-off 6        top     f8b7585    sign-off   -70.5        -1,092       -25.5 FF  \-     timing and layout only
+   core rebudget 1       core    2b3f027    GDS        -10.0        -34.3        +1.6 FF   0      hold margin 25 ps, spk_*
+   top useful skew 6     top     2b3f027    route      -2.7 est.    -9.5         \-        \-     stopped, DRT-1231
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 The core's first global route had no overflow. The runs from *core freeze

@@ -122,10 +122,46 @@ over the slew limit less 10%, resized 137 cells and inserted 76 buffers;
 inserted 422 buffers. 498 cells were added and the wires of 746 nets
 destroyed.
 
-The first attempt routed those nets with the pin access points of the
-global route stage. The router stopped on DRT-1231 (a pin without an
-access point) after its second iteration, four times in a row, each time
-on other pins next to new cells, with 3,970 to 4,333 violations after its
-first iteration and 216 to 488 after its second. The run was stopped. Pin
-access is now computed again after the ECO's placement (203 s).
+Three attempts on the old views did not finish:
 
+- The first routed those nets with the pin access points of the global
+  route stage. The router stopped on DRT-1231 (a pin without an access
+  point) after its second iteration, three times in a row, each time on
+  other pins of cells that the ECO had not changed, with 3,970 to 4,333
+  violations after its first iteration and 216 to 488 after its second.
+  It was stopped in its fourth attempt.
+- The second computed pin access again after the ECO's placement (203 s)
+  and stopped on DRT-1231 at the same pin as the first
+  (``u_label_table/g_entry[15].next[8]``, SE). It was stopped in its retry.
+- The third legalised new and resized cells with a site of padding on
+  either side (635 cells). It was stopped by mistake in its route's second
+  iteration (4,250 violations after the first), by a command meant for the
+  core's ECO that matched the top's process too.
+
+5 Electrical ECO with useful skew, on the first re-implemented core
+===================================================================
+
+The fourth attempt (flow of 2b3f027, 7 threads) ran on the views of the
+core as first re-implemented for the rebudget (``TOP_SIGNOFF_ABSTRACT``, LEF
+identical to the signed-off core's), beside that core's second
+re-implementation:
+
+- the swaps and repair_design as before;
+- useful skew (``eco_skew.tcl``): 90 delay cells ahead of the clock pins of
+  237 registers that still missed setup, none of which lacked room in the
+  paths it launches. Setup at SS went from -92.4 ps to -2.7 ps (TNS
+  -9.5 ps), hold to -63.8 ps at SS and -45.8 ps at FF, all estimated with
+  the new nets unwired;
+- hold repair: 570 endpoints, 785 buffers; no output port under 5 ps;
+- 951 cells added and 1,084 legalised with padding, wires of 1,148 nets
+  destroyed, pin access computed again (210 s).
+
+The route stopped on DRT-1231 at ``u_label_table/g_entry[15].next[8]``
+(SE) after its second iteration (4,883 and 265 violations), and again, in
+its retry, at the two pins where the first attempt's retry had stopped.
+It was stopped there. The pins that the router could not reach are the
+scan enable and scan inputs of flops, and the same ones failed with and
+without padding and fresh pin access; the fresh route of section 1, which
+started from no wires at all, reached every pin. The useful skew, hold and slew repairs therefore stand
+unrouted. The next attempt routes the ECO's result afresh, as section 1
+did, instead of routing only the changed nets.

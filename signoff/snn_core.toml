@@ -30,7 +30,7 @@ sdc  = ["constraints/snn_core_shift.sdc"]
 # routed array gave it (doc/budgets.rst, "The Rebudget"); scan ports have
 # 40% of the shift period in shift. The first entry holds the loosest
 # figure of every group, and each group's own entry tightens it in func.
-# scan_in keeps its minimum delay of 0: the first entry's minimum (14 ps,
+# scan_in keeps its minimum delay of 0: the first entry's minimum (39 ps,
 # from rst_n) bounds every input's, and a group's entry can only tighten it.
 # The shift entry comes first, since the first entry that matches binds.
 [[timing.port]]
@@ -41,39 +41,39 @@ output_pct = [0, 40]
 
 [[timing.port]]
 name      = "*"
-input_ns  = [0.014, 0.339]
-output_ns = [0.025, 0.297]
+input_ns  = [0.039, 0.339]
+output_ns = [0.050, 0.297]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = "evt_*"
 modes     = ["func"]
-input_ns  = [0.012, 0.524]
-output_ns = [-0.049, 0.297]
+input_ns  = [0.037, 0.524]
+output_ns = [-0.024, 0.297]
 
 [[timing.port]]
 name      = "spk_*"
 modes     = ["func"]
-input_ns  = [-0.020, 0.363]
-output_ns = [-0.053, 0.679]
+input_ns  = [0.005, 0.363]
+output_ns = [-0.028, 0.679]
 
 [[timing.port]]
 name      = "cfg_*"
 modes     = ["func"]
-input_ns  = [-0.009, 0.593]
-output_ns = [-0.084, 0.498]
+input_ns  = [0.016, 0.593]
+output_ns = [-0.059, 0.498]
 
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [0.014, 0.339]
+input_ns  = [0.039, 0.339]
 
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.533]
-output_ns = [0.025, 0.533]
+output_ns = [0.050, 0.533]
 
 # ----------------------------------------------------------------------------
 # Memories
