@@ -58,11 +58,16 @@ set config_in  [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_wstrb[
 set config_out [get_ports {cfg_ack cfg_err cfg_rdata[*]}]
 set reset_in   [get_ports rst_n]
 
-foreach inputs [list $scan_in $event_in $spike_in $config_in $reset_in] {
+# The functional ports keep the minimum delays of mission mode, since the
+# top's paths to them are the same in both modes and a minimum delay does
+# not depend on the period (mission-mode constraints, section "Port
+# budgets"). With 0 ps here the evt_data inputs missed hold by up to 27.6 ps
+# at FF, since the flow repairs hold in mission mode only.
+foreach {inputs minimum} [list $scan_in 0 $event_in 37 $spike_in 5 $config_in 16 $reset_in 39] {
     set_input_delay {*}$outside -max $budget $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min $minimum $inputs
 }
-foreach outputs [list $scan_out $event_out $spike_out $config_out] {
+foreach {outputs minimum} [list $scan_out 0 $event_out -24 $spike_out -28 $config_out -59] {
     set_output_delay {*}$outside -max $budget $outputs
-    set_output_delay {*}$outside -min 0 $outputs
+    set_output_delay {*}$outside -min $minimum $outputs
 }

@@ -107,10 +107,9 @@ source $::env(SNN_SCRIPTS)/eco_port_hold.tcl
 repair_port_hold $tag $::env(SNN_ECO_HOLD_MARGIN) BUFx2_ASAP7_75t_R 23
 # Cells whose footprint is unchanged (threshold-voltage swaps included) are
 # held. New and resized cells are legalised with a site of padding on
-# either side, so that they leave the held cells' pins room for access. On
-# the top, without padding, the router stopped four times in a row on pins
-# of held cells without an access point (DRT-1231), and computing pin
-# access again did not cure it.
+# either side, so that they leave the held cells' pins room for access. (On
+# the top the router stopped on pins without an access point, DRT-1231,
+# with and without padding.)
 set unchanged {}
 set placed 0
 foreach inst [$block getInsts] {
@@ -141,6 +140,24 @@ foreach inst [$block getInsts] {
 puts "$tag: $added cells added, wires of $rerouted nets destroyed"
 global_route -end_incremental
 
+# Where ECO_FULL_REROUTE is 1 (the top), every signal wire is destroyed and
+# the block is routed afresh from a full global route, as top_reroute.tcl
+# does: on the top, routes of the changed nets alone stopped on pins without
+# an access point in every attempt, and a fresh route reached every pin.
+if {[env_var_exists_and_non_empty ECO_FULL_REROUTE] && $::env(ECO_FULL_REROUTE) && ($rerouted || $added)} {
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    puts "$tag: full reroute, wires of $rerouted nets destroyed"
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+
 if {$rerouted || $added} {
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
     foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
@@ -148,10 +165,10 @@ if {$rerouted || $added} {
                         DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
         if {[env_var_exists_and_non_empty $var]} { lappend route_args $flag $::env($var) }
     }
-    # The router keeps the pin access points of the global route stage.
-    # New cells can leave a neighbour's pin without one, and the router then
-    # stops after its first iterations (DRT-1231, four times in a row on the
-    # top), so pin access is computed again first.
+    # The router keeps the pin access points of the global route stage, so
+    # pin access is computed again after the ECO's placement. (On the top
+    # the router stopped on pins without an access point, DRT-1231, with and
+    # without this.)
     set access_args {}
     foreach {var flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
                         VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {

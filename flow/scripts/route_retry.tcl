@@ -2,10 +2,10 @@
 # route_retry.tcl
 # Detailed route that mends DRT-1231 (a pin without an access point)
 # ============================================================================
-# On a database that already holds routes, the router can stop on a pin of
-# an untouched cell that a new neighbour left without an access point
-# (DRT-1231). The wires of every net of the named cells are destroyed and the
-# route runs again, four times at most. The pins are read from the stage's
+# On a database that already holds routes, the router can stop on a pin
+# that it finds without an access point (DRT-1231). The wires of every
+# signal net of the named cells, their clock nets aside, are destroyed and
+# the route runs again, four times at most. The pins are read from the stage's
 # own log (LOG_DIR/RUN_LOG_NAME_STEM.log), since the error message names only
 # the first of them.
 
@@ -23,7 +23,9 @@ proc route_retry {label route_args} {
             if {$iterm eq "NULL"} { error "$label: pin $name of the router's report is not in the database" }
             foreach each [[$iterm getInst] getITerms] {
                 set net [$each getNet]
-                if {$net eq "NULL" || [$net isSpecial]} continue
+                # Clock nets keep their wires, and with them the tree's
+                # routing rule and balance.
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
                 set wire [$net getWire]
                 if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
             }

@@ -353,9 +353,11 @@ top-route-eco: $(TOP_STAMPS)/route_eco.done
 # slew limit, the registers that still miss setup given delay cells ahead
 # of their clock pins where TOP_ECO_USEFUL_SKEW is 1 (the paths that they
 # launch keeping the margin), and hold repaired to TOP_ECO_HOLD_MARGIN (ps),
-# all on the sign-off views of the core. The nets that
-# changed are routed again, and the routing ECO's rounds then take out what
-# that route left. It reads 5_route_raw.odb and writes 5_route.odb.
+# all on the sign-off views of the core. The result is routed afresh where
+# TOP_ECO_FULL_REROUTE is 1 (a route of the changed nets alone stopped on
+# pins without an access point in every attempt), and the routing ECO's
+# rounds then take out what that route left. It reads 5_route_raw.odb and
+# writes 5_route.odb.
 TOP_TIMING_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,eco_extract.tcl eco_timing.tcl eco_swaps.tcl \
     eco_electrical.tcl eco_port_hold.tcl eco_skew.tcl eco_nets.tcl route_retry.tcl top_route_eco.tcl \
     timing_summary.tcl)
@@ -364,8 +366,9 @@ TOP_ECO_SLEW_MARGIN    ?= 10
 TOP_ECO_CLOCK_SLEW     ?= 60
 TOP_ECO_HOLD_MARGIN    ?= 5
 TOP_ECO_USEFUL_SKEW    ?= 1
+TOP_ECO_FULL_REROUTE   ?= 1
 TOP_ECO_SETTINGS        = $(TOP_ECO_SWAP_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_HOLD_MARGIN) \
-    $(TOP_ECO_ROUNDS) $(TOP_ECO_USEFUL_SKEW)
+    $(TOP_ECO_ROUNDS) $(TOP_ECO_USEFUL_SKEW) $(TOP_ECO_FULL_REROUTE)
 
 $(TOP_STAMPS)/timing_eco.hash: $(TOP_STAMPS)/route_eco.done top-force
 	$(call TOP_HASH,$(TOP_STAMPS)/route_eco.hash $(TOP_TIMING_ECO_SCRIPTS) $(TOP_SIGNOFF_VIEWS),$(TOP_ECO_SETTINGS))
@@ -379,7 +382,8 @@ $(TOP_STAMPS)/timing_eco.done: $(TOP_STAMPS)/timing_eco.hash
 	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco_electrical.tcl \
 	    RUN_LOG_NAME_STEM=5_4_electrical_eco ECO_TAG=top_electrical_eco ECO_SETUP_MARGIN=$(TOP_ECO_SWAP_MARGIN) \
 	    SNN_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) SNN_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW) \
-	    SNN_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_USEFUL_SKEW=$(TOP_ECO_USEFUL_SKEW)
+	    SNN_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_USEFUL_SKEW=$(TOP_ECO_USEFUL_SKEW) \
+	    ECO_FULL_REROUTE=$(TOP_ECO_FULL_REROUTE)
 	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_route_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_route_eco ECO_IN_ODB=$(TOP_RESULTS)/5_route.odb \
 	    ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_eco.rpt ECO_OUT_ODB=$(TOP_RESULTS)/5_route.odb \
