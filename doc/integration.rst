@@ -243,17 +243,17 @@ rail, 17.5 mV at 0.7 V, shared between the levels because their drops add
    =====  ======  =======  ========================================  ========================
    level  share   mV       measured, VDD and VSS                     run
    =====  ======  =======  ========================================  ========================
-   core   0.4%    2.8      0.450% and 0.460% (3.15 and 3.22 mV),     *Run: core at the freeze
-                           at membrane SRAM 1                        outline*, section 3
-   top    2.1%    14.7     not measured on the final layout          \-
-   both   2.5%    17.5     not measured on the final layout          \-
+   core   0.4%    2.8      0.270% and 0.342% (1.9 and 2.4 mV)        *Run: core re-implemented
+                                                                     for the rebudget*
+   top    2.1%    14.7     2.00% and 1.96% (14.0 and 13.8 mV), at    *Run: top fresh route and
+                           ``u_core_0`` and ``u_core_7``             ECO*, section 3
+   both   2.5%    17.5     2.27% and 2.31%                           ``make check-ir-sum``
    =====  ======  =======  ========================================  ========================
 
-The core misses its share, and its grid is to be reinforced over the
-membrane SRAMs in the next core run with its M6 straps and pins unchanged
-(specification, section 11.1). The first top sign-off run measured 6.89% on
-VDD and 6.69% on VSS on a top grid that has since been replaced (*Run: first
-top sign-off run*). The estimate for the present grid is given in section 9.
+Both levels meet their shares and the sum. The top's figure comes from its
+sign-off run of the timing and layout checks on the database before its
+electrical ECO; sign-off joins each core's current to the grid at its M6
+pins (specification, section 11.7).
 
 6 PLL keep-out
 ==============
@@ -318,8 +318,25 @@ again on it (*SNN array: design review*, row P4).
 8 Power by group
 ================
 
-The split of the array's power into SRAM, clock and logic comes from the
-release sign-off run and is not in this revision.
+Power at TT on sign-off's workload (``test=workload``, ``clk`` at 889 ps and
+``aclk`` at 1,778 ps), by group, is listed below. The core's figures come
+from *Run: core re-implemented for the rebudget*; the top's from its
+sign-off run in *Run: top fresh route and ECO*, which counts each core with
+the 65.72 mW of the core signed off before the rebudget.
+
+.. table:: Power by group (mW)
+
+   =====================  =======  =======  ==========  =============  =======
+   level                  SRAM     clock    sequential  combinational  total
+   =====================  =======  =======  ==========  =============  =======
+   one core               56.85    3.09     2.62        2.63           65.20
+   top's own cells        \-       3.86     1.24        1.42           6.52
+   array (eight cores)    \-       \-       \-          \-             532.26
+   =====================  =======  =======  ==========  =============  =======
+
+The top's total adds its own cells to the eight cores' 525.74 mW. Leakage,
+included above, is 1.40 mW in a core and 0.22 mW in the top's cells. These
+are interim figures; the release run replaces them.
 
 9 Estimates
 ===========
@@ -340,18 +357,11 @@ the final layout.
    top timing and clock insertions      the core's abstract (LEF and slow, typical   *Run: first top sign-off
                                         and fast Liberty), which leaves out the      run*, section 4
                                         paths inside the cores
-   timing across the core boundary      flat timing of the first pass only, before   *SNN Array Timing Budgets*,
-                                        the rebudget                                 section 4
+   timing across the core boundary      flat timing of the top before its            *SNN Array Timing Budgets*,
+                                        electrical ECO, with the cores before and    sections 4 and 5
+                                        after the rebudget
    scan chain lengths                   a top placed against a stand-in view of      *SNN array: interface*,
                                         the core                                     section 3.5
-   top drop, current at V5 landings     0.74% on VDD and 0.97% on VSS, on the        *Run: trace of the top's IR
-                                        floorplan without the top's cells, with the  drop and the new top grid*,
-                                        cores' current map of the previous outline   section 3
-                                        stretched to the freeze outline
-   top drop as sign-off loads a core    1.99% on VDD and 1.87% on VSS, on the same   *Run: trace of the top's IR
-                                        floorplan, the way that is judged against    drop and the new top grid*,
-                                        the 2.1% share                               section 3; specification,
-                                                                                     section 11.7
    supply current of section 5          sign-off's workload power on the             *Run: core sign-off after
                                         first-pass layouts                           the second route*; *Run:
                                                                                      first top sign-off run*
