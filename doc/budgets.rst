@@ -304,7 +304,38 @@ its routed database.
 --------------------------
 
 The worst slack (ps) over the eight sites of each port group in ``func``,
-before the rebudget (section 4.2) and after it, is listed below. The
-column after the rebudget is filled from the flat run with the
-re-implemented core.
+before the rebudget (section 4.2) and after it, is listed below: setup at
+SS, and hold, the worse of SS and FF. Both runs time the same top (flow of
+f8b7585, before its electrical ECO and not yet on the new core's views),
+the first with the core signed off before the rebudget (9c02831), the
+second with the core re-implemented for it and signed off (731bd65,
+*Run: core re-implemented for the rebudget*). The table is printed by
+``scripts/flat_compare.py`` from the two runs' ``summary.csv``.
+
+==============  =========  ===============  ==============  ===========  ==========
+Ports           Direction  SS setup before  SS setup after  hold before  hold after
+==============  =========  ===============  ==============  ===========  ==========
+``evt_*``       input      65.9             146.9           71.0         37.3
+``evt_credit``  output     451.3            451.3           8.0          8.3
+``spk_credit``  input      314.6            342.3           43.0         30.4
+``spk_*``       output     66.9             69.4            -3.0         -3.3
+``cfg_*``       input      79.8             98.6            47.1         36.3
+``cfg_*``       output     212.5            214.0           -8.4         -9.5
+``rst_n``       input      232.7            205.9           84.1         46.3
+``scan_in``     input      none             none            492.6        492.1
+``scan_out``    output     none             none            555.3        553.6
+==============  =========  ===============  ==============  ===========  ==========
+
+Setup improved where the core's inputs had most room to give (``evt_*``,
++81 ps), and input hold fell where the new minimum delays let the core drop
+its padding, staying above 30 ps. The ``cfg_*`` and ``spk_*`` outputs still
+miss hold at FF by 9.5 ps and 3.3 ps: their minimum delays are the top's
+measured requirement with no margin, and the core meets them in its own
+sign-off. Where the flat run differs has not been traced; there the
+outputs drive the top's wires instead of the constraints' 10 fF, and the
+cores' clock pins spread by 12 ps. The rebudget leaves that margin to the top, whose hold repair on the
+new views has not run yet. Inside the cores the flat run gives +6.7 ps of
+setup at SS and +3.7 ps of hold at FF, as the core's own sign-off does.
+The top's own paths are unchanged (-70.5 ps setup at SS, -25.5 ps hold at
+FF). Each session took about 5 minutes on 4 threads.
 

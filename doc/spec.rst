@@ -768,11 +768,11 @@ stop at M5. Both rails use the same layers, widths and pitches.
 The core's grid has M1 and M2 rails on every row, M5 straps of 0.12 um at a
 2.7 um pitch, and M6 straps of 0.288 um at a 5.4 um pitch (offset 0.513 um),
 which are the core's supply pins. The SRAMs are joined from their M4 pins to
-the M5 straps. On the routed layout at the freeze outline, sign-off reads a drop of 0.450% on
-VDD and 0.460% on VSS, worst at membrane SRAM 1, against the core's share of
-0.4% (the previous outline read 0.357%). This is an open miss, and the grid
-is to be reinforced when the core is re-implemented for the rebudget, with
-the M6 straps and pins unchanged.
+the M5 straps, and three more M5 strap pairs run over the membrane SRAMs.
+On the routed layout re-implemented for the rebudget, sign-off reads a drop
+of 0.270% on VDD and 0.342% on VSS against the core's share of 0.4%; before
+the extra straps the freeze outline read 0.450% and 0.460%, worst at
+membrane SRAM 1.
 
 11.2 Top: supply current
 ------------------------

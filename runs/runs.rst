@@ -54,6 +54,8 @@ stage did not produce the figure.
    top sign-off 6        top     f8b7585    sign-off   -70.5        -1,092       -25.5 FF  \-     timing and layout only
    core rebudget 1       core    2b3f027    GDS        -10.0        -34.3        +1.6 FF   0      hold margin 25 ps, spk_*
    top useful skew 6     top     2b3f027    route      -2.7 est.    -9.5         \-        \-     stopped, DRT-1231
+   core rebudget 2       core    8198e11    GDS        +6.7         0            +3.7 FF   582    46,535 cells, 52.3% util, ECO
+   core sign-off 6       core    731bd65    sign-off   +6.0         0            +3.7 FF   pass   SIGNOFF PASS, 28 checks
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 The core's first global route had no overflow. The runs from *core freeze

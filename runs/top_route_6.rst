@@ -108,9 +108,9 @@ The failing setup endpoints fall in two groups:
 
 The hold misses at FF are on the spine's data stages (``u_spine/s2_data``
 into ``g_s3``, 148; ``g_s3`` into ``g_s4``, 80) and the ingress FIFO
-(``u_ingress/g_entry`` into ``s0_data``, 89). The port register skew comes
-from the same row 4 branch: ``u_spine/g_request_row[3]`` at 732 ps against
-a mean of 578 ps.
+(``u_ingress/g_entry`` into ``s0_data``, 89). The latest port register,
+``u_spine/g_request_row[3]``, is clocked at 732 ps against a mean of 578 ps
+at SS; its branch has not been traced.
 
 4 Electrical ECO
 ================
