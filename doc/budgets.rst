@@ -308,8 +308,9 @@ before the rebudget (section 4.2) and after it, is listed below: setup at
 SS, and hold, the worse of SS and FF. Both runs time the same top (flow of
 f8b7585, before its electrical ECO and not yet on the new core's views),
 the first with the core signed off before the rebudget (9c02831), the
-second with the core re-implemented for it and signed off (731bd65,
-*Run: core re-implemented for the rebudget*). The table is printed by
+second with the core re-implemented for it (flow of 8198e11) and signed off
+with the constraints of 731bd65 (*Run: core re-implemented for the
+rebudget*). The table is printed by
 ``scripts/flat_compare.py`` from the two runs' ``summary.csv``.
 
 ==============  =========  ===============  ==============  ===========  ==========

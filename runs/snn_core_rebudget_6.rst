@@ -60,7 +60,9 @@ With the minimum delays as measured (flow of 8198e11):
   573 M1 spacing, 8 recheck, 1 short, mostly between clock nets under the
   tree's routing rule (double spacing) and the rails. Sign-off's routing
   check, which holds such nets to the LEF's spacing, passed, and so did the
-  DRC deck on its 54 windows. The retry now keeps clock nets' wires.
+  DRC deck on its 54 windows. The retry, which then destroyed every net of
+  the named cells, keeps clock nets' wires from commit 731bd65 on, so a
+  rebuild from that commit's flow may route this core differently.
 - Final: 46,535 cells, 52.3% utilization, 4.5% SLVT, 1,701 hold buffers,
   insertion 261.4 ps at SS and 162.4 ps at FF (skew 72.9 and 53.2 ps). The
   LEF written from it equals the signed-off core's, byte for byte.
@@ -82,7 +84,8 @@ core:
 
    ======================  ==========================  ==========================
    figure                  signed off before           after the rebudget
-                           (flow of 9c02831)           (flow of 731bd65)
+                           (flow of 9c02831)           (layout 8198e11, SDC
+                                                       731bd65)
    ======================  ==========================  ==========================
    verdict                 SIGNOFF PASS, 29 checks     SIGNOFF PASS, 28 checks
                                                        (record wrote, not
