@@ -63,7 +63,8 @@ With the minimum delays as measured (flow of 8198e11):
   DRC deck on its 54 windows. The retry, which then destroyed every net of
   the named cells, keeps clock nets' wires from commit 731bd65 on, so a
   rebuild from that commit's flow may route this core differently.
-- Final: 46,535 cells, 52.3% utilization, 4.5% SLVT, 1,701 hold buffers,
+- Final (``runs/snn_core_route.png``): 46,535 cells, 52.3% utilization,
+  4.5% SLVT, 1,701 hold buffers,
   insertion 261.4 ps at SS and 162.4 ps at FF (skew 72.9 and 53.2 ps). The
   LEF written from it equals the signed-off core's, byte for byte.
 

@@ -68,7 +68,7 @@ the same paths read 65 ps worse.
 
 ``signoff run signoff/snn_array.toml --only timing,layout`` on the GDS of
 this database (run folder ``build/signoff/snn_array_tl``, 10 minutes on 8
-threads):
+threads). ``runs/snn_array_route.png`` is its routed picture:
 
 .. table:: Top sign-off, timing and layout checks
 
