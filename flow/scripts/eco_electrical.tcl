@@ -15,11 +15,7 @@ source $::env(SNN_SCRIPTS)/route_retry.tcl
 # SNN_ECO_HOLD_MARGIN (ps) the hold margin.
 set tag $::env(ECO_TAG)
 
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
-}
+eco_load 5_route.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 

@@ -3,6 +3,17 @@
 # SLVT swaps on failing setup paths of a routed block
 # ============================================================================
 
+# A routed block as an ECO times it: the database, the route stage's
+# constraints with propagated clocks, and the parasitics that eco_extract.tcl
+# wrote in a session of its own, read for each corner as in final_timing.tcl.
+proc eco_load {odb} {
+    load_design $odb 5_route.sdc
+    set_propagated_clock [all_clocks]
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
+    }
+}
+
 # SLVT cells have the same footprint and pin shapes as their LVT and RVT
 # twins, so a swap leaves every wire as routed. repair_timing's own
 # threshold-voltage move crashed on the core (VTSwapSpeedMove, segmentation

@@ -5,26 +5,18 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SNN_SCRIPTS)/timing_summary.tcl
+source $::env(SNN_SCRIPTS)/eco_swaps.tcl
 
 # ECO_TAG names the stage in the log, and ECO_SETUP_MARGIN (ps) is the slack
-# under which a path's cells move to SLVT.
+# under which a path's cells move to SLVT. The routed and filled database of
+# the route stage is read as it was kept.
 set tag $::env(ECO_TAG)
-
-# The routed and filled database of the route stage, kept as it was
-load_design 5_route_raw.odb 5_route.sdc
-set_propagated_clock [all_clocks]
-
-# Parasitics as the final report extracts them, from a session of their
-# own, read for each corner as in final_timing.tcl
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
-}
+eco_load 5_route_raw.odb
 timing_summary eco_before
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-source $::env(SNN_SCRIPTS)/eco_swaps.tcl
 set swapped [swap_failing_paths $::env(ECO_SETUP_MARGIN) $tag]
 
 timing_summary eco_after

@@ -24,25 +24,6 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
 
 # ----------------------------------------------------------------------------
-# Net signatures
-# ----------------------------------------------------------------------------
-# A net whose pins, cells or cell positions change keeps wires that no
-# longer fit it, so its wires are destroyed and routed again.
-proc net_signatures {block} {
-    set signatures [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
-
-# ----------------------------------------------------------------------------
 # aclk root
 # ----------------------------------------------------------------------------
 # Extracted, the clk trunk reads slower than its estimate and the aclk chain
@@ -86,10 +67,8 @@ for {set count -[llength $aclk_cells]} {$count <= [llength $aclk_cells]} {incr c
     }
 }
 
-set before [net_signatures $block]
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-global_route -start_incremental
 
 set dbu [$block getDbUnitsPerMicron]
 if {$aclk_count > 0} {
@@ -158,70 +137,12 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $unchanged { $inst setPlacementStatus PLACED }
 
-set after [net_signatures $block]
-set rerouted 0
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
 set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
-puts "views_eco: $added cells added, wires of $rerouted nets destroyed"
-global_route -end_incremental
+puts "views_eco: $added cells added"
 
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_views.rpt -verbose 1]
-foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
-                    VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
-                    DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
-    if {[env_var_exists_and_non_empty $var]} { lappend route_args $flag $::env($var) }
-}
-# The router can stop on a pin of an untouched cell that a new neighbour
-# left without an access point (DRT-1231). The wires of that cell's nets are
-# destroyed as well, and the route runs again.
-proc route_changed {route_args} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        if {![catch {log_cmd detailed_route {*}$route_args} message]} return
-        set stream [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-        set text [read $stream]
-        close $stream
-        set pins [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] { set pin }]]
-        if {![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
-        foreach name $pins {
-            set iterm [$block findITerm $name]
-            if {$iterm eq "NULL"} { error "views_eco: pin $name of the router's report is not in the database" }
-            foreach each [[$iterm getInst] getITerms] {
-                set net [$each getNet]
-                if {$net eq "NULL" || [$net isSpecial]} continue
-                set wire [$net getWire]
-                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-            }
-        }
-        puts "views_eco: route attempt $attempt stopped on [llength $pins] pins without access point, their cells' nets routed again"
-    }
-    error "views_eco: detailed route did not complete in four attempts"
-}
-
-if {$rerouted || $added} {
-    route_changed $route_args
-    if {[check_antennas]} {
-        repair_antennas
-        route_changed $route_args
-    }
-} else {
-    file copy -force $::env(REPORTS_DIR)/5_route_drc_raw.rpt $::env(REPORTS_DIR)/5_route_drc_views.rpt
-}
-check_antennas -report_file $::env(REPORTS_DIR)/views_eco_antennas.log
-if {![design_is_routed]} { error "views_eco: design has unrouted nets" }
-
-# Estimated on the new wires only, so the figures below are a guide. The
-# final stage extracts again.
+# The figures below time new and changed nets without wire, so they are a
+# guide. The fresh route after this stage routes every net again, and the
+# stages after it extract.
 timing_summary views_after_repair
 cell_summary views_after_repair
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_views.odb

@@ -275,8 +275,10 @@ top-route: $(TOP_STAMPS)/route.done
 
 # Views ECO: the routed top is timed on the sign-off views with extracted
 # parasitics, the aclk root is balanced again, and setup and hold are
-# repaired with the clock network held. The wires of every net whose pins or
-# cells changed are routed again. The core's LEF must not have changed,
+# repaired with the clock network held. The result is not routed here: its
+# reroute of the changed nets left 5,009 router violations on the freeze
+# outline, and the fresh route below routes every net. The core's LEF must
+# not have changed,
 # since its outline and pins are fixed. Buffer removal is left out, because
 # its slew estimate crashed on the routed top (signal 11 in
 # Resizer::stitchTrees).
@@ -312,9 +314,8 @@ $(TOP_STAMPS)/views_eco.done: $(TOP_STAMPS)/views_eco.hash
 
 top-views-eco: $(TOP_STAMPS)/views_eco.done
 
-# Fresh route: the views ECO's reroute of the nets it changed, on a
-# database full of routes, left thousands of violations, so every signal
-# wire is destroyed and the repaired top is routed as the first route was.
+# Fresh route: every signal wire of the views ECO's result is destroyed and
+# the repaired top is routed as the first route was.
 TOP_REROUTE_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_reroute.tcl route_retry.tcl)
 
 $(TOP_STAMPS)/reroute.hash: $(TOP_STAMPS)/views_eco.done top-force
