@@ -175,9 +175,11 @@ changes cycle by cycle and found the five cases listed below.
                   once S0 stops in cycle s" is false with an    two more packets are taken, and ready is  held with the buffer empty and the
                   empty buffer and an idle sender, so a test    low from the cycle after the second.      sender starting 0 to 7 cycles later,
                   written from it would fail.                                                             exactly two transfers each time.
-   P4   Low       The scan chain lengths in *SNN array:         The section is listed among the changed   Scan shift simulation of the array on     planned
-                  interface*, section 3.5, go stale with about  documents and refilled from the scan      the routed top of this RTL.
-                  600 more flops at the spine's south end.      shift simulation of the new layout.
+   P4   Low       The scan chain lengths in *SNN array:         The section is listed among the changed   Scan shift simulation of the array on     pass
+                  interface*, section 3.5, go stale with about  documents and refilled from the scan      the routed top of this RTL
+                  600 more flops at the spine's south end.      shift simulation of the new layout.       (``check-scan-array``, flow of f8b7585):
+                                                                                                          all sixteen chains shift, lengths as
+                                                                                                          listed.
    P5   Low       The change gave about 620 more flops; the     Corrected to 599 (614 added at            Yosys ``stat`` of the top before and      pass
                   count is 614 added and 16 removed at          ``evt_in``, 16 removed, one more at       after: 13,904 and 14,503 flops.
                   ``evt_in`` and one more at ``spk_out``.       ``spk_out``).

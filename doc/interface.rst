@@ -254,10 +254,11 @@ k/4, then a lockup latch, then chain k%2 of ``u_core_(k/2)``, which ends on
 the core's own lockup latch. The 112 ``aclk`` flops lead chain 0, behind a
 lockup latch of their own. Each scan flop has only an inverting output, so
 data is inverted at every flop. The lengths listed below were measured by the
-array's scan shift simulation on the top placed from the RTL with the
-registered ports, joined with the netlist of the signed-off core. That top
-was placed against a stand-in view of the core at its freeze outline, so the
-routed layout can move a few flops between chains.
+array's scan shift simulation (``make check-scan-array``) on the routed top
+of the registered ports (flow of f8b7585), joined with the netlist of the
+core re-implemented for the rebudget; every one of the sixteen chains
+shifted its pattern through. They equal the lengths first measured on the
+placed top.
 
 .. table:: Scan chain lengths
 

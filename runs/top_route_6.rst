@@ -91,6 +91,10 @@ threads). ``runs/snn_array_route.png`` is its routed picture:
                         constrained, exceptions
    ===========  ======  ======================================================
 
+``make check-scan-array`` on this database's netlist, joined with the core
+re-implemented for the rebudget, shifted all sixteen chains (3,992 flops in
+chain 0, 3,880 or 3,881 in the others) and passed.
+
 The ir and routing checks failed only on their pending rows, which say the
 classes are not yet judged; with the rows removed they pass.
 
