@@ -56,6 +56,8 @@ stage did not produce the figure.
    top useful skew 6     top     2b3f027    route      -2.7 est.    -9.5         \-        \-     stopped, DRT-1231
    core rebudget 2       core    8198e11    GDS        +6.7         0            +3.7 FF   582    46,535 cells, 52.3% util, ECO
    core sign-off 6       core    731bd65    sign-off   +6.0         0            +3.7 FF   pass   SIGNOFF PASS, 28 checks
+   top timing ECO 7      top     ba1bf7a    GDS        -33.8        -2,799       -7.1 FF   0      useful skew, fresh route
+   top sign-off 7        top     ba1bf7a    sign-off   -28.1        -305         -12.0 FF  \-     timing and layout only
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 The core's first global route had no overflow. The runs from *core freeze

@@ -237,7 +237,7 @@ TOP_CTS_SCRIPTS   := $(addprefix $(TOP_SCRIPTS)/,top_clock_trunk.tcl top_post_ct
 TOP_GRT_SCRIPTS   := $(addprefix $(TOP_SCRIPTS)/,top_post_global_route.tcl timing_summary.tcl)
 TOP_FINAL_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_final_timing.tcl timing_summary.tcl top_rc.tcl)
 
-.PHONY: top-cts top-grt top-route top-views-eco top-reroute top-route-eco top-timing-eco top-final top-gds top-final-image
+.PHONY: top-cts top-grt top-route top-views-eco top-reroute top-route-eco top-timing-eco top-closing-eco top-final top-gds top-final-image
 
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.done top-force
 	$(call TOP_HASH,$(TOP_STAMPS)/place.hash $(TOP_LAYOUT) $(TOP_CTS_SCRIPTS) $(TOP_SDC) \
@@ -389,12 +389,48 @@ $(TOP_STAMPS)/timing_eco.done: $(TOP_STAMPS)/timing_eco.hash
 	    RUN_LOG_NAME_STEM=5_4_route_eco ECO_IN_ODB=$(TOP_RESULTS)/5_route.odb \
 	    ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_eco.rpt ECO_OUT_ODB=$(TOP_RESULTS)/5_route.odb \
 	    ECO_ROUNDS=$(TOP_ECO_ROUNDS)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_timing_eco.odb
 	@touch $@
 
 top-timing-eco: $(TOP_STAMPS)/timing_eco.done
 
-$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/timing_eco.done top-force
-	$(call TOP_HASH,$(TOP_STAMPS)/timing_eco.hash $(TOP_FINAL_SCRIPTS),)
+# Closing ECO on the timing ECO's result (kept as 5_route_timing_eco.odb),
+# with parasitics extracted from it: port registers moved up their clock
+# branch or delayed to the mean, wire buffers of hold cells made buffers,
+# slew repaired to TOP_CLOSING_SLEW_MARGIN (percent), setup to
+# TOP_CLOSING_SETUP_MARGIN and hold to TOP_CLOSING_HOLD_MARGIN (ps), all with
+# the flow's barred cells barred; the result is routed afresh and the
+# routing ECO's rounds take out what that route left. It writes 5_route.odb.
+TOP_CLOSING_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_closing_extract.tcl top_closing_eco.tcl \
+    eco_swaps.tcl eco_nets.tcl eco_port_hold.tcl route_retry.tcl top_route_eco.tcl timing_summary.tcl)
+TOP_CLOSING_SETUP_MARGIN  ?= 10
+TOP_CLOSING_HOLD_MARGIN   ?= 10
+TOP_CLOSING_SLEW_MARGIN   ?= 20
+TOP_PORT_SKEW_TOLERANCE   ?= 30
+TOP_CLOSING_SETTINGS       = $(TOP_CLOSING_SETUP_MARGIN) $(TOP_CLOSING_HOLD_MARGIN) $(TOP_CLOSING_SLEW_MARGIN) \
+    $(TOP_PORT_SKEW_TOLERANCE) $(TOP_ECO_ROUNDS)
+
+$(TOP_STAMPS)/closing_eco.hash: $(TOP_STAMPS)/timing_eco.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/timing_eco.hash $(TOP_CLOSING_ECO_SCRIPTS) $(TOP_SIGNOFF_VIEWS),$(TOP_CLOSING_SETTINGS))
+
+$(TOP_STAMPS)/closing_eco.done: $(TOP_STAMPS)/closing_eco.hash
+	@test -f $(TOP_RESULTS)/5_route_timing_eco.odb \
+	    || { echo "top: no 5_route_timing_eco.odb; run the timing ECO again"; exit 1; }
+	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_extract.tcl RUN_LOG_NAME_STEM=5_5_closing_extract
+	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_5_closing_eco ECO_TAG=top_closing_eco ECO_SETUP_MARGIN=$(TOP_CLOSING_SETUP_MARGIN) \
+	    SNN_ECO_SLEW_MARGIN=$(TOP_CLOSING_SLEW_MARGIN) SNN_ECO_HOLD_MARGIN=$(TOP_CLOSING_HOLD_MARGIN) \
+	    SNN_PORT_SKEW_TOLERANCE=$(TOP_PORT_SKEW_TOLERANCE)
+	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_route_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_5_route_eco ECO_IN_ODB=$(TOP_RESULTS)/5_route.odb \
+	    ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_closing.rpt ECO_OUT_ODB=$(TOP_RESULTS)/5_route.odb \
+	    ECO_ROUNDS=$(TOP_ECO_ROUNDS)
+	@touch $@
+
+top-closing-eco: $(TOP_STAMPS)/closing_eco.done
+
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/closing_eco.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/closing_eco.hash $(TOP_FINAL_SCRIPTS),)
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS_SIGNOFF) do-finish

@@ -1,0 +1,355 @@
+# ============================================================================
+# top_closing_eco.tcl
+# Closing ECO of the routed top
+# ============================================================================
+
+# The timing ECO times the nets that it changes without wire, so its fresh
+# route leaves misses behind. This stage repairs its result again, on
+# parasitics extracted from it (top_closing_extract.tcl).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SNN_SCRIPTS)/timing_summary.tcl
+source $::env(SNN_SCRIPTS)/eco_swaps.tcl
+source $::env(SNN_SCRIPTS)/eco_nets.tcl
+source $::env(SNN_SCRIPTS)/eco_port_hold.tcl
+source $::env(SNN_SCRIPTS)/route_retry.tcl
+source /opt/signoff/sdc.tcl
+
+set tag $::env(ECO_TAG)
+
+load_design 5_route_timing_eco.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route_closing.spef
+}
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+# The flow's own stages bar these cells; a script of its own must say so.
+set_dont_use $::env(DONT_USE_CELLS)
+timing_summary closing_start
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Sign-off holds the registers on port paths within 5% of the period of
+# their clock's mean arrival, the latest rising arrival at SS. They are the
+# cells whose data, enable or scan pins an input port reaches, and those
+# that reach an output port; the clock ports and scan_en, which sign-off's
+# modes hold constant, start none.
+proc port_registers {block} {
+    set names [dict create]
+    foreach port [get_ports -filter "direction==input"] {
+        if {[get_full_name $port] in {clk aclk scan_en}} continue
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            if {[get_property $pin is_port]} continue
+            if {[get_property $pin lib_pin_name] ni {D SI ENA SE}} continue
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {![[$inst getMaster] isBlock]} { dict set names [$inst getName] 1 }
+        }
+    }
+    foreach port [get_ports -filter "direction==output"] {
+        foreach pin [get_fanin -to $port -startpoints_only -flat] {
+            if {[get_property $pin is_port]} continue
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {![[$inst getMaster] isBlock]} { dict set names [$inst getName] 1 }
+        }
+    }
+    return [lmap name [dict keys $names] { $block findInst $name }]
+}
+
+# Latest rising arrival (ps) of clk at SS at an instance's pin, or "" where
+# clk does not reach it
+proc clk_arrival {inst pin} {
+    set found ""
+    set vertices [[get_pins [$inst getName]/$pin] vertices]
+    dict for {key time} [::clock_arrival::edges [lindex $vertices 0] rise max] {
+        lassign $key clock corner edge
+        if {$clock ne "clk" || $corner ne "slow" || $edge ne "rise"} continue
+        set time [expr {$time * 1e12}]
+        if {$found eq "" || $time > $found} { set found $time }
+    }
+    return $found
+}
+
+proc output_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# The nets above a clock pin, nearest first, each with the arrival (ps) at
+# its driver's output: up through buffers, and never past a clock gate, so
+# that a register stays behind its gate.
+proc clock_ancestors {iterm} {
+    set found {}
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 12} {incr depth} {
+        set driver [output_iterm $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+        set upper [output_iterm $net]
+        if {$upper eq ""} break
+        set arrival [clk_arrival [$upper getInst] [[$upper getMTerm] getName]]
+        if {$arrival eq ""} break
+        lappend found [list $net $arrival [$upper getInst]]
+    }
+    return $found
+}
+
+proc distance_um {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {double(abs($ax - $bx) + abs($ay - $by)) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# Port register skew at SS: mean, worst offset and count over tolerance
+proc port_skew_summary {label registers tolerance} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach inst $registers {
+        set arrival [clk_arrival $inst CLK]
+        if {$arrival ne ""} { dict set arrivals [$inst getName] $arrival }
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set worst 0.0
+    set over 0
+    dict for {name arrival} $arrivals {
+        set offset [expr {$arrival - $mean}]
+        if {abs($offset) > abs($worst)} { set worst $offset }
+        if {abs($offset) > $tolerance} { incr over }
+    }
+    puts [format "%s: port registers of clk %d, mean %.1f ps at SS, worst offset %+.1f ps, %d over %.0f ps" \
+        $label [dict size $arrivals] $mean $worst $over $tolerance]
+    return [list $arrivals $mean]
+}
+
+# A clock pin moves to a driver at most this far away (um), so that its new
+# wire stays short against the tree's own.
+set ::max_move_um 120
+
+# Each late port register moves up its branch, behind its gate, to the net
+# whose driver's arrival brings it nearest the mean. Where that is not
+# enough, its clock gate moves up the gate's own branch, provided the other
+# port registers behind the gate stay within the tolerance. Each early one
+# gets delay cells ahead of its clock pin. Arrivals are estimated from the
+# drivers' arrivals before the move; sign-off measures the result.
+proc repair_port_skew {tag registers tolerance cell step} {
+    lassign [port_skew_summary ${tag}_before $registers $tolerance] arrivals mean
+    set block [ord::get_db_block]
+    set moves 0
+    set delays 0
+    set gates_moved {}
+    # Offsets of the port registers behind each clock gate
+    set behind [dict create]
+    dict for {name arrival} $arrivals {
+        set gate [gate_of [[$block findInst $name] findITerm CLK]]
+        if {$gate ne ""} { dict lappend behind [$gate getName] [expr {$arrival - $mean}] }
+    }
+    dict for {name arrival} $arrivals {
+        set offset [expr {$arrival - $mean}]
+        if {abs($offset) <= $tolerance} continue
+        set inst [$block findInst $name]
+        set clock_pin [$inst findITerm CLK]
+        if {$offset > 0} {
+            # Register up its own branch
+            set current [output_iterm [$clock_pin getNet]]
+            set here [clk_arrival [$current getInst] [[$current getMTerm] getName]]
+            set best ""
+            set best_offset $offset
+            foreach ancestor [clock_ancestors $clock_pin] {
+                lassign $ancestor net at driver
+                if {[distance_um $inst $driver] > $::max_move_um} continue
+                set estimate [expr {$offset - ($here - $at)}]
+                if {abs($estimate) < abs($best_offset)} {
+                    set best $ancestor
+                    set best_offset $estimate
+                }
+            }
+            if {$best ne ""} {
+                lassign $best net at driver
+                $clock_pin disconnect
+                $clock_pin connect $net
+                incr moves
+                puts [format "%s: %s %+.1f ps, clock pin to %s (%.1f um away), %+.1f ps estimated" \
+                    $tag $name $offset [$net getName] [distance_um $inst $driver] $best_offset]
+                set offset $best_offset
+            }
+            # Then its gate, once
+            set gate [gate_of [$inst findITerm CLK]]
+            if {$offset > $tolerance && $gate ne "" && [$gate getName] ni $gates_moved} {
+                set gate_pin [$gate findITerm CLK]
+                set current [output_iterm [$gate_pin getNet]]
+                set here [clk_arrival [$current getInst] [[$current getMTerm] getName]]
+                set least [tcl::mathfunc::min {*}[dict get $behind [$gate getName]]]
+                set best ""
+                set best_offset $offset
+                foreach ancestor [clock_ancestors $gate_pin] {
+                    lassign $ancestor net at driver
+                    if {[distance_um $gate $driver] > $::max_move_um} continue
+                    set gain [expr {$here - $at}]
+                    set estimate [expr {$offset - $gain}]
+                    if {$least - $gain < -$tolerance} continue
+                    if {abs($estimate) < abs($best_offset)} {
+                        set best $ancestor
+                        set best_offset $estimate
+                    }
+                }
+                if {$best ne ""} {
+                    lassign $best net at driver
+                    $gate_pin disconnect
+                    $gate_pin connect $net
+                    lappend gates_moved [$gate getName]
+                    incr moves
+                    puts [format "%s: gate %s of %s, clock pin to %s (%.1f um away), %+.1f ps estimated" \
+                        $tag [$gate getName] $name [$net getName] [distance_um $gate $driver] $best_offset]
+                }
+            }
+        } else {
+            set count [expr {int(round(-$offset / double($step)))}]
+            if {$count < 1} continue
+            lassign [$inst getLocation] x y
+            for {set i 1} {$i <= $count} {incr i} {
+                insert_buffer -buffer_cell $cell -load_pins [list $name/CLK] \
+                    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+                                   [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+                    -buffer_name port_skew_delay_${delays}_$i -net_name port_skew_net_${delays}_$i
+            }
+            incr delays
+            puts [format "%s: %s %+.1f ps, %d delay cells" $tag $name $offset $count]
+        }
+    }
+    puts "$tag: $moves clock pins moved, $delays registers delayed"
+    port_skew_summary ${tag}_after $registers $tolerance
+}
+
+# The clock gate a clock pin sits behind, through buffers, or ""
+proc gate_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 12} {incr depth} {
+        set driver [output_iterm $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} { return $inst }
+        if {![string match BUF* $master]} { return "" }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# ----------------------------------------------------------------------------
+# Changes
+# ----------------------------------------------------------------------------
+set before [net_signatures $block]
+remove_fillers
+set masters [dict create]
+proc footprint {inst} {
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
+    return $name
+}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [footprint $inst] }
+global_route -start_incremental
+
+set registers [port_registers $block]
+repair_port_skew $tag $registers $::env(SNN_PORT_SKEW_TOLERANCE) \
+    $::env(SNN_CLOCK_DELAY_CELL) $::env(SNN_CLOCK_DELAY_STEP)
+
+# Slew: the wire buffers that the timing ECO's slew repair made of hold
+# cells (its session had not barred them) become buffers of the same
+# threshold voltage.
+set resized 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match *wire* [$inst getName]]} continue
+    if {![regexp {^HB\d+xp67_ASAP7_75t_(L|R|SL)$} $name -> vt]} continue
+    $inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$vt]
+    incr resized
+}
+puts "$tag: $resized wire buffers of hold cells made BUFx4f"
+repair_design -slew_margin $::env(SNN_ECO_SLEW_MARGIN) -verbose
+timing_summary closing_design
+
+# Setup: SLVT swaps, then sizing and buffering (the resizer's own
+# threshold-voltage moves crashed on the core, and its buffer removal on
+# the top)
+set swaps [swap_failing_paths $::env(ECO_SETUP_MARGIN) $tag]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_vt_swap -skip_crit_vt_swap \
+    -skip_buffer_removal -skip_gate_cloning -verbose
+timing_summary closing_setup
+
+# Hold, with the hold cells (HB*xp67, barred by the platform's *xp*)
+# freed: each covers the delay of several buffers.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $::env(SNN_ECO_HOLD_MARGIN) -verbose
+repair_port_hold $tag $::env(SNN_ECO_HOLD_MARGIN) BUFx2_ASAP7_75t_R 23
+timing_summary closing_hold
+port_skew_summary ${tag}_end $registers $::env(SNN_PORT_SKEW_TOLERANCE)
+
+# ----------------------------------------------------------------------------
+# Legalisation
+# ----------------------------------------------------------------------------
+# As in the timing ECO: cells whose footprint is unchanged are held, new and
+# resized ones are legalised with a site of padding on either side.
+set unchanged {}
+set placed 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isFiller]} continue
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [footprint $inst]} {
+        lappend unchanged $inst
+        $inst setPlacementStatus LOCKED
+    } else {
+        dpl::set_padding_inst $inst 1 1
+        incr placed
+    }
+}
+puts "$tag: $placed new or resized cells legalised"
+detailed_placement
+foreach inst $unchanged { $inst setPlacementStatus PLACED }
+filler_placement $::env(FILL_CELLS)
+set changed [destroy_changed_wires $block $before]
+global_route -end_incremental
+puts "$tag: $changed nets changed"
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Routed afresh from a full global route: on the top, routes of the changed
+# nets alone stopped on pins without an access point in every attempt.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "$tag: full reroute, wires of $destroyed nets destroyed"
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_closing.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_closing.rpt -verbose 1]
+foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
+                    VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+                    DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+    if {[env_var_exists_and_non_empty $var]} { lappend route_args $flag $::env($var) }
+}
+set access_args {}
+foreach {var flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+                    VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+    if {[env_var_exists_and_non_empty $var]} { lappend access_args $flag $::env($var) }
+}
+log_cmd pin_access {*}$access_args
+route_retry $tag $route_args
+if {![design_is_routed]} { error "$tag: design has unrouted nets" }
+
+# The changed nets are timed without wire here; the final stage extracts
+# again.
+timing_summary closing_eco
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
