@@ -58,6 +58,7 @@ stage did not produce the figure.
    core sign-off 6       core    731bd65    sign-off   +6.0         0            +3.7 FF   pass   SIGNOFF PASS, 28 checks
    top timing ECO 7      top     ba1bf7a    GDS        -33.8        -2,799       -7.1 FF   0      useful skew, fresh route
    top sign-off 7        top     ba1bf7a    sign-off   -28.1        -305         -12.0 FF  \-     timing and layout only
+   top closing ECO 7     top     20230b3    sign-off   -66.3        \-           -35.9     1      port skew 102.7 ps, slew 12
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 The core's first global route had no overflow. The runs from *core freeze

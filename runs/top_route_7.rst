@@ -128,5 +128,44 @@ later than sign-off's (a mean of 614 ps against 575 ps), and its SPEF
 lacks the nets of the cloned clock gates (STA-1650), so its port skew
 figures are a guide only.
 
-The fresh route, the final report and sign-off of this run had not
-finished when this record was written.
+The fresh route left 1 router violation after seven iterations and the
+routing ECO's three rounds (M4 spacing, ``net10886`` against a core's
+obstruction). The final report read setup -82.8 ps at SS (TNS -3,635),
+hold -15.7 ps at SS and +0.7 ps at FF.
+
+4 Sign-off after the closing ECO
+================================
+
+Same checks (run folder ``build/signoff/snn_array_tl3``, 14 minutes on 12
+threads):
+
+.. table:: Top sign-off before and after the closing ECO
+
+   ==============  ==================================  ==================================
+   check           after the timing ECO                after the closing ECO
+   ==============  ==================================  ==================================
+   setup SS        -28.1 ps, 46 endpoints              -66.3 ps, 146 endpoints
+   hold SS         -3.3 ps, 2 endpoints                -35.9 ps, 149 endpoints
+   hold FF         -12.0 ps, 99 endpoints              -7.4 ps, 34 endpoints
+   slew SS         80 pins, worst 775.3 ps             12 pins, worst 448.5 ps
+   capacitance     22 pins                             pass
+   port skew SS    160.1 ps, 43 registers              102.7 ps, 36 registers
+   clock pin slew  pass                                165.8 ps at TT, 38 pins over 60
+   routing         pass                                1 M4 spacing violation
+   ==============  ==================================  ==================================
+
+The ECO fixed the slew class at its cause and halved the port skew, but
+made setup, hold at SS and the clock pin slew worse. The worst setup path
+is again ``spk_out_ready`` into the output register, and the worst hold
+paths end on ``u_ingress/s0_data`` scan inputs, whose capturing registers
+the moves clocked earlier. The latest port register,
+``u_spine/g_request_row[3].wdata[0]``, now hangs on a clock net 28 um from
+its driver with a 165.8 ps slew. The ECO's own estimates had timed all
+of this with the changed nets unwired. Its setup and hold repair therefore
+missed these paths, and its distance limit (120 um) let clock pins take
+long new wires.
+
+The timing ECO's database (flow of ba1bf7a, kept outside the build at
+``/var/cache/snn/top_eco1``) stays the best for slack. A next attempt
+should keep the slew fix, limit clock pin moves to a few microns, and
+repair setup and hold only after an extraction of the moved nets.
