@@ -88,7 +88,10 @@ set core_scan_in [get_pins {u_core_*/scan_in[*]}]
 # The paths from the lockup latches into the cores lose their setup check
 # here and keep hold. With scan_en low every scan flop takes D, so the
 # cores' scan inputs carry no data, but the kit's setup arc on SI has no
-# condition on SE and would be timed anyway.
+# condition on SE and would be timed anyway. make check-scan-core shows it
+# on the core's netlist, where two copies run the same mission-mode traffic, one
+# with scan_in held at 0 and one with scan_in random, and every flop, latch
+# and memory read port must agree each cycle.
 set_false_path -setup -through $core_scan_in
 
 # ----------------------------------------------------------------------------

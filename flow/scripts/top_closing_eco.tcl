@@ -4,14 +4,21 @@
 # ============================================================================
 
 # The timing ECO times the nets that it changes without wire, so its fresh
-# route leaves misses behind. This stage repairs its result again, on
-# parasitics extracted from it (top_closing_extract.tcl).
+# route leaves misses behind. This stage works on parasitics extracted from
+# its result (top_closing_extract.tcl). Threshold-voltage swaps keep every
+# wire, so they are timed exactly and come first. The changes that move
+# wires are kept short, because their nets are timed without wire until
+# the final extraction: clock pins move at most SNN_PORT_MOVE_LIMIT (um),
+# and hold buffers go in only where swaps could not fix a path. The first
+# run, with a 120 um limit and full setup and hold repair on unwired nets,
+# estimated +5.9 ps setup and measured -66.3 ps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SNN_SCRIPTS)/timing_summary.tcl
 source $::env(SNN_SCRIPTS)/eco_swaps.tcl
 source $::env(SNN_SCRIPTS)/eco_nets.tcl
 source $::env(SNN_SCRIPTS)/eco_port_hold.tcl
+source $::env(SNN_SCRIPTS)/top_port_skew.tcl
 source $::env(SNN_SCRIPTS)/route_retry.tcl
 source /opt/signoff/sdc.tcl
 
@@ -27,49 +34,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # The flow's own stages bar these cells; a script of its own must say so.
 set_dont_use $::env(DONT_USE_CELLS)
 timing_summary closing_start
-
-# ----------------------------------------------------------------------------
-# Port registers
-# ----------------------------------------------------------------------------
-# Sign-off holds the registers on port paths within 5% of the period of
-# their clock's mean arrival, the latest rising arrival at SS. They are the
-# cells whose data, enable or scan pins an input port reaches, and those
-# that reach an output port; the clock ports and scan_en, which sign-off's
-# modes hold constant, start none.
-proc port_registers {block} {
-    set names [dict create]
-    foreach port [get_ports -filter "direction==input"] {
-        if {[get_full_name $port] in {clk aclk scan_en}} continue
-        foreach pin [get_fanout -from $port -endpoints_only -flat] {
-            if {[get_property $pin is_port]} continue
-            if {[get_property $pin lib_pin_name] ni {D SI ENA SE}} continue
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {![[$inst getMaster] isBlock]} { dict set names [$inst getName] 1 }
-        }
-    }
-    foreach port [get_ports -filter "direction==output"] {
-        foreach pin [get_fanin -to $port -startpoints_only -flat] {
-            if {[get_property $pin is_port]} continue
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {![[$inst getMaster] isBlock]} { dict set names [$inst getName] 1 }
-        }
-    }
-    return [lmap name [dict keys $names] { $block findInst $name }]
-}
-
-# Latest rising arrival (ps) of clk at SS at an instance's pin, or "" where
-# clk does not reach it
-proc clk_arrival {inst pin} {
-    set found ""
-    set vertices [[get_pins [$inst getName]/$pin] vertices]
-    dict for {key time} [::clock_arrival::edges [lindex $vertices 0] rise max] {
-        lassign $key clock corner edge
-        if {$clock ne "clk" || $corner ne "slow" || $edge ne "rise"} continue
-        set time [expr {$time * 1e12}]
-        if {$found eq "" || $time > $found} { set found $time }
-    }
-    return $found
-}
 
 proc output_iterm {net} {
     foreach iterm [$net getITerms] {
@@ -107,31 +71,7 @@ proc distance_um {a b} {
     expr {double(abs($ax - $bx) + abs($ay - $by)) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-# Port register skew at SS: mean, worst offset and count over tolerance
-proc port_skew_summary {label registers tolerance} {
-    sta::worst_slack_cmd max
-    set arrivals {}
-    foreach inst $registers {
-        set arrival [clk_arrival $inst CLK]
-        if {$arrival ne ""} { dict set arrivals [$inst getName] $arrival }
-    }
-    set values [dict values $arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set worst 0.0
-    set over 0
-    dict for {name arrival} $arrivals {
-        set offset [expr {$arrival - $mean}]
-        if {abs($offset) > abs($worst)} { set worst $offset }
-        if {abs($offset) > $tolerance} { incr over }
-    }
-    puts [format "%s: port registers of clk %d, mean %.1f ps at SS, worst offset %+.1f ps, %d over %.0f ps" \
-        $label [dict size $arrivals] $mean $worst $over $tolerance]
-    return [list $arrivals $mean]
-}
-
-# A clock pin moves to a driver at most this far away (um), so that its new
-# wire stays short against the tree's own.
-set ::max_move_um 120
+set ::max_move_um $::env(SNN_PORT_MOVE_LIMIT)
 
 # Each late port register moves up its branch, behind its gate, to the net
 # whose driver's arrival brings it nearest the mean. Where that is not
@@ -245,6 +185,62 @@ proc gate_of {iterm} {
 }
 
 # ----------------------------------------------------------------------------
+# Threshold-voltage swaps
+# ----------------------------------------------------------------------------
+# One step slower: SLVT to LVT, LVT to RVT
+proc slower_master {master} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem vt]} { return "" }
+    set slower [[ord::get_db] findMaster $stem[expr {$vt eq "SL" ? "L" : "R"}]]
+    return [expr {$slower eq "NULL" ? "" : $slower}]
+}
+
+# Hold paths under margin (ps) get one cell a round moved one step slower:
+# the cell of the path, between its registers, with the most setup slack,
+# provided that slack exceeds guard (ps). Returns the number of swaps.
+proc swap_hold_paths {margin guard tag} {
+    set swaps 0
+    for {set round 1} {$round <= 20} {incr round} {
+        set path_ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
+            -endpoint_path_count 1 -sort_by_slack]
+        if {![llength $path_ends]} break
+        set chosen [dict create]
+        foreach path_end $path_ends {
+            set points [lrange [get_property $path_end points] 1 end-1]
+            set best ""
+            set best_slack $guard
+            foreach point $points {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+                if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock]} continue
+                if {[dict exists $chosen [$inst getName]]} continue
+                if {[slower_master [$inst getMaster]] eq ""} continue
+                set slack [sta::time_sta_ui [get_property $pin slack_max]]
+                if {$slack > $best_slack} {
+                    set best $inst
+                    set best_slack $slack
+                }
+            }
+            if {$best ne ""} { dict set chosen [$best getName] $best }
+        }
+        dict for {name inst} $chosen { $inst swapMaster [slower_master [$inst getMaster]] }
+        incr swaps [dict size $chosen]
+        puts "$tag: hold round $round, [llength $path_ends] endpoints under $margin ps, [dict size $chosen] cells slower"
+        if {![dict size $chosen]} break
+    }
+    puts "$tag: $swaps threshold-voltage steps for hold"
+    return $swaps
+}
+
+# Setup and hold on the extracted parasitics, before any wire changes
+swap_failing_paths $::env(ECO_SETUP_MARGIN) ${tag}_exact
+swap_hold_paths $::env(SNN_ECO_HOLD_MARGIN) $::env(SNN_HOLD_SWAP_GUARD) ${tag}_exact
+timing_summary closing_swaps
+
+# ----------------------------------------------------------------------------
 # Changes
 # ----------------------------------------------------------------------------
 set before [net_signatures $block]
@@ -276,16 +272,14 @@ puts "$tag: $resized wire buffers of hold cells made BUFx4f"
 repair_design -slew_margin $::env(SNN_ECO_SLEW_MARGIN) -verbose
 timing_summary closing_design
 
-# Setup: SLVT swaps, then sizing and buffering (the resizer's own
-# threshold-voltage moves crashed on the core, and its buffer removal on
-# the top)
-set swaps [swap_failing_paths $::env(ECO_SETUP_MARGIN) $tag]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_vt_swap -skip_crit_vt_swap \
-    -skip_buffer_removal -skip_gate_cloning -verbose
+# Setup by SLVT swaps only: sizing and buffering on unwired nets were
+# optimistic in the first run.
+swap_failing_paths $::env(ECO_SETUP_MARGIN) $tag
 timing_summary closing_setup
 
 # Hold, with the hold cells (HB*xp67, barred by the platform's *xp*)
-# freed: each covers the delay of several buffers.
+# freed, only where the swaps left a path short
+swap_hold_paths $::env(SNN_ECO_HOLD_MARGIN) $::env(SNN_HOLD_SWAP_GUARD) $tag
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(SNN_ECO_HOLD_MARGIN) -verbose
 repair_port_hold $tag $::env(SNN_ECO_HOLD_MARGIN) BUFx2_ASAP7_75t_R 23

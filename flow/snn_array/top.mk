@@ -390,41 +390,69 @@ $(TOP_STAMPS)/timing_eco.done: $(TOP_STAMPS)/timing_eco.hash
 	    ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_eco.rpt ECO_OUT_ODB=$(TOP_RESULTS)/5_route.odb \
 	    ECO_ROUNDS=$(TOP_ECO_ROUNDS)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_timing_eco.odb
+	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_timing_eco.rpt
 	@touch $@
 
 top-timing-eco: $(TOP_STAMPS)/timing_eco.done
 
 # Closing ECO on the timing ECO's result (kept as 5_route_timing_eco.odb),
-# with parasitics extracted from it: port registers moved up their clock
-# branch or delayed to the mean, wire buffers of hold cells made buffers,
-# slew repaired to TOP_CLOSING_SLEW_MARGIN (percent), setup to
-# TOP_CLOSING_SETUP_MARGIN and hold to TOP_CLOSING_HOLD_MARGIN (ps), all with
-# the flow's barred cells barred; the result is routed afresh and the
-# routing ECO's rounds take out what that route left. It writes 5_route.odb.
+# with parasitics extracted from it: threshold-voltage swaps for setup to
+# TOP_CLOSING_SETUP_MARGIN and for hold to TOP_CLOSING_HOLD_MARGIN (ps) on
+# cells with TOP_HOLD_SWAP_GUARD (ps) of setup slack, port registers moved
+# up their clock branch by at most TOP_PORT_MOVE_LIMIT (um) or delayed to
+# the mean, wire buffers of hold cells made buffers, slew repaired to
+# TOP_CLOSING_SLEW_MARGIN (percent), and hold buffers where swaps fell
+# short. The result is routed afresh, extracted, and kept only where
+# top_closing_choose.tcl finds it better than its input, so that the stage
+# never leaves a worse top than the timing ECO's.
 TOP_CLOSING_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_closing_extract.tcl top_closing_eco.tcl \
-    eco_swaps.tcl eco_nets.tcl eco_port_hold.tcl route_retry.tcl top_route_eco.tcl timing_summary.tcl)
+    top_closing_judge.tcl top_closing_choose.tcl top_port_skew.tcl eco_swaps.tcl eco_nets.tcl \
+    eco_port_hold.tcl route_retry.tcl top_route_eco.tcl timing_summary.tcl)
 TOP_CLOSING_SETUP_MARGIN  ?= 10
 TOP_CLOSING_HOLD_MARGIN   ?= 10
 TOP_CLOSING_SLEW_MARGIN   ?= 20
+TOP_HOLD_SWAP_GUARD       ?= 30
 TOP_PORT_SKEW_TOLERANCE   ?= 30
+TOP_PORT_MOVE_LIMIT       ?= 15
 TOP_CLOSING_SETTINGS       = $(TOP_CLOSING_SETUP_MARGIN) $(TOP_CLOSING_HOLD_MARGIN) $(TOP_CLOSING_SLEW_MARGIN) \
-    $(TOP_PORT_SKEW_TOLERANCE) $(TOP_ECO_ROUNDS)
+    $(TOP_HOLD_SWAP_GUARD) $(TOP_PORT_SKEW_TOLERANCE) $(TOP_PORT_MOVE_LIMIT) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_ROUNDS)
+
+TOP_CLOSING_JUDGE = $(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_judge.tcl \
+    SNN_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW) SNN_PORT_SKEW_TOLERANCE=$(TOP_PORT_SKEW_TOLERANCE)
 
 $(TOP_STAMPS)/closing_eco.hash: $(TOP_STAMPS)/timing_eco.done top-force
 	$(call TOP_HASH,$(TOP_STAMPS)/timing_eco.hash $(TOP_CLOSING_ECO_SCRIPTS) $(TOP_SIGNOFF_VIEWS),$(TOP_CLOSING_SETTINGS))
 
 $(TOP_STAMPS)/closing_eco.done: $(TOP_STAMPS)/closing_eco.hash
-	@test -f $(TOP_RESULTS)/5_route_timing_eco.odb \
-	    || { echo "top: no 5_route_timing_eco.odb; run the timing ECO again"; exit 1; }
-	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_extract.tcl RUN_LOG_NAME_STEM=5_5_closing_extract
+	@test -f $(TOP_RESULTS)/5_route_timing_eco.odb -a -f $(TOP_REPORTS)/5_route_drc_timing_eco.rpt \
+	    || { echo "top: no result of the timing ECO; run it again"; exit 1; }
+	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_extract.tcl RUN_LOG_NAME_STEM=5_5_closing_extract \
+	    EXTRACT_ODB=5_route_timing_eco.odb EXTRACT_SPEF=5_route_closing.spef
+	$(TOP_CLOSING_JUDGE) RUN_LOG_NAME_STEM=5_5_closing_judge_in JUDGE_ODB=5_route_timing_eco.odb \
+	    JUDGE_SPEF=$(TOP_RESULTS)/5_route_closing.spef JUDGE_DRC=$(TOP_REPORTS)/5_route_drc_timing_eco.rpt \
+	    JUDGE_OUT=$(TOP_REPORTS)/closing_figures_in.txt
 	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_5_closing_eco ECO_TAG=top_closing_eco ECO_SETUP_MARGIN=$(TOP_CLOSING_SETUP_MARGIN) \
 	    SNN_ECO_SLEW_MARGIN=$(TOP_CLOSING_SLEW_MARGIN) SNN_ECO_HOLD_MARGIN=$(TOP_CLOSING_HOLD_MARGIN) \
-	    SNN_PORT_SKEW_TOLERANCE=$(TOP_PORT_SKEW_TOLERANCE)
+	    SNN_HOLD_SWAP_GUARD=$(TOP_HOLD_SWAP_GUARD) SNN_PORT_SKEW_TOLERANCE=$(TOP_PORT_SKEW_TOLERANCE) \
+	    SNN_PORT_MOVE_LIMIT=$(TOP_PORT_MOVE_LIMIT)
 	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_route_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_5_route_eco ECO_IN_ODB=$(TOP_RESULTS)/5_route.odb \
 	    ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_closing.rpt ECO_OUT_ODB=$(TOP_RESULTS)/5_route.odb \
 	    ECO_ROUNDS=$(TOP_ECO_ROUNDS)
+	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_extract.tcl RUN_LOG_NAME_STEM=5_5_closing_extract_out \
+	    EXTRACT_ODB=5_route.odb EXTRACT_SPEF=5_route_closing_out.spef
+	$(TOP_CLOSING_JUDGE) RUN_LOG_NAME_STEM=5_5_closing_judge_out JUDGE_ODB=5_route.odb \
+	    JUDGE_SPEF=$(TOP_RESULTS)/5_route_closing_out.spef JUDGE_DRC=$(TOP_REPORTS)/5_route_drc.rpt \
+	    JUDGE_OUT=$(TOP_REPORTS)/closing_figures_out.txt
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_closing.odb
+	@tclsh $(TOP_SCRIPTS)/top_closing_choose.tcl $(TOP_REPORTS)/closing_figures_in.txt \
+	    $(TOP_REPORTS)/closing_figures_out.txt | tee $(TOP_REPORTS)/closing_choice.txt; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 3 ]; then \
+	    cp $(TOP_RESULTS)/5_route_timing_eco.odb $(TOP_RESULTS)/5_route.odb; \
+	    cp $(TOP_REPORTS)/5_route_drc_timing_eco.rpt $(TOP_REPORTS)/5_route_drc.rpt; \
+	elif [ $$status -ne 0 ]; then exit 1; fi
 	@touch $@
 
 top-closing-eco: $(TOP_STAMPS)/closing_eco.done
