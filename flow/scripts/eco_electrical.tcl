@@ -19,6 +19,11 @@ eco_load 5_route.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The flow's stages bar these cells, but a session of its own must bar them
+# itself. Without it, slew repair on the top made 41 wire buffers of hold
+# cells, each over the slew limit.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Largest slew at a pin over both corners and edges (ps)
 proc pin_slew {pin} {
     expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
@@ -98,6 +103,7 @@ if {[env_var_exists_and_non_empty ECO_USEFUL_SKEW] && $::env(ECO_USEFUL_SKEW)} {
     useful_skew $tag $::env(ECO_SETUP_MARGIN) $::env(SNN_CLOCK_DELAY_CELL) $::env(SNN_CLOCK_DELAY_STEP) 5
     timing_summary electrical_skew
 }
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(SNN_ECO_HOLD_MARGIN) -verbose
 source $::env(SNN_SCRIPTS)/eco_port_hold.tcl
 repair_port_hold $tag $::env(SNN_ECO_HOLD_MARGIN) BUFx2_ASAP7_75t_R 23
