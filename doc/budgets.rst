@@ -1,3 +1,8 @@
+.. ============================================================================
+.. budgets.rst
+.. Port timing budgets of both levels
+.. ============================================================================
+
 =================================
 SNN Array Timing Budgets
 =================================
@@ -34,7 +39,7 @@ Minimum port delay         0 ps on every input and output
 Every functional port of the core is registered inside it. An input goes
 straight into a flop and an output comes straight from one. The budgets
 were set twice. Until the array was routed, every port had the same
-share: the top was given 60% of each period for its own flop, its wiring
+share. The top was given 60% of each period for its own flop, its wiring
 across the die and the core's pin, and the core kept 40%:
 
     0.6 x 889 ps = 533.4 ps, taken as 533 ps.
@@ -51,10 +56,10 @@ by group (section 5). A group's maximum delay is now the top's latest
 arrival at its input pins at SS, or the top's required time at its output
 pins, at the worst of the eight sites, plus 25 ps. Its minimum delay is the
 top's earliest arrival, or its hold requirement, at FF at the worst site,
-with no margin. The setup margin is the top's: it covers its repair after
-the rebudget and the difference between the core's timing views and its
-netlist in the flat run. The top keeps its hold margin itself, since it
-repairs hold at its own registers; a 25 ps margin on both sides left the
+with no margin. The setup margin is the top's. It covers the top's repair
+after the rebudget and the difference between the core's timing views and
+its netlist in the flat run. The top keeps its hold margin itself, since it
+repairs hold at its own registers. A 25 ps margin on both sides left the
 ``spk_*`` outputs a window narrower than their paths' spread between SS and
 FF (section 5.1).
 
@@ -78,7 +83,7 @@ does not depend on SE. This holds for the core's ``scan_in`` and
 ``scan_out``, the top's ``scan_out`` and the cores' ``scan_in`` pins at
 the top. The core's own constraints drop the ``scan_in`` setup check only
 while ``scan_en`` is held, so its timing views keep the arc for scan
-shift. The core's scan simulation proves the exception: two copies of the
+shift. The core's scan simulation proves the exception. Two copies of the
 netlist run 400 mission-mode cycles, one with ``scan_in`` held low and one
 with random ``scan_in``, and every flop, latch, SRAM output and port must
 agree in every cycle.
@@ -112,9 +117,9 @@ which still reach registers while the chains shift.
 2.4 Flow Constraints
 --------------------
 
-Placement and repair read one set of constraints: the mission-mode file
+Placement and repair read one set of constraints, the mission-mode file
 with ``scan_en`` left free. Every scan flop then has its functional and its
-shift input timed in the same session, so the shift paths receive hold
+shift input timed in the same analysis, so the shift paths receive hold
 repair. ``scan_en`` is static in both modes, and its own paths are not
 timed there. From the clock tree on, the top's flow also drops the setup
 check from ``scan_en``, whose tree cannot reach the southern cores within
@@ -169,7 +174,7 @@ Ports           Direction  SS setup  SS hold  FF setup  FF hold  Worst at
 Every setup budget holds at SS except ``scan_in`` in ``func``, where the
 lockup latch's path into the core's first scan flop is timed although
 ``scan_en`` is low. In ``shift`` the same path keeps 4,440 ps. The hold
-misses come from the top's clock tree, not from the budgets: the top's
+misses come from the top's clock tree, not from the budgets. The top's
 registers at the spike outputs sit 784 ps into the tree at SS against
 750 ps for the cores' registers, and no hold repair ran at the top. The
 worst is ``u_core_1/u_spike_packer/spk_data[14]`` into
@@ -183,18 +188,19 @@ which also times its ports, misses setup by 263.7 ps, from ``spk_out_ready``
 to a clock gate's enable.
 
 The cores' clock pins are reached at 490 ps (463 to 513 ps) at SS, their
-registers at 756 ps and the top's at 787 ps. Each session took 7 to 9
+registers at 756 ps and the top's at 787 ps. Each OpenSTA run took 7 to 9
 minutes and 5.8 GB.
 
 4.2 Rebuilt Top, Before the Rebudget
 ------------------------------------
 
-The rebudget of section 5 comes from this run, on the rebuilt top (*Top
-fresh route and ECO*, run record ``runs/top_route_6.rst``: the views ECO,
-a fresh route and the routing ECO, with its SLVT setup swaps, flow of
-f8b7585) and the signed-off core of 9c02831, both as written by their
-sign-off runs (the top's with the timing and layout checks only). Each
-session took about 5 minutes and 5.8 GB on 4 threads.
+The rebudget of section 5 comes from this run, on the rebuilt top and the
+signed-off core of 9c02831, both as written by their sign-off runs (the top's
+with the timing and layout checks only). The top is that of the run record
+*Top fresh route and ECO* (flow of f8b7585), which covers the views ECO, a
+fresh route and the routing ECO with its SLVT setup swaps. Each OpenSTA run
+took about 5 minutes and 5.8 GB on 4 threads. The slack of each port group is
+listed below.
 
 ==============  =========  ========  =======  ========  =======  ========
 Ports           Direction  SS setup  SS hold  FF setup  FF hold  Worst at
@@ -210,8 +216,8 @@ Ports           Direction  SS setup  SS hold  FF setup  FF hold  Worst at
 ``scan_out``    output     none      670.1    none      555.3    none
 ==============  =========  ========  =======  ========  =======  ========
 
-``scan_in`` and ``scan_out`` have no setup check in ``func`` (section 2.2);
-in ``shift`` they keep 4,511 ps and 343 ps at SS. Every port group meets
+``scan_in`` and ``scan_out`` have no setup check in ``func`` (section 2.2).
+In ``shift`` they keep 4,511 ps and 343 ps at SS. Every port group meets
 setup, and two miss hold at FF by a few ps: ``cfg_*`` outputs by 8.4 ps
 (``u_core_7`` ``cfg_rdata[22]`` into ``u_spine/g_answer_row[3]``) and
 ``spk_*`` outputs by 3.0 ps, where the top's capturing registers are
@@ -232,15 +238,15 @@ sites.
 5.1 Derivation
 --------------
 
-``scripts/rebudget.py`` reads the boundary table of the run of section
-4.2: for each site and port group, the top's latest and earliest arrival at
-the core's input pins and its setup and hold required times at the output
-pins, counted from that site's mean register clock arrival. It takes the
-worst site of either orientation for each figure, adds the 25 ps setup
-margin to the maximum delays, takes the minimum delays as measured, and
-rounds outwards. The table below is its output (``--margin 25``, the
-default ``--hold-margin 0``); ``In force`` is what the core's constraints
-now hold.
+``scripts/rebudget.py`` reads the boundary table of the run of section 4.2.
+For each site and port group, the table gives the top's latest and earliest
+arrival at the core's input pins and its setup and hold required times at the
+output pins, counted from that site's mean register clock arrival. It takes
+the worst site of either orientation for each figure, adds the 25 ps setup
+margin to the maximum delays, takes the minimum delays as measured, and rounds
+outwards. The table below is its output (``--margin 25``, the default
+``--hold-margin 0``). The column ``In force`` gives what the core's
+constraints now hold.
 
 ==============  =========  ========  =============  ========  ========  ========
 Ports           Direction  Delay     Worst site     Measured  Proposed  In force
@@ -268,33 +274,32 @@ Ports           Direction  Delay     Worst site     Measured  Proposed  In force
 Against the first budgets of 533 ps and 0 ps:
 
 - The ``spk_*`` outputs (679 ps) and the ``cfg_*`` inputs (593 ps) lose
-  146 ps and 60 ps of the core's share: the merge tree and the spine's
-  answer registers sit across the die from the far cores. The other
+  146 ps and 60 ps of the core's share, because the merge tree and the
+  spine's answer registers sit across the die from the far cores. The other
   groups gain, most of all ``evt_credit`` (297 ps) and ``rst_n``
   (339 ps).
 - Every functional output gets a negative minimum delay, down to -59 ps on
-  ``cfg_*``: the core holds its outputs that long after the edge, which
+  ``cfg_*``. The core holds its outputs that long after the edge, which
   moves the two hold misses of section 4.2 into the core, where they are
   padded once rather than at each of eight sites.
 - ``scan_in`` and ``scan_out`` keep the maximum in force, since ``func``
   times no setup on them. ``scan_in`` also keeps its minimum of 0 ps, in
-  place of the proposed 456 ps, which would ease the core's hold: sign-off's
+  place of the proposed 456 ps, which would ease the core's hold. Sign-off's
   port entries bound the minimum of every input by one figure (39 ps, from
   ``rst_n``), which a group's own entry can only tighten.
 
 The first derivation also took 25 ps from every minimum delay (``spk_*``
 outputs -53 ps, ``cfg_*`` outputs -84 ps). The core re-implemented with it
 (flow of cda5576 and 2b3f027) could not meet both sides at the ``spk_*``
-outputs: its output paths take about 2.5 times as long at SS as at FF, from
+outputs. Its output paths take about 2.5 times as long at SS as at FF, from
 the launching register's clock on, and the 25 ps on each side left them a
 window of 183 ps at SS and 61 ps at FF after the mean clock. repair_timing
 inserted no hold buffer on the port paths, and the project's own port hold
-repair (``eco_port_hold.tcl``) padded 257 outputs, after which the
-``spk_*`` outputs missed setup at SS by up to 10.0 ps (TNS -34.3 ps) once
-routed. The hold margin went to
-the top, which repairs hold at its own registers, and the core was
-re-implemented again with the budgets above. The budgets were derived from
-the one flat run of section 4.2 both times.
+repair (``eco_port_hold.tcl``) padded 257 outputs, after which the ``spk_*``
+outputs missed setup at SS by up to 10.0 ps (TNS -34.3 ps) once routed. The
+hold margin went to the top, which repairs hold at its own registers, and the
+core was re-implemented again with the budgets above. The budgets were derived
+from the one flat run of section 4.2 both times.
 
 The core is re-implemented with these budgets on the same outline and pin
 positions, and the top is brought onto its new views by a scripted ECO on
@@ -304,14 +309,14 @@ its routed database.
 --------------------------
 
 The worst slack (ps) over the eight sites of each port group in ``func``,
-before the rebudget (section 4.2) and after it, is listed below: setup at
-SS, and hold, the worse of SS and FF. Both runs time the same top (flow of
-f8b7585, before its electrical ECO and not yet on the new core's views),
-the first with the core signed off before the rebudget (9c02831), the
+before the rebudget (section 4.2) and after it, is listed below. Setup is
+taken at SS, and hold is the worse of SS and FF. Both runs time the same top
+(flow of f8b7585, before its electrical ECO and not yet on the new core's
+views), the first with the core signed off before the rebudget (9c02831), the
 second with the core re-implemented for it (flow of 8198e11) and signed off
-with the constraints of 731bd65 (*Run: core re-implemented for the
-rebudget*). The table is printed by
-``scripts/flat_compare.py`` from the two runs' ``summary.csv``.
+with the constraints of 731bd65 (*Run: core re-implemented for the rebudget*).
+The table is printed by ``scripts/flat_compare.py`` from the two runs'
+``summary.csv``.
 
 ==============  =========  ===============  ==============  ===========  ==========
 Ports           Direction  SS setup before  SS setup after  hold before  hold after
@@ -329,14 +334,14 @@ Ports           Direction  SS setup before  SS setup after  hold before  hold af
 
 Setup improved where the core's inputs had most room to give (``evt_*``,
 +81 ps), and input hold fell where the new minimum delays let the core drop
-its padding, staying above 30 ps. The ``cfg_*`` and ``spk_*`` outputs still
-miss hold at FF by 9.5 ps and 3.3 ps: their minimum delays are the top's
-measured requirement with no margin, and the core meets them in its own
-sign-off. Where the flat run differs has not been traced; there the
-outputs drive the top's wires instead of the constraints' 10 fF, and the
-cores' clock pins spread by 12 ps. The rebudget leaves that margin to the top, whose hold repair on the
-new views has not run yet. Inside the cores the flat run gives +6.7 ps of
-setup at SS and +3.7 ps of hold at FF, as the core's own sign-off does.
-The top's own paths are unchanged (-70.5 ps setup at SS, -25.5 ps hold at
-FF). Each session took about 5 minutes on 4 threads.
+its padding, staying above 30 ps. The ``cfg_*`` and ``spk_*`` outputs still miss
+hold at FF by 9.5 ps and 3.3 ps. Their minimum delays are the top's measured
+requirement with no margin, and the core meets them in its own sign-off. Where
+the flat run differs has not been traced. In the flat run the outputs drive
+the top's wires instead of the constraints' 10 fF, and the cores' clock pins
+spread by 12 ps. The rebudget leaves that margin to the top, whose hold repair
+on the new views has not run yet. Inside the cores the flat run gives +6.7 ps
+of setup at SS and +3.7 ps of hold at FF, as the core's own sign-off does. The
+top's own paths are unchanged (-70.5 ps setup at SS, -25.5 ps hold at FF).
+Each OpenSTA run took about 5 minutes on 4 threads.
 

@@ -7,17 +7,17 @@
 SNN array: design review
 ==========================
 
-1 Plan review
-=============
+1 Architecture cases
+====================
 
-The review of the architecture plan found the fourteen cases listed below.
-Each row gives the failing case, its severity, the fix adopted or the reason
-for none, and the run that covers it. Bench runs are named by testbench
+The architecture in its first form had the fourteen failing cases listed
+below. Each row gives the failing case, its severity, the fix adopted or the
+reason for none, and the run that covers it. Bench runs are named by testbench
 (``snn_array_tb`` or ``snn_core_tb``) and test, and flow runs by what they
 produce. The result column reads planned until the run has been made and its
 outcome recorded.
 
-.. table:: Plan review findings
+.. table:: Architecture cases
 
    ===  ========  ============================================  ========================================  ========================================  ========
    row  severity  failing case                                  fix                                       coverage                                  result
@@ -99,27 +99,28 @@ simulations*). The scan shift simulation of R8 passes through both chains
 of the routed core's final netlist and through all sixteen chains of the
 routed top's final netlist with the routed core (``make check-scan-array``
 on the layout of *Top detailed route, routing ECO and GDS*). R10 is shown by
-*Routed core on the denser grid*: the loop from the membrane SRAM's read
-data to its write data keeps 31.7 ps of setup slack at SS after routing,
+*Routed core with the denser grid, and sign-off*, in which the loop from the
+membrane SRAM's read data to its write data keeps 31.7 ps of setup slack at
+SS after routing,
 and the write data's hold padding stands on the register outputs outside
 the loop. For R9, 30 delay cells at the ``aclk`` root put it 2.7 ps before
 ``clk`` at SS and 3.5 ps after it at FF at the crossing registers of the
 routed top, within the 30 ps. Its sign-off still misses hold at FF at the
 top, where no hold repair ran after the tree, and the worst ``aclk`` hold
 paths there are the AXI4-Lite inputs, so R9 stays partial until the top's
-hold repair is in. R3 and S1 fail: with the bumps as sources and each
+hold repair is in. R3 and S1 fail. With the bumps as sources and each
 core's own power, the top's grid drops 6.89% on VDD and 6.69% on VSS at
 ``u_core_7`` (*First top sign-off run*), against a share of 2.1%,
 and the two levels together reach 7.2% against 2.5%. R13 is settled by the
 cell counts of the run record *First synthesis of both levels*.
 
-2 Second reading
-================
+2 Further architecture cases
+============================
 
-A second reading of the plan found the five further cases listed below. The
-table gives the settlement of each in place of a fix.
+The architecture also had the five further cases listed below. The table
+gives the settlement of each in place of a fix.
 
-.. table:: Second reading
+.. table:: Further architecture cases
 
    ===  ============================================  ============================================  ==================================  ========
    row  failing case                                  settlement                                    coverage                            result
@@ -147,14 +148,13 @@ table gives the settlement of each in place of a fix.
                                                       specification*, section 4.6).
    ===  ============================================  ============================================  ==================================  ========
 
-3 Review of the registered top ports
-====================================
+3 Registered top ports
+======================
 
 The written change that registers the top's ports (an input buffer ahead of
 S0, an output and a hold register at ``spk_out``, and the AXI4-Lite bank
-gates taken off the port valids) was reviewed against the requirements
-before the RTL changed. The review worked resets, backpressure and mode
-changes cycle by cycle and found the five cases listed below.
+gates taken off the port valids) had the five failing cases listed below,
+in resets, backpressure and mode changes.
 
 .. table:: Port-register change findings
 
@@ -175,9 +175,9 @@ changes cycle by cycle and found the five cases listed below.
                   once S0 stops in cycle s" is false with an    two more packets are taken, and ready is  held with the buffer empty and the
                   empty buffer and an idle sender, so a test    low from the cycle after the second.      sender starting 0 to 7 cycles later,
                   written from it would fail.                                                             exactly two transfers each time.
-   P4   Low       The scan chain lengths in *SNN array:         The section is listed among the changed   Scan shift simulation of the array on     pass
-                  interface*, section 3.5, go stale with about  documents and refilled from the scan      the routed top of this RTL
-                  600 more flops at the spine's south end.      shift simulation of the new layout.       (``check-scan-array``, flow of f8b7585):
+   P4   Low       The scan chain lengths in *SNN array:         The section is refilled from the scan     Scan shift simulation of the array on     pass
+                  interface*, section 3.5, go stale with about  shift simulation of the new layout.       the routed top of this RTL
+                  600 more flops at the spine's south end.                                                (``check-scan-array``, flow of f8b7585):
                                                                                                           all sixteen chains shift, lengths as
                                                                                                           listed.
    P5   Low       The change gave about 620 more flops; the     Corrected to 599 (614 added at            Yosys ``stat`` of the top before and      pass

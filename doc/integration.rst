@@ -22,7 +22,7 @@ The cores, each 187.92 x 136.08 um, stand in two columns of four about an
 80.028 um spine, the west column in R0 and the east column in MY, so that
 every core's port edge faces the spine. Rows are numbered 1 (north) to 4
 (south) at a pitch of 142.08 um, with 6.0 um channels between them, and
-standard cell rows exist only in the spine (section 10.2).
+standard cell rows exist only in the spine (specification, section 10.2).
 
 The ports sit on the two ends of the spine, within its 80.028 um width, in
 the groups listed below (specification, sections 4.1 and 12.2). The budget
@@ -236,7 +236,8 @@ sign-off run*), and no run on the present layouts has renewed it.
 
 The specification's limit on static drop is 2.5% of the supply for each
 rail, 17.5 mV at 0.7 V, shared between the levels because their drops add
-(section 11.6). The shares and the drops measured so far are listed below.
+(specification, section 11.6). The shares and the drops measured so far are
+listed below.
 
 .. table:: Drop by level
 
@@ -252,7 +253,7 @@ rail, 17.5 mV at 0.7 V, shared between the levels because their drops add
 
 Both levels meet their shares and the sum. The top's figure comes from its
 sign-off run of the timing and layout checks on the database before its
-electrical ECO; sign-off joins each core's current to the grid at its M6
+electrical ECO. Sign-off joins each core's current to the grid at its M6
 pins (specification, section 11.7).
 
 6 PLL keep-out
@@ -260,8 +261,8 @@ pins (specification, section 11.7).
 
 The PLL keep-out is a 30 x 30 um square centred on the spine and on the
 channel between rows 3 and 4 (specification, section 10.2). From the
-floorplan of sections 10.2 and 12.4 its corners lie at (212.934, 124.08) and
-(242.934, 154.08) um from the die's lower left corner. It carries a
+floorplan of the specification, sections 10.2 and 12.4, its corners lie at
+(212.934, 124.08) and (242.934, 154.08) um from the die's lower left corner. It carries a
 placement blockage and routing blockages on M1 to M7, so the array places
 no cell and routes no wire on those layers inside it. The M8 and M9 supply
 mesh covers the whole die and runs over it.
@@ -320,7 +321,7 @@ again on it (*SNN array: design review*, row P4).
 
 Power at TT on sign-off's workload (``test=workload``, ``clk`` at 889 ps and
 ``aclk`` at 1,778 ps), by group, is listed below. The core's figures come
-from *Run: core re-implemented for the rebudget*; the top's from its
+from *Run: core re-implemented for the rebudget*. The top's come from its
 sign-off run in *Run: top fresh route and ECO*, which counts each core with
 the 65.72 mW of the core signed off before the rebudget.
 
@@ -336,7 +337,7 @@ the 65.72 mW of the core signed off before the rebudget.
 
 The top's total adds its own cells to the eight cores' 525.74 mW. Leakage,
 included above, is 1.40 mW in a core and 0.22 mW in the top's cells. These
-are interim figures; the release run replaces them.
+figures are interim and will be replaced by those of the release run.
 
 9 Estimates
 ===========

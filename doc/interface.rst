@@ -256,9 +256,9 @@ lockup latch of their own. Each scan flop has only an inverting output, so
 data is inverted at every flop. The lengths listed below were measured by the
 array's scan shift simulation (``make check-scan-array``) on the routed top
 of the registered ports (flow of f8b7585), joined with the netlist of the
-core re-implemented for the rebudget; every one of the sixteen chains
-shifted its pattern through. They equal the lengths first measured on the
-placed top.
+core re-implemented for the rebudget. All sixteen chains shifted their
+pattern through. The lengths equal those first measured on the placed
+top.
 
 .. table:: Scan chain lengths
 

@@ -29,9 +29,9 @@ Each core has four lanes (``LANES`` = 4), eight 256x64 weight SRAMs and two
 128x64 two-port membrane SRAMs, and holds up to 1,024 INT16 neurons in four
 layers. At four lanes a core applies 32 synaptic updates per cycle.
 
-The planned size is about 250,000 cells and 80 SRAMs as placed: about 29,000
-cells and ten SRAMs in each core and about 18,000 cells in the top. Every
-figure here is an estimate until the layout gives the measured one.
+The planned size is about 250,000 cells and 80 SRAMs as placed, with about
+29,000 cells and ten SRAMs in each core and about 18,000 cells in the top.
+Every figure here is an estimate until the layout gives the measured one.
 
 2 Packet format
 ===============
@@ -207,19 +207,19 @@ south end, AXI4-Lite and scan ports on its north end.
    ``scan_out``           out    16          both    40% of 10 ns (shift)
    =====================  =====  ==========  ======  ===========================
 
-``evt_in`` and ``spk_out`` follow the usual valid/ready rules: a transfer
+``evt_in`` and ``spk_out`` follow the usual valid/ready rules. A transfer
 happens in a cycle where valid and ready are both high, and a valid packet
 stays unchanged until it is taken.
 
 Every functional port on ``clk`` is registered at the south edge. An input
 port ends at a flop, either directly or through the multiplexer that loads
 that flop and the flop's own reset gate, and an output port comes straight
-from a flop. The AXI4-Lite
-inputs may pass logic before their flops, and every AXI4-Lite output comes
-straight from a flop. No port of either clock reaches the enable of a clock
-gate, because the gate's clock arrives ahead of its registers and its setup
-time would leave little of a 400 ps budget. ``rst_n``, ``aresetn`` and the
-scan ports are exempt, and ``rst_n`` is used as section 3.2 states.
+from a flop. The AXI4-Lite inputs may pass logic before their flops, and
+every AXI4-Lite output comes straight from a flop. No port of either clock
+reaches the enable of a clock gate, because the gate's clock arrives ahead of
+its registers and its setup time would leave little of a 400 ps budget.
+``rst_n``, ``aresetn`` and the scan ports are exempt, and ``rst_n`` is used
+as section 3.2 states.
 
 4.2 Event path
 --------------
@@ -363,7 +363,7 @@ rises, and the answer level stays high until the request falls. Writes and
 reads have a handshake each. ``array_regs`` answers the top's registers at
 once, also while a core access is outstanding, so a status read never waits
 for a core unless the read channel itself is occupied by a core read.
-Only one core access is outstanding; when a write and a read both need a
+Only one core access is outstanding. When a write and a read both need a
 core, the older one goes first and a tie goes to the write.
 
 When ``aresetn`` is asserted alone, the request level falls before its
@@ -382,7 +382,8 @@ edges, so each ready flop also reads the ``rst_n`` port. The ready outputs
 fall at the first ``aclk`` edge that samples ``rst_n`` low and stay low
 until the core domain leaves reset, which keeps every transfer out of the
 core domain's reset. The path from the port at the south edge to these
-flops at the north end is one of the top's longest port paths. The write channel's address and data bank and the read channel's address bank are
+flops at the north end is one of the top's longest port paths. The write
+channel's address and data bank and the read channel's address bank are
 clocked by the ready flops alone. A valid stays high until its handshake,
 so these banks load at the edge that takes the transfer, and no port reaches
 their clock gates.
@@ -398,7 +399,7 @@ it, and the merge returns one credit for each packet that it takes from the
 buffer, markers included.
 
 A node serves its two inputs in round-robin order. It keeps the timestep
-barrier: while one input shows a marker at its head, the node takes nothing
+barrier. While one input shows a marker at its head, the node takes nothing
 from that input and keeps serving the other one until that one also shows a
 marker. The node then takes both markers and passes one. The root's marker is
 therefore the output marker, and it leaves after every spike packet of the
@@ -465,11 +466,12 @@ and ``cfg_wstrb`` lets a byte store to a weight change one weight.
 
 A spike packet that leaves the FIFO is matched against the four layer
 descriptors. It belongs to layer L when L is enabled and
-``input_base <= label < input_base + groups``. The lowest matching layer
-wins. The compare is done without 16-bit wraparound, so a layer with
+``input_base <= label < input_base + groups``. The lowest matching layer wins.
+The compare is done without 16-bit wraparound, so a layer with
 ``input_base + groups > 16'hFFFF`` never matches a low label. A packet that
 matches no layer is dropped and counted in the core's STATUS. A layer with
-zero rows matches and changes nothing. For a packet of group ``g = label - input_base`` in a layer with
+zero rows matches and changes nothing. For a packet of group
+``g = label - input_base`` in a layer with
 ``rows`` output rows, the core visits the rows ``r = 0 .. rows-1`` in order.
 
 Input neuron i of the packet goes to lane ``l = i mod LANES`` as slot
@@ -514,18 +516,18 @@ The spike value is taken before the threshold is subtracted and is at least
 1, so a neuron that fires never sends zero. A leak shift of 0 clears the
 membrane at every sweep.
 
-Rows are packed four at a time: packet p of layer L holds its rows
+Rows are packed four at a time. Packet p of layer L holds its rows
 ``4p .. 4p+3`` (those below ``rows``), with bit ``8(r - 4p) + n`` of the
 bitmap and value for neuron n of row r. It carries the label
 ``output_label + p`` and is sent only if at least one of its neurons fired.
 Inactive values are zero. After the last layer the core sends its marker.
 Packets of the sweep leave in the order layer, then p.
 
-Enabled layers must have disjoint output rows. The outcome for a row that
-two enabled layers share is undefined. With disjoint rows, a core sends at most 35 spike
-packets and one marker per timestep (128 rows in four layers, each with a
-partial last packet), so the array sends at most 8 x 35 spike packets and one
-marker per timestep.
+Enabled layers must have disjoint output rows. The outcome for a row that two
+enabled layers share is undefined. With disjoint rows, a core sends at most 35
+spike packets and one marker per timestep (128 rows in four layers, each with
+a partial last packet), so the array sends at most 8 x 35 spike packets and
+one marker per timestep.
 
 Packets behind the marker in the FIFO are taken only after the sweep and the
 core's marker have been sent.
@@ -559,10 +561,10 @@ listed below. Layer L (0 to 3) has its descriptor at ``8L + k``.
 
 Unused bits read as zero and ignore writes. Read-only and W-clr registers
 behave as at the top (section 4.4). Every other address, including 8L + 5 to
-8L + 7 and 0x024 to 0x7FF, answers with ``cfg_err`` and changes nothing. ``cfg_wstrb``
-is honoured byte by byte on every register and memory word. A memory word is
-written by reading its 64-bit row, merging the enabled bytes and writing the
-row back, so each 32-bit half can be written alone.
+8L + 7 and 0x024 to 0x7FF, answers with ``cfg_err`` and changes nothing.
+``cfg_wstrb`` is honoured byte by byte on every register and memory word. A
+memory word is written by reading its 64-bit row, merging the enabled bytes
+and writing the row back, so each 32-bit half can be written alone.
 
 A write is refused with ``cfg_err``, leaving the register unchanged, when the
 descriptor after the write would have
@@ -580,12 +582,12 @@ three counters give the workload figure of section 8 without a view inside
 the core.
 
 CORE_STATUS, the three counters and addresses that answer with ``cfg_err``
-are answered at once.
-A descriptor or memory access is taken only while the datapath is idle: no
-packet is being matched, sequenced or updated and no sweep is running. A
-pending access stops the core from taking packets from its FIFO until it is
-answered, so an access never meets a packet half done. Packets taken before
-the access use the old values and packets taken after it the new ones.
+are answered at once. A descriptor or memory access is taken only while the
+datapath is idle, that is, while no packet is being matched, sequenced or
+updated and no sweep is running. A pending access stops the core from taking
+packets from its FIFO until it is answered, so an access never meets a
+packet half done. Packets taken before the access use the old values and
+packets taken after it the new ones.
 
 5.5 Output credits
 ------------------
@@ -656,7 +658,7 @@ derates them by 10%, and figures that rest on them are estimates.
    ``fakeregfile_128x64``    ``sram_membrane``  8.36 x 33.60    2         16
    ========================  =================  ==============  ========  =====
 
-The weight SRAM is single-port: ``ce_in`` enables an access, ``we_in`` makes
+The weight SRAM is single-port. ``ce_in`` enables an access, ``we_in`` makes
 it a write, and read data appears after the clock edge that samples the
 address. The membrane SRAM has a read port (``rclk``, ``ren_in``,
 ``raddr_in``, ``rdata_out``) and a write port (``wclk``, ``wen_in``,
@@ -696,8 +698,8 @@ The chip must keep the rules below.
   ``evt_in`` to move and without waiting for any AXI4-Lite response. Layers in
   different cores are joined through that fabric, and a fabric that holds
   ``spk_out_ready`` low until ``evt_in`` moves, or until a core access
-  completes, can deadlock the loop: a core access waits for an idle core, and
-  a core in its sweep waits for ``spk_out``.
+  completes, can deadlock the loop, because a core access waits for an idle
+  core and a core in its sweep waits for ``spk_out``.
 - A fabric that stores one timestep for replay must hold 8 x 35 spike packets
   and one marker.
 - Each reset is held for at least 4 cycles of its own clock.
@@ -710,10 +712,10 @@ The chip must keep the rules below.
 
 The core's die is 187.92 x 136.08 um (25,572 um2), with a core area of
 183.60 x 131.76 um inside margins of 2.16 um. Its cells, taps and SRAMs
-fill 52.3% of the core area on the routed layout (run *Core at the freeze outline*). The
-margins and the origin are multiples of 2.16 um, so that rows (0.27 um),
-sites (0.054 um) and the SRAM pins on M4 (0.048 um) share one grid. The
-outline and the pin positions are fixed from this layout on.
+fill 52.3% of the core area on the routed layout (run *Core at the freeze
+outline*). The margins and the origin are multiples of 2.16 um, so that
+rows (0.27 um), sites (0.054 um) and the SRAM pins on M4 (0.048 um) share
+one grid. The outline and the pin positions are fixed from this layout on.
 
 The macros are placed as listed below, for the R0 orientation. The west two
 thirds of the core hold four lane columns at a pitch of 30.456 um, each
@@ -770,8 +772,8 @@ The core's grid has M1 and M2 rails on every row, M5 straps of 0.12 um at a
 which are the core's supply pins. The SRAMs are joined from their M4 pins to
 the M5 straps, and three more M5 strap pairs run over the membrane SRAMs.
 On the routed layout re-implemented for the rebudget, sign-off reads a drop
-of 0.270% on VDD and 0.342% on VSS against the core's share of 0.4%; before
-the extra straps the freeze outline read 0.450% and 0.460%, worst at
+of 0.270% on VDD and 0.342% on VSS against the core's share of 0.4%. Before
+the extra straps, the freeze outline read 0.450% and 0.460%, worst at
 membrane SRAM 1.
 
 11.2 Top: supply current
