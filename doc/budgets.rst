@@ -83,10 +83,15 @@ does not depend on SE. This holds for the core's ``scan_in`` and
 ``scan_out``, the top's ``scan_out`` and the cores' ``scan_in`` pins at
 the top. The core's own constraints drop the ``scan_in`` setup check only
 while ``scan_en`` is held, so its timing views keep the arc for scan
-shift. The core's scan simulation proves the exception. Two copies of the
-netlist run 400 mission-mode cycles, one with ``scan_in`` held low and one
-with random ``scan_in``, and every flop, latch, SRAM output and port must
-agree in every cycle.
+shift. The exception is checked by the mission-mode run of
+``make check-scan-core``. Two copies of the core netlist run 400 mission-mode
+cycles side by side, one with ``scan_in`` held at 0 and one with random
+``scan_in``. Every flop, latch and memory read port and every output must
+agree in every cycle, and the memories' rows must agree at the end. No run
+record gives the outcome of this run yet. *Run: core re-implemented for the
+rebudget* notes that the check ran on that core's final netlist but records
+no result, and *Run: four-state reset and core scan shift simulations*
+covers only the shift.
 
 A negative minimum output delay asks the core to hold its output that long
 after the clock edge, because the top's register that captures it is

@@ -14,8 +14,9 @@ The architecture in its first form had the fourteen failing cases listed
 below. Each row gives the failing case, its severity, the fix adopted or the
 reason for none, and the run that covers it. Bench runs are named by testbench
 (``snn_array_tb`` or ``snn_core_tb``) and test, and flow runs by what they
-produce. The result column reads planned until the run has been made and its
-outcome recorded.
+produce. The result column gives the outcome of the latest recorded run.
+R9 misses at the FF corner and stands among the pending sign-off items, and
+R13, which asks for figures rather than a verdict, reads measured.
 
 .. table:: Architecture cases
 
@@ -36,7 +37,7 @@ outcome recorded.
                   the array's own traffic. Eight cores of 128   entry and the others from the incoming    entry, a miss and a label matched by two
                   groups, or a 128x128 camera of 512 groups,    label, and the lowest matching index      entries.
                   overflow the 64 entries.                      wins.
-   R3   High      The IR-drop split does not close. The SRAMs   The limit is split into 0.4% for the      IR drop at both levels, with a project    fail
+   R3   High      The IR-drop split does not close. The SRAMs   The limit is split into 0.4% for the      IR drop at both levels, with a project    pass
                   alone give 0.99 W/mm2, and at 2.7% per 1.6    core and 2.1% for the top. The bumps      script that adds the two levels' drops
                   W/mm2 for point feeds at 50 um bumps the top  feed the M9 straps as points under the    on each rail.
                   alone reaches 2.2 to 2.5% against a share of  16 um pad, and the logic power is taken
@@ -67,9 +68,9 @@ outcome recorded.
                                                                 registering. ``scan_en`` drives the scan
                                                                 flops and the clock-gate test enables
                                                                 through a buffer tree.
-   R9   Medium    ``aclk`` arrives about 350 ps before ``clk``  The ``aclk`` tree is given the insertion  CTS record, hold at FF in sign-off, and   partial
-                  at the top's registers. Paths between the     delay of the ``clk`` tree at the          flat timing.
-                  clocks then miss hold by about 300 ps at SS   crossing registers, within 30 ps.
+   R9   Medium    ``aclk`` arrives about 350 ps before ``clk``  The ``aclk`` tree is given the insertion  CTS record, hold at FF in sign-off, and   miss at
+                  at the top's registers. Paths between the     delay of the ``clk`` tree at the          flat timing.                              FF,
+                  clocks then miss hold by about 300 ps at SS   crossing registers, within 30 ps.                                                   pending
                   and need about 1,000 buffers.
    R10  Medium    Hold repair on the write-data pins of the     Hold padding goes on the outputs of the   Placed and routed timing of the loop      pass
                   membrane SRAM puts buffers inside the         lane-sum and forward registers and is     path in the run record.
@@ -92,27 +93,54 @@ outcome recorded.
                   is low.                                       accesses wait.                            blocked.
    ===  ========  ============================================  ========================================  ========================================  ========
 
-Results are those of the run record *Function checks at both levels*, in
-which every bench run named above passes. The four-state reset simulation
-of R7 passes at both levels (*Four-state reset and core scan shift
-simulations*). The scan shift simulation of R8 passes through both chains
-of the routed core's final netlist and through all sixteen chains of the
-routed top's final netlist with the routed core (``make check-scan-array``
-on the layout of *Top detailed route, routing ECO and GDS*). R10 is shown by
-*Routed core with the denser grid, and sign-off*, in which the loop from the
-membrane SRAM's read data to its write data keeps 31.7 ps of setup slack at
-SS after routing,
-and the write data's hold padding stands on the register outputs outside
-the loop. For R9, 30 delay cells at the ``aclk`` root put it 2.7 ps before
-``clk`` at SS and 3.5 ps after it at FF at the crossing registers of the
-routed top, within the 30 ps. Its sign-off still misses hold at FF at the
-top, where no hold repair ran after the tree, and the worst ``aclk`` hold
-paths there are the AXI4-Lite inputs, so R9 stays partial until the top's
-hold repair is in. R3 and S1 fail. With the bumps as sources and each
-core's own power, the top's grid drops 6.89% on VDD and 6.69% on VSS at
-``u_core_7`` (*First top sign-off run*), against a share of 2.1%,
-and the two levels together reach 7.2% against 2.5%. R13 is settled by the
-cell counts of the run record *First synthesis of both levels*.
+Results are those of the run record *Run: function checks at both levels*,
+in which every bench run named above passes. The four-state reset
+simulation of R7 passes at both levels (*Run: four-state reset and core
+scan shift simulations*, section 1). The scan shift simulation of R8 passes
+through both chains of the placed core (same record, section 2), and
+through all sixteen chains of the routed top of flow f8b7585 joined with
+the netlist of the core re-implemented for the rebudget, which takes every
+chain through both chains of a core (*Run: top fresh route and ECO*,
+section 3). R10 is shown by *Run: routed core with the denser grid, and
+sign-off*, in which the loop from the membrane SRAM's read data to its
+write data keeps 31.7 ps of setup slack at SS after routing, and the write
+data's hold padding stands on the register outputs outside the loop. R13
+is settled by the cell counts of *Run: first synthesis of both levels*.
+
+For R9, delay cells at the ``aclk`` root first put it 2.7 ps before ``clk``
+at SS and 3.5 ps after it at FF at the crossing registers of the first
+routed top (*Run: top detailed route, routing ECO and GDS*, section 3).
+That top had no timing repair after its tree, and its sign-off missed hold
+by 130.9 ps at SS and 80.3 ps at FF (*Run: first top sign-off run*). Every
+top since repairs hold after the tree. The tree and global route of the
+routed tops left 7,706 hold buffers (*Run: top routed on the freeze
+outline*, section 1), and later ECOs added more, 1,231 of them in the
+timing ECO of flow ba1bf7a. Sign-off of that top still misses hold at FF by 12.0 ps at 99
+endpoints, on the spine's data stages and on scan paths into
+``u_ingress/s0_data`` (*Run: top timing and closing ECOs*, sections 1 and
+2). The crossing itself misses at FF. ``make check-clock-tree`` on the
+routed top of flow f8b7585 puts ``aclk`` 19.5 ps after ``clk`` at SS and
+41.0 ps ahead of it at FF, against 30 ps. The SLVT delay cells at the
+``aclk`` root scale by about 1.54 between SS and FF and the ``clk`` trunk,
+which is mostly wire, by much less, so no number of cells brings both
+corners within 30 ps (*Run: top routed on the freeze outline*, section 2).
+The check has not been recorded on the top of ba1bf7a. R9 stays open as
+the ``check-clock-tree`` row of ``signoff/pending``.
+
+R3 and S1 pass on the present grid. With the bumps as sources and each
+core's own power, the first top sign-off run found the top's grid dropping
+6.89% on VDD and 6.69% on VSS at ``u_core_7``, against a share of 2.1%,
+and the two levels together 7.24% and 7.05% against 2.5% (*Run: first top
+sign-off run*). Its trace put the cause partly in the way the solver joins
+a core's current to the grid and partly in a top mesh too sparse for the
+bumps' current, and the M8 and M9 mesh was redrawn with a 1.8 um strap of
+each rail every 5.6 um (*Run: trace of the top's IR drop and the new top
+grid*). On the routed top of flow f8b7585 sign-off reads 2.00% on VDD and
+1.96% on VSS (*Run: top fresh route and ECO*, section 3), and its ir check
+passes on the top of ba1bf7a (*Run: top timing and closing ECOs*, section
+2). The core reads 0.270% and 0.342%, and ``make check-ir-sum`` adds the
+two levels to 2.27% and 2.31% against 2.5% (*Run: core re-implemented for
+the rebudget*, section 3).
 
 2 Further architecture cases
 ============================
@@ -125,7 +153,7 @@ gives the settlement of each in place of a fix.
    ===  ============================================  ============================================  ==================================  ========
    row  failing case                                  settlement                                    coverage                            result
    ===  ============================================  ============================================  ==================================  ========
-   S1   An IR-drop analysis of the top that leaves    The sign-off command adds each hardened       IR drop at both levels.             fail
+   S1   An IR-drop analysis of the top that leaves    The sign-off command adds each hardened       IR drop at both levels.             pass
         out the power of the eight cores lets a weak  core's own measured power to every instance
         top mesh pass. Each core draws about 29.2 mW  at the top unless a value is given, so the
         (19.2 mW of SRAM and about 10 mW of logic).   top's mesh carries the cores' current. The

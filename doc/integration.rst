@@ -12,10 +12,39 @@ SNN array: integration notes
 
 ``snn_array`` is a hard block in ASAP7 that holds eight placements of the
 hardened core ``snn_core`` and the top's own logic in a vertical spine
-between them. The block is not signed off yet. The top has been rebuilt on
-the present core only as far as global routing (*Run: top on the freeze
-outline to global route*), so its timing, drop and routing figures below are
-not final, and each measured figure names the run that made it.
+between them. The block is not signed off yet. The best routed top is the
+result of the timing ECO of the flow of ba1bf7a, laid out on the core of
+9c02831 and timed on the views of the core re-implemented for the rebudget
+(*Run: top timing and closing ECOs*). Its timing, drop and routing figures
+below are therefore not final, and each measured figure names the run that
+made it.
+
+Sign-off's timing and layout checks on that top gave the results listed
+below (*Run: top timing and closing ECOs*, section 2).
+
+.. table:: Sign-off of the best routed top
+
+   ========================  ======  ==============================================
+   check                     result  figure
+   ========================  ======  ==============================================
+   setup at SS               miss    -28.1 ps at 46 endpoints (TNS -305 ps)
+   hold at FF                miss    -12.0 ps at 99 endpoints
+   hold at SS                miss    -3.3 ps at 2 endpoints
+   slew at SS                miss    80 pins over 320 ps, worst 775.3 ps
+   capacitance               miss    22 pins over 23.04 fF, worst 46.8 fF
+   port register skew at SS  miss    160.1 ps against 44.45 ps, 43 of 936 registers
+   clock pin slew at TT      pass    within 60 ps
+   IR drop                   pass    within 2.1% on each rail
+   routing                   pass    no violation
+   power at TT               pass    528.1 mW
+   ========================  ======  ==============================================
+
+The other checks of sign-off, DRC and LVS among them, have not run on this
+top. The first routed top passed both (*Run: first top sign-off run*). A
+closing ECO on this top (flow of 20230b3) cut the slew misses to 12 pins and
+the port register skew to 102.7 ps, but took setup to -66.3 ps and hold at
+SS to -35.9 ps, so the timing ECO's result stays the best (same record,
+sections 3 and 4).
 
 The die is 455.868 x 562.41 um (*SNN array: specification*, section 11.5).
 The cores, each 187.92 x 136.08 um, stand in two columns of four about an
@@ -99,12 +128,21 @@ No clock latency is set at either port, and both clocks propagate through
 the array's own trees. Every port budget counts from the mean arrival of its
 clock at the array's registers, not from the clock port (*SNN Array Timing
 Budgets*, section 2.1). The chip's clock at the flops that face the array's
-ports must therefore be balanced to that arrival. On the rebuilt top at
-global route, ``clk`` reached the top's registers 611.7 ps after the port at
-SS and 386.5 ps at FF on the mean, and ``aclk`` reached the crossing
-registers 4.4 ps ahead of ``clk`` at SS and 8.9 ps ahead at FF (*Run: top
-on the freeze outline to global route*, sections 2 and 3). These insertions
-are not fixed until the top is routed and signed off.
+ports must therefore be balanced to that arrival. On the best routed top,
+sign-off puts the mean arrival of ``clk`` at the port registers 575 ps
+after the port at SS (*Run: top timing and closing ECOs*, section 2). The
+record gives no FF figure. The routed tops carry the tree built in *Run: top
+routed on the freeze outline*, with the changes of their later ECOs, and
+that tree's mean over the top's registers at global route was 535.1 ps at
+SS and 342.2 ps at FF (section 1). These arrivals are not final until the
+top is signed off.
+
+``make check-clock-tree`` on the routed top of flow f8b7585 puts ``aclk``
+19.5 ps after ``clk`` at SS and 41.0 ps ahead of it at FF at the crossing
+registers, against a limit of 30 ps, so the FF corner misses
+(``signoff/pending``, row ``check-clock-tree``). The check has not been
+recorded on the top of ba1bf7a, whose timing ECO put delay cells ahead of
+the clock pins of 148 registers.
 
 3 Resets
 ========
@@ -252,9 +290,11 @@ listed below.
    =====  ======  =======  ========================================  ========================
 
 Both levels meet their shares and the sum. The top's figure comes from its
-sign-off run of the timing and layout checks on the database before its
-electrical ECO. Sign-off joins each core's current to the grid at its M6
-pins (specification, section 11.7).
+sign-off run of the timing and layout checks on the top of flow f8b7585,
+before its electrical ECO. The same check passes on the best routed top,
+for which the record gives no figure (*Run: top timing and closing ECOs*,
+section 2). Sign-off joins each core's current to the grid at its M6 pins
+(specification, section 11.7).
 
 6 PLL keep-out
 ==============
@@ -272,8 +312,15 @@ keep-out, and every clock cell stays at least 5 um clear of it
 (specification, sections 12.2 and 12.4). The first routed top left one M4
 spacing error between a clock net and the keep-out's routing blockage
 (*Run: first top sign-off run*), which the 5 um rule answers (*Run: top
-clock trunk with row taps, to global route*, section 5). The rebuilt top has
-not been routed yet, so the rule is not yet shown on a routed layout.
+clock trunk with row taps, to global route*, section 5). The first detailed
+route of the rebuilt top still left five metal spacing errors, at the
+keep-out's blockage edges and along the trunk on M6 and M7 (*Run: top
+routed on the freeze outline*, section 3). The routed tops of flows
+f8b7585 and ba1bf7a were left with no router violation, the first after its
+routing ECO, and sign-off's routing check passed on both (*Run: top fresh
+route and ECO*, sections 1 and 3, and *Run: top timing and closing ECOs*,
+sections 1 and 2). The clearance of each clock cell from the keep-out has
+not been measured on a routed top.
 
 7 Scan
 ======
@@ -299,11 +346,13 @@ southern cores within one 889 ps period (*SNN Array Timing Budgets*, section
 away from any clock edge.
 
 The chain lengths are listed below, as *SNN array: interface* gives them in
-section 3.5. They were measured by the array's scan shift simulation on the
-top placed from the RTL with the registered ports against a stand-in view
-of the core at its freeze outline, not on a routed top. The routed layout
-can move a few flops between chains, and the lengths are to be measured
-again on it (*SNN array: design review*, row P4).
+section 3.5. The array's scan shift simulation (``make check-scan-array``)
+ran on the routed top of flow f8b7585, joined with the netlist of the core
+re-implemented for the rebudget. All sixteen chains shifted, with 3,992
+flops in chain 0 and 3,880 or 3,881 in each of the others, as first
+measured on the placed top (*Run: top fresh route and ECO*, section 3, and
+*SNN array: design review*, row P4). No such run has been recorded on the
+top of ba1bf7a.
 
 .. table:: Scan chain lengths
 
@@ -336,8 +385,11 @@ the 65.72 mW of the core signed off before the rebudget.
    =====================  =======  =======  ==========  =============  =======
 
 The top's total adds its own cells to the eight cores' 525.74 mW. Leakage,
-included above, is 1.40 mW in a core and 0.22 mW in the top's cells. These
-figures are interim and will be replaced by those of the release run.
+included above, is 1.40 mW in a core and 0.22 mW in the top's cells.
+Sign-off of the best routed top reads 528.1 mW for the array (*Run: top
+timing and closing ECOs*, section 2), and its split by group has not been
+reported. These figures are interim and will be replaced by those of the
+release run.
 
 9 Estimates
 ===========
@@ -361,8 +413,6 @@ the final layout.
    timing across the core boundary      flat timing of the top before its            *SNN Array Timing Budgets*,
                                         electrical ECO, with the cores before and    sections 4 and 5
                                         after the rebudget
-   scan chain lengths                   a top placed against a stand-in view of      *SNN array: interface*,
-                                        the core                                     section 3.5
    supply current of section 5          sign-off's workload power on the             *Run: core sign-off after
                                         first-pass layouts                           the second route*; *Run:
                                                                                      first top sign-off run*

@@ -257,8 +257,8 @@ data is inverted at every flop. The lengths listed below were measured by the
 array's scan shift simulation (``make check-scan-array``) on the routed top
 of the registered ports (flow of f8b7585), joined with the netlist of the
 core re-implemented for the rebudget. All sixteen chains shifted their
-pattern through. The lengths equal those first measured on the placed
-top.
+pattern through (*Run: top fresh route and ECO*, section 3). The lengths
+equal those first measured on the placed top.
 
 .. table:: Scan chain lengths
 

@@ -1131,9 +1131,9 @@ it. Leaves within 10 ps of each other keep their placed order.
 The structure was first built on the first-pass placed top (first outline,
 the core abstract of that pass with 293 ps and 171 ps of insertion), and
 then on the freeze outline with the registered top ports and the new core
-(run *Top on the freeze outline to global route*). Its figures after the
-tree and its timing repair, with placement parasitics, are listed below in
-ps.
+(*Run: top on the freeze outline to global route*, sections 2 and 3). Its
+figures after the tree and its timing repair, with placement parasitics,
+are listed below in ps.
 
 .. table:: Clock structure after the tree
 
@@ -1155,5 +1155,23 @@ whose registers cannot be lowered by delay cells. On the freeze outline the
 top's local trees reached up to 687 ps before the balance, later than the
 cores' registers, so the cores were delayed by five cells and the insertion
 grew to 622 ps, against the shortest insertion that the target asks for.
-Eleven clock pins of ``u_merge/g_buffer[1]`` exceed 60 ps there. Both are
-open and stand in the list of pending sign-off items.
+Eleven clock pins of ``u_merge/g_buffer[1]`` exceed 60 ps there.
+
+The routed tops carry a later tree on the same outline (*Run: top routed on
+the freeze outline*). It left no register clock pin over 60 ps at SS, and
+the tree stage and the repair at global route left 7,706 hold buffers
+(section 1). Sign-off puts the worst clock pin slew of the routed top of
+flow f8b7585 at 34.3 ps at TT (*Run: top fresh route and ECO*, section 3),
+and the check passes on the top of ba1bf7a. On that top the port register
+skew is 160.1 ps at SS against 44.45 ps, with the ingress entry registers
+behind clock gates at the end of a row 4 leaf about 130 ps after the mean
+(*Run: top timing and closing ECOs*, section 2).
+
+``make check-clock-tree`` on the routed top of flow f8b7585 puts ``aclk``
+19.5 ps after ``clk`` at SS and 41.0 ps ahead of it at FF at the crossing
+registers, so the FF corner misses the 30 ps target. The SLVT delay cells
+at the ``aclk`` root scale by about 1.54 between SS and FF and the ``clk``
+trunk, which is mostly wire, by much less, so no number of cells brings
+both corners within 30 ps (*Run: top routed on the freeze outline*, section
+2). The port register skew and the crossing are open and stand in the list
+of pending sign-off items.
