@@ -203,13 +203,20 @@ proc swap_hold_paths {margin guard tag} {
         set path_ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
             -endpoint_path_count 1 -sort_by_slack]
         if {![llength $path_ends]} break
-        set chosen [dict create]
+        # The paths are expanded before any setup slack is asked for,
+        # because that search leaves the path ends stale (signal 11 in
+        # PathExpanded::expand).
+        set paths {}
         foreach path_end $path_ends {
-            set points [lrange [get_property $path_end points] 1 end-1]
+            lappend paths [lmap point [lrange [get_property $path_end points] 1 end-1] {
+                get_property $point pin
+            }]
+        }
+        set chosen [dict create]
+        foreach pins $paths {
             set best ""
             set best_slack $guard
-            foreach point $points {
-                set pin [get_property $point pin]
+            foreach pin $pins {
                 if {[get_property $pin direction] ne "output"} continue
                 set iterm [sta::sta_to_db_pin $pin]
                 if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
@@ -227,6 +234,7 @@ proc swap_hold_paths {margin guard tag} {
             if {$best ne ""} { dict set chosen [$best getName] $best }
         }
         dict for {name inst} $chosen { $inst swapMaster [slower_master [$inst getMaster]] }
+        sta::delays_invalid
         incr swaps [dict size $chosen]
         puts "$tag: hold round $round, [llength $path_ends] endpoints under $margin ps, [dict size $chosen] cells slower"
         if {![dict size $chosen]} break
@@ -235,8 +243,12 @@ proc swap_hold_paths {margin guard tag} {
     return $swaps
 }
 
-# Setup and hold on the extracted parasitics, before any wire changes
+# Setup and hold on the extracted parasitics, before any wire changes.
+# After swapMaster the incremental update left required times stale (a
+# routed core read -1,065.7 ps worst slack against -5.9 ps path by path),
+# so timing is invalidated after each batch of swaps.
 swap_failing_paths $::env(ECO_SETUP_MARGIN) ${tag}_exact
+sta::delays_invalid
 swap_hold_paths $::env(SNN_ECO_HOLD_MARGIN) $::env(SNN_HOLD_SWAP_GUARD) ${tag}_exact
 timing_summary closing_swaps
 
@@ -275,6 +287,7 @@ timing_summary closing_design
 # Setup by SLVT swaps only: sizing and buffering on unwired nets were
 # optimistic in the first run.
 swap_failing_paths $::env(ECO_SETUP_MARGIN) $tag
+sta::delays_invalid
 timing_summary closing_setup
 
 # Hold, with the hold cells (HB*xp67, barred by the platform's *xp*)

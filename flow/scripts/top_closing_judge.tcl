@@ -26,11 +26,11 @@ dict set figures hold_endpoints  [sta::endpoint_violation_count min]
 dict set figures slew_pins       [sta::max_slew_violation_count]
 dict set figures cap_pins        [sta::max_capacitance_violation_count]
 
-# Register clock pins over the clock slew limit, at either corner
+# Register clock pins over the clock slew limit (ps), at either corner
 set clock_pins 0
-foreach pin [get_pins */CLK] {
+foreach pin [all_registers -clock_pins] {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {[sta::time_sta_ui $slew] > $::env(SNN_CLOCK_SLEW_LIMIT)} { incr clock_pins }
+    if {$slew > $::env(SNN_CLOCK_SLEW_LIMIT)} { incr clock_pins }
 }
 dict set figures clock_slew_pins $clock_pins
 
