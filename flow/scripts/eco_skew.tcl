@@ -79,5 +79,9 @@ proc useful_skew {tag margin cell step max_cells} {
         puts [format "%s: %d delay cells ahead of %d registers on %s" $tag $count [llength $names] $net_name]
     }
     puts "$tag: useful skew at [dict size $needs] registers under 0 ps, $skipped without room, $inserted cells"
+
+    # The SLVT swaps before this left required times stale, and hold repair
+    # after it reads them, so timing is invalidated in full.
+    sta::delays_invalid
     return $inserted
 }
