@@ -59,6 +59,8 @@ stage did not produce the figure.
    top timing ECO 7      top     ba1bf7a    GDS        -33.8        -2,799       -7.1 FF   0      useful skew, fresh route
    top sign-off 7        top     ba1bf7a    sign-off   -28.1        -305         -12.0 FF  \-     timing and layout only
    top closing ECO 7     top     20230b3    sign-off   -66.3        \-           -35.9     1      port skew 102.7 ps, slew 12
+   core rebuild 8        core    87a7cbc    GDS        +5.1         0            +6.1 FF   721    46,590 cells, 52.4% util, ECO
+   core sign-off 8       core    87a7cbc    sign-off   +5.8         0            +6.3      pass   SIGNOFF PASS, 29 checks
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 The core's first global route had no overflow. The runs from *core freeze
