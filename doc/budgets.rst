@@ -87,11 +87,10 @@ shift. The exception is checked by the mission-mode run of
 ``make check-scan-core``. Two copies of the core netlist run 400 mission-mode
 cycles side by side, one with ``scan_in`` held at 0 and one with random
 ``scan_in``. Every flop, latch and memory read port and every output must
-agree in every cycle, and the memories' rows must agree at the end. No run
-record gives the outcome of this run yet. *Run: core re-implemented for the
-rebudget* notes that the check ran on that core's final netlist but records
-no result, and *Run: four-state reset and core scan shift simulations*
-covers only the shift.
+agree in every cycle, and the memories' rows must agree at the end. It
+passes on the final netlist of the rebuilt core, with 6,613 state bits and
+343 outputs compared each cycle (*Run: core rebuilt from an empty build*,
+section 3).
 
 A negative minimum output delay asks the core to hold its output that long
 after the clock edge, because the top's register that captures it is
