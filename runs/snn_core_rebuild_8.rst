@@ -108,3 +108,28 @@ The check reported 400 of the state bits still unknown at the end of the
 comparison treats an unknown bit was not read for this record. The four-state reset simulation, the scan shift of the
 array and the rest of ``make check-own`` need the top, and run at the end
 of ``make signoff``.
+
+4 Closing ECO procedures tried on this core
+===========================================
+
+The top's closing ECO was changed to swap threshold voltages on extracted
+parasitics before it moves any wire. Its procedures and its judge were
+first run on this core's routed database (``5_route_raw.odb`` with the
+ECO's extracted SPEF), in scratch sessions that wrote nothing back.
+
+- The hold swap procedure crashed (signal 11 in ``PathExpanded::expand``)
+  when it asked for a pin's setup slack while it still held path ends from
+  the hold search. It now expands every path before asking for any slack.
+- After the first batch of swaps, the worst setup slack read -1,065.7 ps
+  (TNS -68,809.9 ps), while ``report_checks`` gave -5.9 ps as the worst
+  path and 9 endpoints failed. The incremental update had left required
+  times stale after ``swapMaster``. With ``sta::delays_invalid`` after each
+  batch the figures agree. The same call was added after the timing ECO's
+  useful skew, ahead of its hold repair.
+- With that, the SLVT swaps took setup from -1.9 to +10.3 ps at SS (362
+  cells) and the hold swaps made 61 one-step moves to slower cells without
+  setup loss. Hold at FF stayed at +5.4 ps, because the worst hold paths
+  have no cell with 30 ps of setup slack to spare.
+- The judge counted every register clock pin over the 60 ps limit at
+  first, because it converted a slew already in picoseconds. It now counts
+  1 on this core.
