@@ -16,15 +16,38 @@ set_propagated_clock [all_clocks]
 # The tree builder clones a clock gate whose registers lie far apart. On
 # the freeze outline two merge gates' clones kept no clock, each gate kept
 # one register (CTS-0041), and neither net got a tree: 609 register clock
-# pins stood up to 3.1 ns of slew. Such a clone's registers go back to
-# their gate, and the gate's net gets a tree of its own: a leaf buffer for
-# each square of registers half the leaf reach wide, and one buffer beside
-# the gate that drives the leaves. Leaves of at most 16 registers came out
-# 18 ps later at FF against the cores, for the same slew.
+# pins stood up to 3.1 ns of slew. Such a clone takes its clock from the
+# nearest leaf of a row tap's tree, because its registers can lie far from
+# the gate: after the rebuild the spine's s2 registers sat 200 um from
+# their gate, and sending them back to it put them 330 ps late. Each such
+# net then gets a tree of its own: a leaf buffer for each square of
+# registers half the leaf reach wide, and one buffer beside the gate that
+# drives the leaves. Leaves of at most 16 registers came out 18 ps later at
+# FF against the cores, for the same slew. A clone whose enable is open
+# goes back to its gate as before.
 set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
 set reach_dbu [expr {$::env(SNN_CLOCK_LEAF_REACH) * $dbu}]
 set ::orphan_index 0
-set returned {}
+set untreed {}
+
+proc nearest_row_leaf {block inst} {
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach leaf [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+        set net [[$leaf findITerm Y] getNet]
+        if {$net eq "NULL" || ![string match *clock_row_* [$net getName]]} continue
+        lassign [$leaf getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return [list $best [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
 foreach clone [$block getInsts] {
     if {![string match ICG* [[$clone getMaster] getName]] || [[$clone findITerm CLK] getNet] ne "NULL"} continue
     set clone_name [$clone getName]
@@ -32,6 +55,16 @@ foreach clone [$block getInsts] {
     set gate [$block findInst $name]
     if {$gate eq "NULL" || [[$gate findITerm CLK] getNet] eq "NULL"} {
         error "top_post_cts: $clone_name has no clock and no gate to return to"
+    }
+    lassign [nearest_row_leaf $block $clone] leaf_net distance
+    lassign [$clone getLocation] cx cy
+    lassign [$gate getLocation] gx gy
+    set gate_distance [expr {double(abs($gx - $cx) + abs($gy - $cy)) / $dbu}]
+    if {[[$clone findITerm ENA] getNet] ne "NULL" && $leaf_net ne "" && $distance < $gate_distance} {
+        [$clone findITerm CLK] connect $leaf_net
+        lappend untreed $clone
+        puts [format "top_post_cts: %s had no clock, now on %s (%.1f um away)" $clone_name [$leaf_net getName] $distance]
+        continue
     }
     set gated [[$gate findITerm GCLK] getNet]
     set orphan [[$clone findITerm GCLK] getNet]
@@ -42,14 +75,14 @@ foreach clone [$block getInsts] {
     }
     odb::dbInst_destroy $clone
     odb::dbNet_destroy $orphan
-    lappend returned $gate
+    lappend untreed $gate
     puts "top_post_cts: $clone_name had no clock, its registers return to [$gate getName]"
 }
 
 # Every removal comes before the first insertion, since the resizer stops
 # on parasitics that the database edits have left stale (EST-0104).
 estimate_parasitics -placement
-foreach gate $returned {
+foreach gate $untreed {
     set gated [[$gate findITerm GCLK] getNet]
     set squares {}
     foreach iterm [$gated getITerms] {
@@ -74,7 +107,11 @@ foreach gate $returned {
     }
     lassign [$gate getLocation] x y
     set index [incr ::orphan_index]
-    insert_buffer -buffer_cell $buffer_cell -net [$gated getName] \
+    set leaves {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} { lappend leaves [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    }
+    insert_buffer -buffer_cell $buffer_cell -load_pins $leaves \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clock_gate_root_$index -net_name clock_gate_root_net_$index
     [[$gate findITerm GCLK] getNet] setSigType CLOCK
@@ -290,7 +327,13 @@ if {$::env(TOP_REPAIR_TIMING)} {
         }
     }
     foreach inst $tree { $inst setDoNotTouch 1 }
-    repair_timing_helper
+
+    # Hold repair can stop on a buffer insertion without loads (RSZ-3009,
+    # after 1,500 iterations on the rebuilt top). What it repaired stays,
+    # and global routing repairs hold again.
+    if {[catch {repair_timing_helper} message]} {
+        puts "top_post_cts: timing repair stopped early: $message"
+    }
     foreach inst $tree { $inst setDoNotTouch 0 }
 }
 
