@@ -61,7 +61,7 @@ stage did not produce the figure.
    top closing ECO 7     top     20230b3    sign-off   -66.3        \-           -35.9     1      port skew 102.7 ps, slew 12
    core rebuild 8        core    87a7cbc    GDS        +5.1         0            +6.1 FF   721    46,590 cells, 52.4% util, ECO
    core sign-off 8       core    87a7cbc    sign-off   +5.8         0            +6.3      pass   SIGNOFF PASS, 29 checks
-   top clock tree 8a     top     cc3a10b    CTS        failed       \-           -160.8 FF \-     RSZ-3009 in hold repair
+   top clock tree 8a     top     cc3a10b    CTS        failed       \-           -160.8    \-     RSZ-3009, hold FF
    top clock tree 8b     top     f2aeb27    CTS        -180.3       -23,439      -62.1 FF  \-     tree before repair, skew 145 ps
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
