@@ -63,6 +63,7 @@ stage did not produce the figure.
    core sign-off 8       core    87a7cbc    sign-off   +5.8         0            +6.3      pass   SIGNOFF PASS, 29 checks
    top clock tree 8a     top     cc3a10b    CTS        failed       \-           -160.8    \-     RSZ-3009, hold FF
    top clock tree 8b     top     f2aeb27    CTS        -180.3       -23,439      -62.1 FF  \-     tree before repair, skew 145 ps
+   top clock tree 8c     top     f2aeb27    CTS        -21.2        -126         +1.5 FF   \-     55,198 cells, 6,285 hold buffers
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 The core's first global route had no overflow. The runs from *core freeze

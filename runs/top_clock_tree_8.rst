@@ -76,5 +76,32 @@ f2aeb27, repair off).
    ===============================  ==================  ==================
 
 The skew is still wider than the 147.7 and 95.7 ps of the earlier top, and
-the merge clones' 75 um clock wires were not looked at further. The full
-stage with repair was started on f2aeb27.
+the merge clones' 75 um clock wires were not looked at further.
+
+4 Stage with repair
+===================
+
+The full stage on f2aeb27 took 66 minutes on 4 threads and finished.
+Setup repair resized 1,839 cells (1,482 of them threshold-voltage moves)
+and inserted 84 buffers, and hold repair inserted 6,285 hold buffers
+without stopping. The hook's own figures after repair are listed below.
+
+.. table:: Top clock tree stage after repair (flow of f2aeb27)
+
+   ===============================  ==================
+   figure                           after repair
+   ===============================  ==================
+   setup WNS / TNS at SS (ps)       -21.2 / -126.0
+   hold WNS at SS / FF (ps)         +3.4 / +1.5
+   register skew at SS / FF (ps)    141.7 / 110.0
+   aclk against clk at SS / FF      +22.4 / -17.0
+   cores against top registers      -10.6 to +4.5 ps at SS, -2.7 to +17.0 ps at FF
+   worst register clock slew (ps)   48.3
+   cells, SLVT, utilization         55,198, 14.3%, 83.5%
+   ===============================  ==================
+
+The hold census gives the hold buffers by cause: 1,969 short paths, 1,719
+skew, 1,174 scan shift, 966 input ports, 338 between ``aclk`` and ``clk``,
+119 from cores to the top and 29 on no hold path (6,314 in all). The
+earlier top's tree stage read hold -13.2 ps at SS and -43.3 ps at FF with
+6,274 hold buffers.
