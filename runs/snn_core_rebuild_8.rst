@@ -104,10 +104,21 @@ top's stages. Their results are listed below.
    =====================  ======  ===================================================
 
 The check reported 400 of the state bits still unknown at the end of the
-400 mission-mode cycles. These bits were not traced, and how the bench's
-comparison treats an unknown bit was not read for this record. The four-state reset simulation, the scan shift of the
-array and the rest of ``make check-own`` need the top, and run at the end
-of ``make signoff``.
+400 mission-mode cycles. They were traced afterwards with a probed copy of
+the bench, outside the project's scripts, on the same netlist. All of them
+are unknown from power-up in both copies at every cycle. 256 bits are the
+read registers of the four upper weight SRAMs
+(``lane[*].u_weight_bank/u_sram_1``), which the workload never enables.
+The other 144 are slices 1 and 2 of ``u_spike_packer`` (values and fired
+flags), which have no reset and stay unwritten because layer 0 uses one
+row per group. An RTL simulation with the same stimulus leaves the same
+registers unknown and gives the same outputs at every cycle.
+
+The bench compares the two netlist copies with ``!==``, so a bit that is
+unknown in both counts as equal, and the count of unknown bits is printed
+but not judged. A leak from ``scan_in`` into one of these bits would
+therefore not be seen. This is a weakness of the check and is listed in
+the README.
 
 4 Closing ECO procedures tried on this core
 ===========================================
