@@ -116,9 +116,9 @@ registers unknown and gives the same outputs at every cycle.
 
 The bench compares the two netlist copies with ``!==``, so a bit that is
 unknown in both counts as equal, and the count of unknown bits is printed
-but not judged. A leak from ``scan_in`` into one of these bits would
-therefore not be seen. This is a weakness of the check and is listed in
-the README.
+but not judged. These registers are therefore not exercised, and a path
+from ``scan_in`` into them would show only where it made a bit known in
+one copy. This is a weakness of the check and is listed in the README.
 
 4 Closing ECO procedures tried on this core
 ===========================================
