@@ -6,11 +6,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SNN_SCRIPTS)/timing_summary.tcl
 source $::env(SNN_SCRIPTS)/top_clock_report.tcl
+source $::env(SNN_SCRIPTS)/flat_names.tcl
 
 # The routed database as the router left it, timed on the views that
 # sign-off reads (TOP_ABSTRACT_DIR of this stage), with the extracted
 # parasitics of the other session for each corner
 load_design 5_2_route_raw.odb 5_1_grt.sdc
+escape_flat_names [ord::get_db_block]
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_views.spef

@@ -282,7 +282,8 @@ top-route: $(TOP_STAMPS)/route.done
 # since its outline and pins are fixed. Buffer removal is left out, because
 # its slew estimate crashed on the routed top (signal 11 in
 # Resizer::stitchTrees).
-TOP_VIEWS_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_views_eco.tcl timing_summary.tcl top_clock_report.tcl)
+TOP_VIEWS_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_views_eco.tcl timing_summary.tcl top_clock_report.tcl \
+    flat_names.tcl)
 TOP_ECO_SETUP_MARGIN  ?= 5
 
 # The views the views ECO repairs on: the sign-off views, unless the core
@@ -294,7 +295,7 @@ TOP_VIEWS_ECO_VIEWS    := $(TOP_VIEWS_ECO_ABSTRACT)/snn_core.lef $(TOP_VIEWS_ECO
 
 # Extraction needs no timing views, so it is a stage of its own.
 $(TOP_STAMPS)/views_extract.hash: $(TOP_STAMPS)/route.done top-force
-	$(call TOP_HASH,$(TOP_STAMPS)/route.hash $(TOP_SCRIPTS)/top_views_eco_extract.tcl,)
+	$(call TOP_HASH,$(TOP_STAMPS)/route.hash $(TOP_SCRIPTS)/top_views_eco_extract.tcl $(TOP_SCRIPTS)/flat_names.tcl,)
 
 $(TOP_STAMPS)/views_extract.done: $(TOP_STAMPS)/views_extract.hash
 	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_views_eco_extract.tcl \
