@@ -1,0 +1,133 @@
+.. ============================================================================
+.. top_route_9.rst
+.. Run record: top routed on the rebuilt core
+.. ============================================================================
+
+===============================================
+Run: top routed on the rebuilt core
+===============================================
+
+The top's stages went on from the clock tree of *Run: top clock tree on
+the rebuilt core* (flow of f2aeb27) to routing and the ECO stages, on the
+core rebuilt from an empty build. Every stage ran on 4 threads, and the
+detailed routes on 8.
+
+1 Global and detailed routing
+=============================
+
+Global routing with its timing repair took 65 minutes, 23 of them in setup
+repair and 31 in hold repair (782 hold buffers). It had no overflow
+(M3 at 34.5% usage, the busiest layer). The stage's own figures, on
+global-route parasitics:
+
+.. table:: Global route
+
+   ======================  =============  =============
+   figure                  SS             FF
+   ======================  =============  =============
+   setup WNS               -43.2 ps       +65.3 ps
+   setup TNS               -1,274.6 ps    0
+   hold WNS                +9.3 ps        +3.6 ps
+   clock skew              177.0 ps       141.4 ps
+   ``aclk`` against        +14.5 ps       -10.1 ps
+   ``clk``
+   ======================  =============  =============
+
+The stage left 56,875 cells, 15.8% SLVT, 7,975 hold buffers and 83.6%
+utilization. Detailed routing took 25 minutes (peak 16.0 GB) and left 79
+router violations.
+
+2 Tool-made names that lost their parasitics
+============================================
+
+The views ECO read the routed top's SPEF with 364 STA-1650 warnings
+("net clonenet_1_u_ingress/s0_gclk not found") and 56 STA-1648 warnings.
+The tree builder names a clock gate's clone and its output net after the
+gate's hierarchical name with a bare separator
+(``clone_1_u_ingress/u_s0_gate/u_icg``). The database is hierarchical, so
+read_spef took the name as a path through a module instance
+``clone_1_u_ingress`` and left the net without parasitics. Seven clones
+and their seven clock nets were affected, among them the gates of the
+ingress S0 and S1 stages, the spine's S2 stage, two ingress entries and
+two merge slots. The tree builder's own buffers escape the separator
+(``clkbuf_0_u_label_table\/g_entry\[12\].route_gclk``) and were read.
+
+``flat_names.tcl`` now escapes such names at the start of the views ECO
+and of its extraction, and every later stage inherits them. Timing of the
+same routed database changed as follows:
+
+.. table:: Routed top before the views ECO
+
+   ==============  =======================  =======================
+   figure          bare names               escaped names
+   ==============  =======================  =======================
+   setup at SS     -137.4 ps (TNS -20,187)  -86.1 ps (TNS -8,844)
+   hold at SS      -49.9 ps (TNS -9,523)    +0.8 ps
+   hold at FF      -60.7 ps (TNS -31,123)   -31.1 ps (TNS -2,653)
+   warnings        420                      0
+   ==============  =======================  =======================
+
+Earlier tops were laid out with the same tree builder, so their ECO stages
+may have repaired against the same missing parasitics. Whether sign-off's
+own extraction of those tops met the same names was not checked.
+
+3 Views ECO and fresh route
+===========================
+
+The views ECO put two delay cells at the ``aclk`` root (``aclk`` against
+``clk`` at the crossing registers from -29.4/-51.6 ps to +8.6/-27.6 ps at
+SS/FF, extracted) and repaired setup and hold with 954 new cells (940 hold
+buffers), to -38.5 ps setup at SS and +5.7/+8.8 ps hold on extracted
+parasitics for the wires kept and estimates for the changed nets. The
+fresh route of every net took 25 minutes and left 131 router violations,
+and two rounds of the routing ECO left 9.
+
+Extracted, the freshly routed top read setup -126.9 ps at SS (TNS
+-20,910) and hold -4.2 ps at SS and -25.7 ps at FF, well off the views
+ECO's estimate. Its worst path runs from ``u_merge/g_buffer[6].read_slot``
+into ``u_merge/g_pair[1].data[296]``. The launching register is clocked
+568.8 ps into the tree, behind five of the balancer's delay cells, and
+the capturing one at 385.9 ps, and the data passes three nets of fanout
+28 to 94 (930 ps of data path)::
+
+    28  42.6 153.6  81.6  650.3 ^ u_merge/g_buffer[6].read_slot$_SDFF_PP0_/QN
+    49  75.8 139.6 115.4  765.7 v u_merge/_22987_/Y (INVx13_ASAP7_75t_L)
+    94  72.9  75.6  52.6 1197.9 v u_merge/place9854/Y (BUFx10_ASAP7_75t_L)
+     1   0.6  22.0 152.4 1350.3 v u_merge/_23143_/Y (OR3x1_ASAP7_75t_SL)
+                           -126.9   slack (VIOLATED)
+
+4 Timing and electrical ECO
+===========================
+
+On the extracted fresh route, 639 cells of the paths under 5 ps moved to
+SLVT (setup -126.9 to -91.7 ps at SS). The electrical ECO added 31 wire
+buffers for slew, then 179 delay cells ahead of 237 registers that still
+missed setup (useful skew, mostly on the label table's read gate and the
+ingress S1 gate), which took setup to -82.5 ps and hold at SS to -69.8 ps,
+and then repaired hold. It added 1,566 cells in all, and every net was
+routed afresh (25 minutes, 0 router violations).
+
+The closing ECO's judge extracted this result and read it as follows, in
+the same session for every figure:
+
+.. table:: Timing ECO result, extracted
+
+   ============================  ==========================
+   figure                        value
+   ============================  ==========================
+   setup at SS                   -60.7 ps, 38 endpoints
+   hold at SS                    +4.7 ps
+   hold at FF                    -14.0 ps, 30 endpoints
+   pins over the slew limit      18
+   pins over the capacitance     1
+   limit
+   clock pins over 60 ps slew    2
+   port registers over 30 ps     68 of 935 (worst +165.5 ps)
+   router violations             0
+   ============================  ==========================
+
+Against the best signed-off top (flow of ba1bf7a: setup -28.1 ps at 46
+endpoints, hold -12.0 ps at FF at 99, 80 slew pins, 22 capacitance pins),
+setup is worse and the electrical misses far fewer. The electrical ECO's
+bar on the flow's cells left no wire buffer made of a hold cell.
+
