@@ -128,6 +128,7 @@ the same session for every figure:
 
 Against the best signed-off top (flow of ba1bf7a: setup -28.1 ps at 46
 endpoints, hold -12.0 ps at FF at 99, 80 slew pins, 22 capacitance pins),
-setup is worse and the electrical misses far fewer. The electrical ECO's
-bar on the flow's cells left no wire buffer made of a hold cell.
+setup is worse and the electrical misses far fewer. Of the 2,296 hold cells
+(HB*) in the result, none is a wire, split or rebuffer cell of the
+resizer, so the bar on the flow's cells for slew repair held.
 
