@@ -447,9 +447,9 @@ $(TOP_STAMPS)/closing_eco.done: $(TOP_STAMPS)/closing_eco.hash
 	    JUDGE_SPEF=$(TOP_RESULTS)/5_route_closing_out.spef JUDGE_DRC=$(TOP_REPORTS)/5_route_drc.rpt \
 	    JUDGE_OUT=$(TOP_REPORTS)/closing_figures_out.txt
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_closing.odb
-	@tclsh $(TOP_SCRIPTS)/top_closing_choose.tcl $(TOP_REPORTS)/closing_figures_in.txt \
-	    $(TOP_REPORTS)/closing_figures_out.txt | tee $(TOP_REPORTS)/closing_choice.txt; \
-	status=$${PIPESTATUS[0]}; \
+	@status=0; \
+	tclsh $(TOP_SCRIPTS)/top_closing_choose.tcl $(TOP_REPORTS)/closing_figures_in.txt \
+	    $(TOP_REPORTS)/closing_figures_out.txt | tee $(TOP_REPORTS)/closing_choice.txt || status=$$?; \
 	if [ $$status -eq 3 ]; then \
 	    cp $(TOP_RESULTS)/5_route_timing_eco.odb $(TOP_RESULTS)/5_route.odb; \
 	    cp $(TOP_REPORTS)/5_route_drc_timing_eco.rpt $(TOP_REPORTS)/5_route_drc.rpt; \
