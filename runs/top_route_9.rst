@@ -132,3 +132,46 @@ setup is worse and the electrical misses far fewer. Of the 2,296 hold cells
 (HB*) in the result, none is a wire, split or rebuffer cell of the
 resizer, so the bar on the flow's cells for slew repair held.
 
+5 Closing ECO
+=============
+
+The closing ECO (flow of c152bc8 and later) ran for the first time on a
+routed top. On the extracted timing ECO result it moved 183 cells to SLVT
+and took 462 threshold-voltage steps toward slower cells for hold, with
+every wire kept: setup from -60.7 to -56.3 ps at SS, and hold from +4.7 to
+-9.3 ps at SS and from -14.0 to -16.2 ps at FF, because the setup swaps
+also sped up short paths. It then delayed two ingress port registers,
+moved port registers' clock pins to nearer leaves, repaired slew and hold,
+and routed every net afresh (0 router violations after the routing ECO).
+
+The judge extracted both databases and compared them:
+
+.. table:: Closing ECO, judged
+
+   ============================  ===============  ===============
+   figure                        timing ECO       closing ECO
+   ============================  ===============  ===============
+   setup at SS                   -60.7 ps (38)    -71.9 ps (51)
+   hold at SS                    +4.7 ps          -16.6 ps
+   hold at FF                    -14.0 ps (30)    -22.6 ps (30)
+   slew pins                     18               13
+   capacitance pins              1                0
+   clock pins over 60 ps         2                36
+   port registers over 30 ps     68               42
+   router violations             0                0
+   ============================  ===============  ===============
+
+The choice script kept the timing ECO's result, as it should. The stage's
+recipe then stopped with make's error 3, because under the flow's
+``pipefail`` shell the script's exit status ended the recipe before it was
+read. The recipe was fixed at 7dccd05, and its restore step (the timing
+ECO's database and router report copied back, the stage's stamp set) was
+carried out by hand with the same commands, so that the final stages ran on
+the database that the fixed recipe gives.
+
+The fresh route again moved timing by more than the ECO gained: setup went
+from -56.3 ps after the swaps to -71.9 ps routed. Of this stage's changes,
+only the swaps kept the wires, and they alone left setup 4.4 ps better and
+hold 14 ps worse at SS. A stage that keeps only the swaps, with its hold
+swaps bounded by the hold slack of the short paths, has not been tried.
+
