@@ -64,6 +64,11 @@ stage did not produce the figure.
    top clock tree 8a     top     cc3a10b    CTS        failed       \-           -160.8    \-     RSZ-3009, hold FF
    top clock tree 8b     top     f2aeb27    CTS        -180.3       -23,439      -62.1 FF  \-     tree before repair, skew 145 ps
    top clock tree 8c     top     f2aeb27    CTS        -21.2        -126         +1.5 FF   \-     55,198 cells, 6,285 hold buffers
+   top global route 9    top     f2aeb27    GRT        -43.2        -1,275       +3.6 FF   \-     56,875 cells, 0 overflow
+   top route 9           top     96bc8d6    route      -86.1        -8,844       -31.1 FF  79     extracted, clone names escaped
+   top views ECO 9       top     96bc8d6    route      -126.9       -20,910      -25.7 FF  9      fresh route, extracted
+   top timing ECO 9      top     96bc8d6    GDS        -60.7        -499         -14.0 FF  0      judge, extracted
+   top closing ECO 9     top     7dccd05    route      -71.9        \-           -22.6 FF  0      judged worse, dropped
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 The core's first global route had no overflow. The runs from *core freeze

@@ -175,3 +175,41 @@ only the swaps kept the wires, and they alone left setup 4.4 ps better and
 hold 14 ps worse at SS. A stage that keeps only the swaps, with its hold
 swaps bounded by the hold slack of the short paths, has not been tried.
 
+6 Sign-off
+==========
+
+The final and GDS stages ran on the timing ECO's database. ``signoff run
+--only timing,layout`` on it (run folder ``build/signoff/snn_array_tl9``,
+15 minutes on 4 threads) gave SIGNOFF PARTIAL, with 11 checks passing and
+slack, clocks and electrical open::
+
+    fail setup/func/SS: -0.060664 ns (at least 0), u_ingress/s0_data[14]$_DFF_P_/QN
+        to u_ingress/issue_mask[2]$_SDFF_PP1_/D; 34 of 31941 endpoints miss
+    fail hold/func/FF: -0.02757 ns (at least 0), scan_in[8] to
+        u_spine/s2_mask[1]$_DFF_P_/SI; 92 of 31957 endpoints miss
+    fail slew/func/SS: 18 pins over; worst u_spine/_5771_/A2 0.4309 ns (at most 0.32)
+    fail capacitance/func/SS: 1 pins over; worst u_ingress/_3312_/Y 24.53 fF
+    fail port_skew/func/SS/clk: 0.16662 ns (at most 0.04445),
+        u_spine/g_request_row[3].wdata[28]$_DFF_P_/CLK at 0.7367, mean 0.5701
+
+The table compares it with the best signed-off top so far.
+
+.. table:: Top sign-off by class
+
+   ============================  ======================  ======================
+   class                         flow of ba1bf7a         this run (7dccd05)
+   ============================  ======================  ======================
+   setup at SS                   -28.1 ps (46)           -60.7 ps (34)
+   hold at SS                    -3.3 ps (2)             -20.6 ps (4)
+   hold at FF                    -12.0 ps (99)           -27.6 ps (92)
+   slew pins (SS, TT, FF)        80, 26, 12              18, 0, 0
+   capacitance pins              22                      1
+   port register skew            160.1 ps (43)           166.6 ps (40)
+   IR drop, routing, power       pass                    pass
+   ============================  ======================  ======================
+
+The flow's own judge read hold at FF -14.0 ps where sign-off reads -27.6
+ps, and its worst hold path is a ``scan_in`` port path, which the judge's
+session times with the flow's input constraints. Sign-off gives 529.4 mW
+for the array at TT on the sustained workload.
+
