@@ -209,7 +209,7 @@ The table compares it with the best signed-off top so far.
    ============================  ======================  ======================
 
 The flow's own judge read hold at FF -14.0 ps where sign-off reads -27.6
-ps, and its worst hold path is a ``scan_in`` port path, which the judge's
-session times with the flow's input constraints. Sign-off gives 529.4 mW
+ps. Sign-off's worst hold path starts at the ``scan_in[8]`` port, and the
+cause of the difference was not traced. Sign-off gives 529.4 mW
 for the array at TT on the sustained workload.
 
