@@ -213,3 +213,44 @@ ps. Sign-off's worst hold path starts at the ``scan_in[8]`` port, and the
 cause of the difference was not traced. Sign-off gives 529.4 mW
 for the array at TT on the sustained workload.
 
+7 Project checks on the rebuilt top
+===================================
+
+The project's own checks ran on this top (``make check-own`` with the
+sign-off folder of section 6, ``make check-scan-array``) and the
+four-state reset simulation on the RTL (``make check-reset-x``).
+
+.. table:: Project checks
+
+   ======================  ======  ==================================================
+   check                   result  figures
+   ======================  ======  ==================================================
+   check-reset-x           pass    core and array, no control output unknown
+   check-scan-array        pass    all sixteen chains shifted and traced
+   check-utilization       pass    core 52.37%
+   check-vt-mix            pass    SLVT core 4.27%, top 16.95% (59,395 cells), array
+                                   6.02%
+   check-clock-tree        fail    ``aclk`` against ``clk`` at the crossing registers
+                                   -17.9 ps at SS and -52.6 ps at FF (within 30 ps);
+                                   cores' clock pins within 16.7 ps at SS, top
+                                   against core registers -9.5/-12.8 ps (pass)
+   check-pins-macros       pass    cores, columns, ports, 6 um channels, keep-out
+   check-spine-latency     pass    5 cycles from S0 and 6 from ``evt_in`` at all
+                                   eight sites
+   check-port-registers    pass    306 input bits, 347 output bits, 185 clock gates
+   check-ir-sum            pass    VDD 2.291%, VSS 2.278% (core 0.305/0.327% and top
+                                   1.985/1.950%)
+   ======================  ======  ==================================================
+
+The views ECO had set the ``aclk`` chain to +8.6/-27.6 ps on the extracted
+first route. The fresh route and the timing ECO moved the crossing to
+-17.9/-52.6 ps, so the chain set before a fresh route does not hold.
+
+8 Not run or not examined
+=========================
+
+- Flat timing across both levels has not run on this top.
+- The cause of the difference between the judge's hold at FF (-14.0 ps)
+  and sign-off's (-27.6 ps) was not traced.
+- A closing stage that keeps only its threshold-voltage swaps and every
+  wire has not been tried.
