@@ -211,7 +211,8 @@ The table compares it with the best signed-off top so far.
 The flow's own judge read hold at FF -14.0 ps where sign-off reads -27.6
 ps. Sign-off's worst hold path starts at the ``scan_in[8]`` port, and the
 cause of the difference was not traced. Sign-off gives 529.4 mW
-for the array at TT on the sustained workload.
+for the array at TT on the sustained workload. ``runs/snn_array_route.png``
+is this top's routed picture.
 
 7 Project checks on the rebuilt top
 ===================================
