@@ -251,7 +251,25 @@ first route. The fresh route and the timing ECO moved the crossing to
 =========================
 
 - Flat timing across both levels has not run on this top.
+- The M6.W.3 markers of section 9 were not traced.
 - The cause of the difference between the judge's hold at FF (-14.0 ps)
   and sign-off's (-27.6 ps) was not traced.
 - A closing stage that keeps only its threshold-voltage swaps and every
   wire has not been tried.
+
+9 Full sign-off
+===============
+
+``make signoff-top`` (run folder ``build/signoff/snn_array``, 59 minutes
+on 8 threads) gave SIGNOFF FAIL, with 25 checks passing, slack, clocks
+and electrical open as in section 6, and DRC and record failing::
+
+    fail rule/M6.W.3: 10 of 'M6 vertical width may not be an even integer
+        multiple of its minimum width' at (244.08, 426.90) in snn_array,
+        (243.82, 426.90) in snn_array, (248.33, 140.69) in snn_array and 7 more
+    note: the deck ran on 525 of the die's 2622 windows
+
+LVS, equivalence, crossings, the bench, coverage, mutants and the gate
+simulation pass. The markers lie in the spine and were not traced. The
+record check failed because ``runs/signoff.csv`` held the figures of the
+first top sign-off; its rows for the array now hold this run's figures.
