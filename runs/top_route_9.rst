@@ -247,17 +247,7 @@ The views ECO had set the ``aclk`` chain to +8.6/-27.6 ps on the extracted
 first route. The fresh route and the timing ECO moved the crossing to
 -17.9/-52.6 ps, so the chain set before a fresh route does not hold.
 
-8 Not run or not examined
-=========================
-
-- Flat timing across both levels has not run on this top.
-- The M6.W.3 markers of section 9 were not traced.
-- The cause of the difference between the judge's hold at FF (-14.0 ps)
-  and sign-off's (-27.6 ps) was not traced.
-- A closing stage that keeps only its threshold-voltage swaps and every
-  wire has not been tried.
-
-9 Full sign-off
+8 Full sign-off
 ===============
 
 ``make signoff-top`` (run folder ``build/signoff/snn_array``, 59 minutes
@@ -273,3 +263,13 @@ LVS, equivalence, crossings, the bench, coverage, mutants and the gate
 simulation pass. The markers lie in the spine and were not traced. The
 record check failed because ``runs/signoff.csv`` held the figures of the
 first top sign-off; its rows for the array now hold this run's figures.
+
+9 Not run or not examined
+=========================
+
+- Flat timing across both levels has not run on this top.
+- The M6.W.3 markers of section 8 were not traced.
+- The cause of the difference between the judge's hold at FF (-14.0 ps)
+  and sign-off's (-27.6 ps) was not traced.
+- A closing stage that keeps only its threshold-voltage swaps and every
+  wire has not been tried.
