@@ -1,6 +1,6 @@
 .. ============================================================================
 .. design_review.rst
-.. Review findings, fixes and coverage
+.. Failure cases, fixes and their tests
 .. ============================================================================
 
 ==========================
@@ -83,11 +83,11 @@ R13, which asks for figures rather than a verdict, reads measured.
                                                                                                           ``snn_array_tb`` ``test=threshold``.
    R12  Medium    Four input credits and a credit round trip    None in hardware, because a FIFO          ``snn_array_tb`` ``test=workload`` for    pass
                   of about ten cycles limit short packets to    covering the loop costs about 3,000       throughput, and ``test=short``, which
-                  40% of the row rate.                          cells per core. The specification states  prints the figure it reaches.
-                                                                the limit.
-   R13  Low       The top's unit estimates leave out storage    The estimate is noted, and the size is    Cell counts by unit from the first        measured
-                  and repeaters, and come to about 22,000 to    corrected from the first synthesis and    synthesis and placement.
-                  24,000 cells against the planned 18,000.      placement.
+                  40% of the row rate.                          cells per core. The limit is stated in    prints the figure it reaches.
+                                                                *SNN array: specification*, section 8.
+   R13  Low       The top's unit estimates leave out storage    Sizes are taken from the first synthesis  Cell counts by unit from the first        measured
+                  and repeaters, and come to about 22,000 to    and placement.                            synthesis and placement.
+                  24,000 cells against the estimated 18,000.
    R14  Low       A status read that waits for an idle core     The top's control and status registers    ``snn_array_tb`` ``test=blocked``,        pass
                   waits indefinitely while ``spk_out_ready``    answer at once. Only descriptor and SRAM  reading status while ``spk_out`` is
                   is low.                                       accesses wait.                            blocked.
@@ -110,19 +110,19 @@ chain through both chains of a core (*Run: top fresh route and ECO*,
 section 3). R10 is shown by *Run: routed core with the denser grid, and
 sign-off*, in which the loop from the membrane SRAM's read data to its
 write data keeps 31.7 ps of setup slack at SS after routing, and the write
-data's hold padding stands on the register outputs outside the loop. R13
-is settled by the cell counts of *Run: first synthesis of both levels*.
+data's hold padding stands on the register outputs outside the loop. The
+sizes of R13 are the cell counts of *Run: first synthesis of both levels*.
 
-For R9, delay cells at the ``aclk`` root first put it 2.7 ps before ``clk``
-at SS and 3.5 ps after it at FF at the crossing registers of the first
-routed top (*Run: top detailed route, routing ECO and GDS*, section 3).
-That top had no timing repair after its tree, and its sign-off missed hold
-by 130.9 ps at SS and 80.3 ps at FF (*Run: first top sign-off run*). Every
-top since repairs hold after the tree. The tree and global route of the
+For R9, on the first routed top the delay cells at the ``aclk`` root put it
+2.7 ps before ``clk`` at SS and 3.5 ps after it at FF at the crossing
+registers (*Run: top detailed route, routing ECO and GDS*, section 3). That
+top had no timing repair after its tree, and its sign-off missed hold by
+130.9 ps at SS and 80.3 ps at FF (*Run: first top sign-off run*). Every
+later top repairs hold after the tree. The tree and global route of the
 routed tops left 7,706 hold buffers (*Run: top routed on the freeze
-outline*, section 1), and later ECOs added more, 1,231 of them in the
-timing ECO of flow ba1bf7a. Sign-off of that top still misses hold at FF by 12.0 ps at 99
-endpoints, on the spine's data stages and on scan paths into
+outline*, section 1), and the ECOs after them added more, 1,231 in the
+timing ECO of flow ba1bf7a. Sign-off of that top still misses hold at FF by
+12.0 ps at 99 endpoints, on the spine's data stages and on scan paths into
 ``u_ingress/s0_data`` (*Run: top timing and closing ECOs*, sections 1 and
 2). The crossing itself misses at FF. ``make check-clock-tree`` on the
 routed top of flow f8b7585 puts ``aclk`` 19.5 ps after ``clk`` at SS and
@@ -130,23 +130,23 @@ routed top of flow f8b7585 puts ``aclk`` 19.5 ps after ``clk`` at SS and
 ``aclk`` root scale by about 1.54 between SS and FF and the ``clk`` trunk,
 which is mostly wire, by much less, so no number of cells brings both
 corners within 30 ps (*Run: top routed on the freeze outline*, section 2).
-The check has not been recorded on the top of ba1bf7a. R9 stays open as
-the ``check-clock-tree`` row of ``signoff/pending``.
+The check has not been recorded on the top of ba1bf7a. R9 stays open as a
+pending sign-off item (``check-clock-tree``).
 
-R3 and S1 pass on the present grid. With the bumps as sources and each
-core's own power, the first top sign-off run found the top's grid dropping
-6.89% on VDD and 6.69% on VSS at ``u_core_7``, against a share of 2.1%,
-and the two levels together 7.24% and 7.05% against 2.5% (*Run: first top
-sign-off run*). Its trace put the cause partly in the way the solver joins
-a core's current to the grid and partly in a top mesh too sparse for the
-bumps' current, and the M8 and M9 mesh was redrawn with a 1.8 um strap of
-each rail every 5.6 um (*Run: trace of the top's IR drop and the new top
-grid*). On the routed top of flow f8b7585 sign-off reads 2.00% on VDD and
-1.96% on VSS (*Run: top fresh route and ECO*, section 3), and its ir check
-passes on the top of ba1bf7a (*Run: top timing and closing ECOs*, section
-2). The core reads 0.270% and 0.342%, and ``make check-ir-sum`` adds the
-two levels to 2.27% and 2.31% against 2.5% (*Run: core re-implemented for
-the rebudget*, section 3).
+R3 and S1 pass on the M8 and M9 mesh of *SNN array: specification*, section
+11.3. With the bumps as sources and each core's own power, the first top
+sign-off run found the top's grid dropping 6.89% on VDD and 6.69% on VSS at
+``u_core_7``, against a share of 2.1%, and the two levels together 7.24% and
+7.05% against 2.5% (*Run: first top sign-off run*). Its trace put the cause
+partly in the way the solver joins a core's current to the grid and partly
+in a top mesh too sparse for the bumps' current, and the M8 and M9 mesh was
+redrawn with a 1.8 um strap of each rail every 5.6 um (*Run: trace of the
+top's IR drop and the new top grid*). On the routed top of flow f8b7585
+sign-off reads 2.00% on VDD and 1.96% on VSS (*Run: top fresh route and
+ECO*, section 3), and its ir check passes on the top of ba1bf7a (*Run: top
+timing and closing ECOs*, section 2). The core reads 0.270% and 0.342%, and
+``make check-ir-sum`` adds the two levels to 2.27% and 2.31% against 2.5%
+(*Run: core re-implemented for the rebudget*, section 3).
 
 2 Further architecture cases
 ============================
@@ -163,7 +163,8 @@ gives the settlement of each in place of a fix.
         out the power of the eight cores lets a weak  core's own measured power to every instance
         top mesh pass. Each core draws about 29.2 mW  at the top unless a value is given, so the
         (19.2 mW of SRAM and about 10 mW of logic).   top's mesh carries the cores' current. The
-                                                      first top IR run must show it.
+                                                      first top sign-off run shows it (*Run:
+                                                      first top sign-off run*).
    S2   An AXI4-Lite core access can deadlock with    The integration rule (*SNN array:             ``snn_array_tb`` ``test=blocked``.  pass
         the spike output when the fabric holds        specification*, section 9). A status read
         ``spk_out`` until it sees a response.         can still wait behind an outstanding core
@@ -185,36 +186,36 @@ gives the settlement of each in place of a fix.
 3 Registered top ports
 ======================
 
-The written change that registers the top's ports (an input buffer ahead of
-S0, an output and a hold register at ``spk_out``, and the AXI4-Lite bank
-gates taken off the port valids) had the five failing cases listed below,
-in resets, backpressure and mode changes.
+Registering the top's ports (an input buffer ahead of S0, an output and a
+hold register at ``spk_out``, and the AXI4-Lite bank gates taken off the
+port valids) brings the five failing cases listed below.
 
-.. table:: Port-register change findings
+.. table:: Registered top port cases
 
    ===  ========  ============================================  ========================================  ========================================  ========
    row  severity  failing case                                  fix                                       coverage                                  result
    ===  ========  ============================================  ========================================  ========================================  ========
-   P1   Medium    With the buffer ahead of S0, a packet taken   S0 stays the event input register, and    ``spine_latency_tb``: every packet is     pass
-                  at edge e reaches a core's input register at  the documents state five cycles from S0   timed from its S0 load and from its
-                  e+6, not e+5, and the written change gave     to every core and six at the least from   ``evt_in`` transfer at all eight sites
-                  five to six cycles from ``evt_in``.           ``evt_in``.                               (``check-spine-latency``, with a bad
-                                                                                                          case one cycle late in the buffer).
-   P2   Low       With ``rst_n`` first sampled low two cycles   Both AXI ready flops also fall on the     ``snn_array_tb`` ``test=rst_core``:       pass
-                  before an ``aclk`` edge and a write waiting,  ``rst_n`` port, at the first ``aclk``     eight resets with a write and a read
-                  ``awready`` and ``wready`` rise in the reset  edge that samples it low.                 waiting, ``rst_n`` falling at odd and
-                  window and the write is taken while the core                                            even ``clk`` edges.
+   P1   Medium    With the buffer ahead of S0, a packet taken   S0 stays the event input register. The    ``spine_latency_tb``, in which every      pass
+                  at edge e reaches a core's input register at  latency is five cycles from S0 to every   packet is timed from its S0 load and
+                  e+6, not e+5.                                 core and at least six from ``evt_in``.    from its ``evt_in`` transfer at all
+                                                                                                          eight sites (``check-spine-latency``,
+                                                                                                          with a bad case one cycle late in the
+                                                                                                          buffer).
+   P2   Low       With ``rst_n`` first sampled low two cycles   Both AXI ready flops also fall on the     ``snn_array_tb`` ``test=rst_core``, with  pass
+                  before an ``aclk`` edge and a write waiting,  ``rst_n`` port, at the first ``aclk``     eight resets while a write and a read
+                  ``awready`` and ``wready`` rise in the reset  edge that samples it low.                 wait and with ``rst_n`` falling at odd
+                  window and the write is taken while the core                                            and even ``clk`` edges.
                   domain is in reset.
-   P3   Low       The written rule "ready is low from s+2       Reworded: after S0 stops taking, at most  ``snn_array_tb`` ``test=blocked``: S1     pass
-                  once S0 stops in cycle s" is false with an    two more packets are taken, and ready is  held with the buffer empty and the
-                  empty buffer and an idle sender, so a test    low from the cycle after the second.      sender starting 0 to 7 cycles later,
-                  written from it would fail.                                                             exactly two transfers each time.
-   P4   Low       The scan chain lengths in *SNN array:         The section is refilled from the scan     Scan shift simulation of the array on     pass
-                  interface*, section 3.5, go stale with about  shift simulation of the new layout.       the routed top of this RTL
-                  600 more flops at the spine's south end.                                                (``check-scan-array``, flow of f8b7585):
-                                                                                                          all sixteen chains shift, lengths as
-                                                                                                          listed.
-   P5   Low       The change gave about 620 more flops; the     Corrected to 599 (614 added at            Yosys ``stat`` of the top before and      pass
-                  count is 614 added and 16 removed at          ``evt_in``, 16 removed, one more at       after: 13,904 and 14,503 flops.
-                  ``evt_in`` and one more at ``spk_out``.       ``spk_out``).
+   P3   Low       Ready is not low from s+2 after S0 stops in   After S0 stops taking, at most two more   ``snn_array_tb`` ``test=blocked``, with   pass
+                  cycle s when the buffer is empty and the      packets are taken, and ready is low from  S1 held, the buffer empty and the sender
+                  sender idle.                                  the cycle after the second.               starting 0 to 7 cycles later, and
+                                                                                                          exactly two transfers each time.
+   P4   Low       About 600 more flops at the spine's south     Chain lengths are taken from the scan     Scan shift simulation of the array on     pass
+                  end lengthen the top's chains.                shift simulation of the new layout (*SNN  the routed top of this RTL
+                                                                array: interface*, section 3.5).          (``check-scan-array``, flow of f8b7585),
+                                                                                                          in which all sixteen chains shift with
+                                                                                                          the listed lengths.
+   P5   Low       The port registers add flops at ``evt_in``    In all, 599 flops are added (614 at       Yosys ``stat`` of the top before and      pass
+                  and ``spk_out``.                              ``evt_in`` and one at ``spk_out``, less   after, with 13,904 and 14,503 flops.
+                                                                16 removed at ``evt_in``).
    ===  ========  ============================================  ========================================  ========================================  ========

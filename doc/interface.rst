@@ -15,8 +15,7 @@ The top level, ``snn_array``, has four interfaces: the event input
 ports. Inside, it reaches each of the eight ``snn_core`` instances
 (``u_core_0`` to ``u_core_7``) through an event port, a spike port and a
 configuration port. The neuron model and the datapath are described in *SNN
-array: specification*, sections 5 and 6. This document gives what is seen at
-the ports.
+array: specification*, sections 5 and 6.
 
 Both levels run on the core clock ``clk`` (889 ps at SS). The AXI4-Lite logic
 runs on ``aclk``, which is ``clk`` divided by two, and each rising edge of
@@ -65,10 +64,9 @@ while the named reset is asserted (either reset for the AXI4-Lite ready
 outputs), and a dash where the output has no defined reset value. Each
 output with a reset value is a flop, so it takes that value from the first
 cycle after an edge of its own clock samples the reset low. The budget is the
-delay allowed outside the array, for input and output alike. The protocols
-are described in sections 3.2 to 3.5 and the resets in section 8.
-Event and spike ports sit at the spine's south end, AXI4-Lite and scan ports
-at its north end.
+delay allowed outside the array, for input and output alike. Event and spike
+ports sit at the spine's south end, AXI4-Lite and scan ports at its north
+end.
 
 .. table:: Top ports
 
@@ -257,8 +255,7 @@ data is inverted at every flop. The lengths listed below were measured by the
 array's scan shift simulation (``make check-scan-array``) on the routed top
 of the registered ports (flow of f8b7585), joined with the netlist of the
 core re-implemented for the rebudget. All sixteen chains shifted their
-pattern through (*Run: top fresh route and ECO*, section 3). The lengths
-equal those first measured on the placed top.
+pattern through (*Run: top fresh route and ECO*, section 3).
 
 .. table:: Scan chain lengths
 
@@ -544,18 +541,10 @@ resource is listed below.
 7 Integration rules
 ===================
 
-The chip must keep the rules below.
-
-- ``aclk`` is ``clk`` divided by two, and each rising edge of ``aclk`` is
-  aligned to a rising edge of ``clk`` within the clock tree's skew budget.
-- The fabric behind ``spk_out`` accepts spike packets without waiting for
-  ``evt_in`` to move and without waiting for an AXI4-Lite response. A fabric
-  that holds ``spk_out_ready`` low until then can deadlock, because a core
-  access waits for an idle core and a core in its sweep waits for
-  ``spk_out``.
-- A fabric that stores one timestep for replay holds 8 x 35 spike packets and
-  one marker.
-- Each reset is held for at least 4 cycles of its own clock.
+The chip must keep the integration rules of *SNN array: specification*,
+section 9, on the clocks, the fabric behind ``spk_out`` and the resets.
+They are explained for the chip in *SNN array: integration notes*, sections
+2 to 4.
 
 8 Resets in mid-traffic
 =======================
@@ -571,46 +560,7 @@ after an ``aclk`` edge samples it low. Each clock gate of a register bank
 with a reset value is enabled while the core-domain reset is asserted.
 Weights and membranes are not cleared by either reset.
 
-The outcome of each reset asserted alone in mid-traffic is listed below.
-
-.. table:: Reset outcomes
-
-   +---------------------------------+--------------------------------------+--------------------------------------+
-   | state                           | ``rst_n`` alone                      | ``aresetn`` alone                    |
-   +=================================+======================================+======================================+
-   | packets in the input buffer,    | discarded                            | unchanged                            |
-   | spine, FIFOs, pipelines and     |                                      |                                      |
-   | merge                           |                                      |                                      |
-   +---------------------------------+--------------------------------------+--------------------------------------+
-   | ``evt_in_ready``,               | low from the first cycle in which    | unchanged                            |
-   | ``spk_out_valid``               | ``rst_n`` reads low until 4 cycles   |                                      |
-   |                                 | after release                        |                                      |
-   +---------------------------------+--------------------------------------+--------------------------------------+
-   | descriptors, label table,       | cleared, so every layer and entry is | unchanged                            |
-   | counters                        | disabled                             |                                      |
-   +---------------------------------+--------------------------------------+--------------------------------------+
-   | input credits in                | set to 4                             | unchanged                            |
-   | ``event_ingress``               |                                      |                                      |
-   +---------------------------------+--------------------------------------+--------------------------------------+
-   | output credits of each core     | set to 2                             | unchanged                            |
-   +---------------------------------+--------------------------------------+--------------------------------------+
-   | AXI4-Lite channels              | ready outputs low from the first     | reset, with no response pending      |
-   |                                 | ``aclk`` cycle after an ``aclk``     | and the ready outputs low            |
-   |                                 | edge samples ``rst_n`` low until the |                                      |
-   |                                 | core domain leaves reset, so no      |                                      |
-   |                                 | transfer is taken in its reset       |                                      |
-   +---------------------------------+--------------------------------------+--------------------------------------+
-   | access handed to the core       | answered with SLVERR                 | completes in the core domain (a      |
-   | domain and not yet answered     |                                      | write takes effect), and its         |
-   |                                 |                                      | answer is discarded                  |
-   +---------------------------------+--------------------------------------+--------------------------------------+
-   | next AXI4-Lite access           | taken in the first cycle in which    | taken in the first ``aclk`` cycle    |
-   |                                 | the port shows ready, and handled    | after release, and handed on once    |
-   |                                 | as usual                             | the abandoned access has finished    |
-   +---------------------------------+--------------------------------------+--------------------------------------+
-
-When ``aresetn`` is asserted alone, the request level of the handshake falls
-before its answer arrives. ``array_regs``, which only ``rst_n`` resets, marks
-the outstanding request as abandoned, lets it complete, discards its answer
-and takes no new request until it has completed. An answer is therefore never
-given to a later request.
+The outcome of each reset asserted alone in mid-traffic is given in *SNN
+array: specification*, section 3.2. An access abandoned by ``aresetn``
+alone completes in the core domain and its answer is discarded, so an
+answer is never given to a later request (same document, section 4.6).

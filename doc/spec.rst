@@ -29,7 +29,7 @@ Each core has four lanes (``LANES`` = 4), eight 256x64 weight SRAMs and two
 128x64 two-port membrane SRAMs, and holds up to 1,024 INT16 neurons in four
 layers. At four lanes a core applies 32 synaptic updates per cycle.
 
-The planned size is about 250,000 cells and 80 SRAMs as placed, with about
+The estimated size is about 250,000 cells and 80 SRAMs as placed, with about
 29,000 cells and ten SRAMs in each core and about 18,000 cells in the top.
 Every figure here is an estimate until the layout gives the measured one.
 
@@ -68,7 +68,7 @@ refuse every setting through which a spike packet could carry the label
 ----------
 
 The clocks are listed below. Both are defined on their own ports with
-waveforms that start at zero, so every path between them is timed as
+waveforms that start at zero. Paths between them are therefore timed as
 synchronous over 889 ps.
 
 .. table:: Clocks
@@ -101,15 +101,14 @@ domain, ``aresetn`` only the AXI4-Lite protocol logic in ``axi_lite_slave``.
 A reset must be held for at least 4 cycles of its own clock.
 
 ``rst_n`` is registered once at the top's south edge and reaches the top's
-core-domain registers and all eight cores through pipelines of equal depth,
-so every core-domain register leaves reset in the same cycle, 4 ``clk``
+core-domain registers and all eight cores through pipelines of equal depth.
+All core-domain registers therefore leave reset in the same cycle, 4 ``clk``
 cycles after the port is released. The reset pipeline registers carry no
-reset themselves. ``evt_in_ready`` and ``spk_out_valid`` are flops at the
-south edge that must read low from the first cycle after ``rst_n`` is
-sampled low, so the port also clears these two flops directly, and the
-south branch of the pipeline keeps them low until the core domain leaves
-reset. The AXI4-Lite ready flops read the port in the same way (section
-4.6).
+reset themselves. Because ``evt_in_ready`` and ``spk_out_valid`` are flops
+at the south edge that must read low from the first cycle after ``rst_n`` is
+sampled low, the port also clears these two flops directly. The south branch
+of the pipeline keeps them low until the core domain leaves reset. The
+AXI4-Lite ready flops read the port in the same way (section 4.6).
 
 The outcome of each reset asserted alone in mid-traffic is given below. SRAM
 contents (weights and membranes) are never cleared by a reset.
@@ -128,23 +127,23 @@ contents (weights and membranes) are never cleared by a reset.
    |                                  | release                             |                                     |
    +----------------------------------+-------------------------------------+-------------------------------------+
    | descriptors, label table,        | reset to zero (every layer and      | unchanged                           |
-   | counters, credits                | entry disabled); input credits to   |                                     |
-   |                                  | 4, output credits to 2              |                                     |
+   | counters, credits                | entry disabled), with input credits |                                     |
+   |                                  | set to 4 and output credits to 2    |                                     |
    +----------------------------------+-------------------------------------+-------------------------------------+
-   | AXI4-Lite channels               | accept no transfer while the core   | reset: no response pending,         |
-   |                                  | domain is in reset                  | ready outputs low during reset      |
+   | AXI4-Lite channels               | accept no transfer while the core   | reset, with no response pending and |
+   |                                  | domain is in reset                  | the ready outputs low during reset  |
    +----------------------------------+-------------------------------------+-------------------------------------+
-   | transaction handed to the        | answered with SLVERR                | completes in the core domain        |
-   | core domain, not yet answered    |                                     | (a write takes effect); its         |
-   |                                  |                                     | answer is discarded                 |
+   | transaction handed to the core   | answered with SLVERR                | completes in the core domain (a     |
+   | domain, not yet answered         |                                     | write takes effect), and its answer |
+   |                                  |                                     | is discarded                        |
    +----------------------------------+-------------------------------------+-------------------------------------+
-   | next AXI transaction after       | accepted in the first cycle that    | accepted in the first ``aclk``      |
-   | the reset                        | the port shows ready; normal        | cycle after release; waits for      |
-   |                                  |                                     | the abandoned one to finish         |
+   | next AXI transaction after the   | accepted in the first cycle that    | accepted in the first ``aclk``      |
+   | reset                            | the port shows ready, and handled   | cycle after release, and handed on  |
+   |                                  | as usual                            | once the abandoned one has finished |
    +----------------------------------+-------------------------------------+-------------------------------------+
 
-Every clock gate of a register bank with a reset value is enabled while the
-core-domain reset is asserted, so the synchronous reset reaches the bank.
+Each clock gate of a register bank with a reset value is enabled while the
+core-domain reset is asserted, to let the synchronous reset reach the bank.
 
 3.3 Modes
 ---------
@@ -226,8 +225,8 @@ as section 3.2 states.
 
 The event path takes exactly five cycles from S0, the top's event input
 register, to every core's input register, through the stages listed below.
-The count is the same at all eight sites, so every core receives a packet,
-and each marker, in the same cycle.
+Because the count is the same at all eight sites, all cores receive a
+packet, and each marker, in the same cycle.
 
 ``evt_in`` loads a two-entry input buffer ahead of S0, the port's skid
 buffer, whose entries take the port's data and valid straight into their
@@ -246,16 +245,16 @@ low from the cycle after the second.
 
 .. table:: Event path stages
 
-   =====  ======================  ===================================================
+   =====  ======================  ======================================================
    stage  unit                    content
-   =====  ======================  ===================================================
+   =====  ======================  ======================================================
    S0     ``event_ingress``       input register, loaded from the input buffer
-   S1     ``event_ingress``       label table result: next label, core mask, marker
+   S1     ``event_ingress``       label-table result (next label, core mask, marker bit)
    S2     ``spine_broadcast``     trunk at the south end of the spine
    S3     ``spine_broadcast``     one bank for each row pair
    S4     ``spine_broadcast``     one bank for each row, gated per core by the mask
    S5     ``snn_core``            the core's input register
-   =====  ======================  ===================================================
+   =====  ======================  ======================================================
 
 A packet in S1 moves to S2 when every core in its mask holds a credit. Each
 such core then loses one credit. Stages S2 to S5 never stall. A packet in S0
@@ -288,12 +287,12 @@ so waits for a credit from every core.
    core mask       8      bit i sends the packet to ``u_core_i``
    ==============  =====  =====================================================
 
-A label L matches entry e when e is valid and ``(L & care) == (match & care)``.
-The lowest matching index wins. The packet leaves with the next label
-``(next & care) | (L & ~care)`` and the entry's core mask, so one entry routes
-a block of groups with their offsets kept. A packet that matches no entry is
-dropped and counted in DROP. A packet whose entry has an empty core
-mask is dropped without being counted.
+A label L matches entry e when e is valid and
+``(L & care) == (match & care)``. The lowest matching index wins. The packet
+leaves with the next label ``(next & care) | (L & ~care)`` and the entry's
+core mask. One entry can thus route a block of groups with their offsets
+kept. A packet that matches no entry is dropped and counted in DROP. A
+packet whose entry has an empty core mask is dropped without being counted.
 
 Only the label field changes on the way through the table. The bitmap and the
 values are passed unchanged.
@@ -315,9 +314,9 @@ on every writable register.
    0x00000             ID      RO      [31:16] 16'h534E, [15:8] number of cores (8), [7:0] LANES (4)
    0x00004             STATUS  RO      [0] core request outstanding, [1] ingress holds a packet,
                                        [2] merge holds a packet
-   0x00008             DROP    W-clr   label-table misses, saturating at 2^32-1; any write clears
-   0x0000C             ERRORS  W-clr   SLVERR responses given, saturating; any write clears
-   0x00010             STEPS   W-clr   markers sent on ``spk_out``, wrapping; any write clears
+   0x00008             DROP    W-clr   label-table misses, saturating at 2^32-1
+   0x0000C             ERRORS  W-clr   SLVERR responses given, saturating
+   0x00010             STEPS   W-clr   markers sent on ``spk_out``, wrapping
    0x01000 + 8e        MATCH   RW      entry e: [15:0] match, [31:16] care
    0x01004 + 8e        ROUTE   RW      entry e: [15:0] next, [23:16] core mask, [31] valid
    ==================  ======  ======  ==============================================================
@@ -358,11 +357,12 @@ outputs rise together for one cycle. A read is taken on
 ``s_axi_arvalid``. Responses are OKAY (2'b00) or SLVERR (2'b10).
 
 Each taken access is handed to ``array_regs`` in the core domain over a
-four-phase handshake: the request level stays high until the answer level
+four-phase handshake. The request level stays high until the answer level
 rises, and the answer level stays high until the request falls. Writes and
 reads have a handshake each. ``array_regs`` answers the top's registers at
-once, also while a core access is outstanding, so a status read never waits
-for a core unless the read channel itself is occupied by a core read.
+once, also while a core access is outstanding. A status read therefore
+waits for a core only when the read channel itself is occupied by a core
+read.
 Only one core access is outstanding. When a write and a read both need a
 core, the older one goes first and a tie goes to the write.
 
@@ -413,7 +413,7 @@ packet it shows or takes the next one, which is the hold register's packet
 if there is one and the root's otherwise. A copy of ``spk_out_ready`` is
 registered for the rest of the merge. The hold register is full when the
 output register showed a packet that was not taken, which the merge learns
-one cycle later from that copy, so the root is driven by registered state
+one cycle later from that copy. The root is thus driven by registered state
 alone. A packet that leaves the root at one edge shows on ``spk_out`` in the
 next cycle, and one packet is sent a cycle while ``spk_out_ready`` is high.
 
@@ -450,16 +450,15 @@ exceptions are ``clk``, ``scan_en``, ``scan_in`` and ``scan_out``.
    ``cfg_wdata``     in     32     write data
    ``cfg_wstrb``     in     4      byte enables of a write
    ``cfg_ack``       out    1      one-cycle answer pulse
-   ``cfg_err``       out    1      with ``cfg_ack``: the access was refused
-   ``cfg_rdata``     out    32     with ``cfg_ack``: read data, zero for a write
+   ``cfg_err``       out    1      with ``cfg_ack``, the access was refused
+   ``cfg_rdata``     out    32     with ``cfg_ack``, read data (zero for a write)
    ``scan_en``       in     1      scan shift enable
    ``scan_in``       in     2      chain inputs
    ``scan_out``      out    2      chain outputs
    ================  =====  =====  ===============================================
 
-``evt_marker``, ``spk_marker`` and ``cfg_wstrb`` are additions to the
-architecture's port list. The marker bits carry the marker beside the packet,
-and ``cfg_wstrb`` lets a byte store to a weight change one weight.
+The marker bits carry the marker beside the packet, and ``cfg_wstrb`` lets a
+byte store to a weight change one weight.
 
 5.2 Normal operation
 --------------------
@@ -550,7 +549,7 @@ listed below. Layer L (0 to 3) has its descriptor at ``8L + k``.
    8L + 4                   LAYER_FIRE      RW      [14:0] threshold, [19:16] leak shift, [27:24] output shift
    0x020                    CORE_STATUS     RO      [7:0] markers processed (wrapping), [15:8] unmatched
                                                     packets (saturating), [16] datapath busy
-   0x021                    CORE_UPDATES    W-clr   synaptic updates applied (wrapping); any write clears
+   0x021                    CORE_UPDATES    W-clr   synaptic updates applied (wrapping)
    0x022                    CORE_CYCLES     RO      cycles since the core domain left reset (wrapping)
    0x023                    CORE_LAST       RO      CORE_CYCLES in the cycle of the latest packet update
    0x800 + 4m + w           MEMBRANE        RW      row m (0 to 127), word w: [15:0] neuron 8m+2w,
@@ -564,7 +563,7 @@ behave as at the top (section 4.4). Every other address, including 8L + 5 to
 8L + 7 and 0x024 to 0x7FF, answers with ``cfg_err`` and changes nothing.
 ``cfg_wstrb`` is honoured byte by byte on every register and memory word. A
 memory word is written by reading its 64-bit row, merging the enabled bytes
-and writing the row back, so each 32-bit half can be written alone.
+and writing the row back. Each 32-bit half can therefore be written alone.
 
 A write is refused with ``cfg_err``, leaving the register unchanged, when the
 descriptor after the write would have
@@ -585,8 +584,8 @@ CORE_STATUS, the three counters and addresses that answer with ``cfg_err``
 are answered at once. A descriptor or memory access is taken only while the
 datapath is idle, that is, while no packet is being matched, sequenced or
 updated and no sweep is running. A pending access stops the core from taking
-packets from its FIFO until it is answered, so an access never meets a
-packet half done. Packets taken before the access use the old values and
+packets from its FIFO until it is answered. An access therefore never meets
+a packet half done. Packets taken before the access use the old values and
 packets taken after it the new ones.
 
 5.5 Output credits
@@ -609,16 +608,16 @@ each one occupies.
    unit                  stage   function
    ====================  ======  =========================================================
    ``evt_fifo``          C0      input register and four-entry FIFO, credit on pop
-   ``layer_regs``        D       descriptor match into the next-packet register;
+   ``layer_regs``        D       descriptor match into the next-packet register,
                                  descriptors, status and configuration access
    ``spike_scanner``     D, A    splits the bitmap by lane and issues each lane's next
                                  active input from a find-first-set over its mask
    ``fetch_sequencer``   A       row and step counters, weight address per lane
-   ``weight_bank``       R, W    two 256x64 SRAMs per lane, only the addressed one
-                                 enabled; weight register
+   ``weight_bank``       R, W    two 256x64 SRAMs per lane (only the addressed one
+                                 enabled) and the weight register
    ``lane_multiplier``   M       eight INT8 x INT8 products per lane
-   ``lane_adder``        S       sum over lanes for each of eight neurons;
-                                 membrane read address issued
+   ``lane_adder``        S       sum over lanes for each of eight neurons, and the
+                                 membrane read address
    ``membrane_update``   U       read-modify-write with forwarding, saturating add
    ``fire_sweep``        F       leak, threshold and fire at the marker
    ``spike_packer``      P       packs four rows a packet, two-entry output FIFO
@@ -712,7 +711,7 @@ The chip must keep the rules below.
 
 The core's die is 187.92 x 136.08 um (25,572 um2), with a core area of
 183.60 x 131.76 um inside margins of 2.16 um. Its cells, taps and SRAMs
-fill 52.3% of the core area on the routed layout (run *Core at the freeze
+fill 52.3% of the core area on the routed layout (*Run: core at the freeze
 outline*). The margins and the origin are multiples of 2.16 um, so that
 rows (0.27 um), sites (0.054 um) and the SRAM pins on M4 (0.048 um) share
 one grid. The outline and the pin positions are fixed from this layout on.
@@ -772,9 +771,7 @@ The core's grid has M1 and M2 rails on every row, M5 straps of 0.12 um at a
 which are the core's supply pins. The SRAMs are joined from their M4 pins to
 the M5 straps, and three more M5 strap pairs run over the membrane SRAMs.
 On the routed layout re-implemented for the rebudget, sign-off reads a drop
-of 0.270% on VDD and 0.342% on VSS against the core's share of 0.4%. Before
-the extra straps, the freeze outline read 0.450% and 0.460%, worst at
-membrane SRAM 1.
+of 0.270% on VDD and 0.342% on VSS against the core's share of 0.4%.
 
 11.2 Top: supply current
 ------------------------
@@ -854,8 +851,7 @@ arrays at the LEF pitch fail sign-off's GDS checks.
    =========  ===================  ===============  ==================================
 
 A stack from a rail reaches only M5. Its pads are 0.090 x 0.034 um on M3 and
-0.104 x 0.024 um on M4, and it has no pad on M5 or M6, where the stacks up to
-M7 of the earlier grid had pads of about 0.5 um on M3 to M6.
+0.104 x 0.024 um on M4, and it has no pad on M5 or M6.
 
 11.5 Top: bumps
 ---------------
@@ -949,11 +945,12 @@ cells to 85% of the way up the register arrivals, which halves the skew at a
 cost of about 12 ps of mean insertion.
 
 The insertion delay from the clock pin to the registers is listed below, on
-the routed layout at the freeze outline. It is what the top pays for in OCV on
-every path that crosses the core's edge, so the tree is kept as short as the
-core allows. SLVT in place of LVT tree buffers shortened it by about 35 ps.
+the routed layout at the freeze outline (*Run: core at the freeze outline*).
+It is what the top pays for in OCV on every path that crosses the core's
+edge, so the tree is kept as short as the core allows. SLVT in place of LVT
+tree buffers shortened it by about 35 ps.
 
-.. table:: Core clock insertion (run *Core at the freeze outline*)
+.. table:: Core clock insertion
 
    ======  ==========  ================  ==========
    corner  mean (ps)   range (ps)        skew (ps)
@@ -988,12 +985,13 @@ Each row ends in a tap of two buffers on the spine's axis, level with the
 cores' clock pins. One drives both cores of the row through stubs of equal
 length, which the mirrored placement of the two columns provides. The other
 drives the top's own registers of that row through a local tree, which the
-tree builder makes below the tap and below every clock gate. The trunk and
-the stubs carry a routing rule of three times the minimum width and
-twice the minimum spacing on M6 and M7 (a width of twice the minimum there
-breaks the rule against even multiples of the minimum width), and the
-layers' own width and spacing below M6, and clock nets that drive no register route on M6 and M7, so the trunk runs
-vertically on M7.
+tree builder makes below the tap and below every clock gate.
+
+The trunk and the stubs carry a routing rule of three times the minimum
+width and twice the minimum spacing on M6 and M7, and the layers' own width
+and spacing below M6. A width of twice the minimum would break the rule
+against even multiples of the minimum width. Clock nets that drive no
+register route on M6 and M7, so the trunk runs vertically on M7.
 
 Every clock gate and every register without a gate hangs from one row
 tap. A register bank that exchanges data with a core hangs from that core's
@@ -1036,13 +1034,13 @@ The cores' registers sit one core insertion behind their clock pins (256 ps
 at SS and 159 ps at FF for the present core). Every core port is budgeted
 from the mean arrival at the core's registers, and the top's port registers
 must meet the same arrival, because an offset between the two moves slack
-across the boundary, to one side for setup and to the other for hold. 30 ps
-is a third of the smallest setup slack of a core port group in flat timing
-before the rebudget (82.9 ps, ``evt_*`` into the cores at SS). The eight
-cores share one set of budgets, and the top's registers of each row are
-matched to that row's cores, so the spread between the cores' pins comes on
-top of the match between rows. 20 ps leaves 10 ps of the 30 ps window for
-the match.
+across the boundary, to one side for setup and to the other for hold. The 30
+ps window is a third of the smallest setup slack of a core port group in
+flat timing before the rebudget (82.9 ps, ``evt_*`` into the cores at SS).
+The eight cores share one set of budgets, and the top's registers of each
+row are matched to that row's cores, so the spread between the cores' pins
+comes on top of the match between rows. The 20 ps spread leaves 10 ps of the
+30 ps window for the match.
 
 The top's registers cannot come before the cores' registers, and these
 cannot come before the trunk has reached the farthest row. The shortest
@@ -1051,10 +1049,10 @@ core's insertion, and the trunk is built for the shortest delay to its most
 distant row, not for the shortest wire.
 
 The slew limit is sign-off's, which judges it at TT only. On the routed
-first pass, every register clock pin within 20 um of its leaf buffer stayed
-under 57 ps at TT, and every pin above 60 ps lay 33 to 142 um from its
-buffer, so the distance is the rule the flow holds to, and the slew is
-checked at SS, where it is higher than at TT.
+first pass, all register clock pins within 20 um of their leaf buffer
+stayed under 57 ps at TT, and all pins above 60 ps lay 33 to 142 um from
+their buffer. The distance is therefore the rule that the flow holds to,
+and the slew is checked at SS, where it is higher than at TT.
 
 12.4 Top: trunk
 ---------------
@@ -1171,13 +1169,13 @@ Eleven clock pins of ``u_merge/g_buffer[1]`` exceed 60 ps there.
 
 The routed tops carry a later tree on the same outline (*Run: top routed on
 the freeze outline*). It left no register clock pin over 60 ps at SS, and
-the tree stage and the repair at global route left 7,706 hold buffers
-(section 1). Sign-off puts the worst clock pin slew of the routed top of
-flow f8b7585 at 34.3 ps at TT (*Run: top fresh route and ECO*, section 3),
-and the check passes on the top of ba1bf7a. On that top the port register
-skew is 160.1 ps at SS against 44.45 ps, with the ingress entry registers
-behind clock gates at the end of a row 4 leaf about 130 ps after the mean
-(*Run: top timing and closing ECOs*, section 2).
+the tree stage and the repair at global route left 7,706 hold buffers (same
+record, section 1). Sign-off puts the worst clock pin slew of the routed top
+of flow f8b7585 at 34.3 ps at TT (*Run: top fresh route and ECO*, section
+3), and the check passes on the top of ba1bf7a. On that top the port
+register skew is 160.1 ps at SS against 44.45 ps, with the ingress entry
+registers behind clock gates at the end of a row 4 leaf about 130 ps after
+the mean (*Run: top timing and closing ECOs*, section 2).
 
 ``make check-clock-tree`` on the routed top of flow f8b7585 puts ``aclk``
 19.5 ps after ``clk`` at SS and 41.0 ps ahead of it at FF at the crossing
