@@ -116,13 +116,13 @@ foreach inst [$block getInsts] {
     }
 }
 foreach inst $tree { $inst setDoNotTouch 1 }
-# Setup repair sizes, swaps pins and threshold voltages, clones and removes
-# buffers, but inserts none: this session holds extracted parasitics and no
-# global route, and a rebuffering move stopped OpenROAD with a segmentation
-# fault in GlobalRouter::getPinGridPositions (from Rebuffer::rebufferPin)
-# on the top of flow 1bc70bb. The fresh route after this stage routes every
-# net again, and hold repair below still inserts its buffers.
-repair_timing_helper -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffering
+# The routed database comes without the global router's state, and its
+# callbacks stopped OpenROAD with a segmentation fault on the first move
+# that touched a net (GlobalRouter::addDirtyNet, getPinGridPositions) on the
+# top of flow 1bc70bb. An incremental global route is opened for repair and
+# left open, since the fresh route after this stage routes every net again.
+global_route -start_incremental
+repair_timing_helper -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
 
 # Hold repair buffers a clock gate's enable only if the gate may be
 # touched, and stopped otherwise (RSZ-3009, no loads), so the gates are
