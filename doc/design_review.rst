@@ -15,7 +15,6 @@ below. Each row gives the failing case, its severity, the fix adopted or the
 reason for none, and the run that covers it. Bench runs are named by testbench
 (``snn_array_tb`` or ``snn_core_tb``) and test, and flow runs by what they
 produce. The result column gives the outcome of the latest recorded run.
-R9 misses at the FF corner and stands among the pending sign-off items, and
 R13, which asks for figures rather than a verdict, reads measured.
 
 .. table:: Architecture cases
@@ -68,9 +67,9 @@ R13, which asks for figures rather than a verdict, reads measured.
                                                                 registering. ``scan_en`` drives the scan
                                                                 flops and the clock-gate test enables
                                                                 through a buffer tree.
-   R9   Medium    ``aclk`` arrives about 350 ps before ``clk``  The ``aclk`` tree is given the insertion  CTS record, hold at FF in sign-off, and   miss at
-                  at the top's registers. Paths between the     delay of the ``clk`` tree at the          flat timing.                              FF,
-                  clocks then miss hold by about 300 ps at SS   crossing registers, within 30 ps.                                                   pending
+   R9   Medium    ``aclk`` arrives about 350 ps before ``clk``  The ``aclk`` tree is given the insertion  CTS record, hold at FF in sign-off, and   pass
+                  at the top's registers. Paths between the     delay of the ``clk`` tree at the          flat timing.
+                  clocks then miss hold by about 300 ps at SS   crossing registers, within 30 ps.
                   and need about 1,000 buffers.
    R10  Medium    Hold repair on the write-data pins of the     Hold padding goes on the outputs of the   Placed and routed timing of the loop      pass
                   membrane SRAM puts buffers inside the         lane-sum and forward registers and is     path in the run record.
@@ -124,14 +123,14 @@ outline*, section 1), and the ECOs after them added more, 1,231 in the
 timing ECO of flow ba1bf7a. Sign-off of that top still misses hold at FF by
 12.0 ps at 99 endpoints, on the spine's data stages and on scan paths into
 ``u_ingress/s0_data`` (*Run: top timing and closing ECOs*, sections 1 and
-2). The crossing itself misses at FF. ``make check-clock-tree`` on the
-routed top of flow f8b7585 puts ``aclk`` 19.5 ps after ``clk`` at SS and
-41.0 ps ahead of it at FF, against 30 ps. The SLVT delay cells at the
-``aclk`` root scale by about 1.54 between SS and FF and the ``clk`` trunk,
-which is mostly wire, by much less, so no number of cells brings both
-corners within 30 ps (*Run: top routed on the freeze outline*, section 2).
-The check has not been recorded on the top of ba1bf7a. R9 stays open as a
-pending sign-off item (``check-clock-tree``).
+2). On those tops ``make check-clock-tree`` missed the crossing at FF
+(41.0 ps against 30 ps on the top of flow f8b7585), because the SLVT delay
+cells at the ``aclk`` root scale by about 1.54 between SS and FF and the
+``clk`` trunk, which is mostly wire, by much less (*Run: top routed on the
+freeze outline*, section 2). On release 1.0, ``aclk`` runs through a line of
+trunk buffers ahead of its tree, and the check puts it 10.1 ps ahead of
+``clk`` at SS and 7.8 ps at FF (*Run: release build of the top and its
+sign-off*, section 4), so R9 passes.
 
 R3 and S1 pass on the M8 and M9 mesh of *SNN array: specification*, section
 11.3. With the bumps as sources and each core's own power, the first top

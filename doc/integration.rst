@@ -12,39 +12,9 @@ SNN array: integration notes
 
 ``snn_array`` is a hard block in ASAP7 that holds eight placements of the
 hardened core ``snn_core`` and the top's own logic in a vertical spine
-between them. The block is not signed off yet. The best routed top is the
-result of the timing ECO of the flow of ba1bf7a, laid out on the core of
-9c02831 and timed on the views of the core re-implemented for the rebudget
-(*Run: top timing and closing ECOs*). Its timing, drop and routing figures
-below are therefore not final, and each measured figure names the run that
-made it.
-
-Sign-off's timing and layout checks on that top gave the results listed
-below (*Run: top timing and closing ECOs*, section 2).
-
-.. table:: Sign-off of the best routed top
-
-   ========================  ======  ==============================================
-   check                     result  figure
-   ========================  ======  ==============================================
-   setup at SS               miss    -28.1 ps at 46 endpoints (TNS -305 ps)
-   hold at FF                miss    -12.0 ps at 99 endpoints
-   hold at SS                miss    -3.3 ps at 2 endpoints
-   slew at SS                miss    80 pins over 320 ps, worst 775.3 ps
-   capacitance               miss    22 pins over 23.04 fF, worst 46.8 fF
-   port register skew at SS  miss    160.1 ps against 44.45 ps, 43 of 936 registers
-   clock pin slew at TT      pass    within 60 ps
-   IR drop                   pass    within 2.1% on each rail
-   routing                   pass    no violation
-   power at TT               pass    528.1 mW
-   ========================  ======  ==============================================
-
-The other checks of sign-off, DRC and LVS among them, have not run on this
-top. The first routed top passed both (*Run: first top sign-off run*). A
-closing ECO on this top (flow of 20230b3) cut the slew misses to 12 pins and
-the port register skew to 102.7 ps, but took setup to -66.3 ps and hold at
-SS to -35.9 ps, so the timing ECO's result stays the best (same record,
-sections 3 and 4).
+between them. Release 1.0 (commit 405c4a2) is described here. The core is
+signed off and the top is not (section 10), and each measured figure names
+the run that made it.
 
 The die is 455.868 x 562.41 um (*SNN array: specification*, section 11.5).
 The cores, each 187.92 x 136.08 um, stand in two columns of four about an
@@ -128,21 +98,15 @@ No clock latency is set at either port, and both clocks propagate through
 the array's own trees. Every port budget counts from the mean arrival of its
 clock at the array's registers, not from the clock port (*SNN Array Timing
 Budgets*, section 2.1). The chip's clock at the flops that face the array's
-ports must therefore be balanced to that arrival. On the best routed top,
-sign-off puts the mean arrival of ``clk`` at the port registers 575 ps
-after the port at SS (*Run: top timing and closing ECOs*, section 2). The
-record gives no FF figure. The routed tops carry the tree built in *Run: top
-routed on the freeze outline*, with the changes of their later ECOs, and
-that tree's mean over the top's registers at global route was 535.1 ps at
-SS and 342.2 ps at FF (section 1). These arrivals are not final until the
-top is signed off.
+ports must therefore be balanced to that arrival. On release 1.0, sign-off
+puts the mean arrival of ``clk`` at the port registers 516.5 ps after the
+port at SS, 407.1 ps at TT and 347.3 ps at FF, and that of ``aclk`` 514.9,
+405.4 and 345.1 ps (*Run: release build of the top and its sign-off*,
+section 3).
 
-``make check-clock-tree`` on the routed top of flow f8b7585 puts ``aclk``
-19.5 ps after ``clk`` at SS and 41.0 ps ahead of it at FF at the crossing
-registers, against a limit of 30 ps, so the FF corner misses
-(``signoff/pending``, row ``check-clock-tree``). The check has not been
-recorded on the top of ba1bf7a, whose timing ECO put delay cells ahead of
-the clock pins of 148 registers.
+``make check-clock-tree`` on release 1.0 puts ``aclk`` 10.1 ps ahead of
+``clk`` at SS and 7.8 ps ahead at FF at the crossing registers, against a
+limit of 30 ps (same record, section 4).
 
 3 Resets
 ========
@@ -274,27 +238,23 @@ sign-off run*), and no run on the present layouts has renewed it.
 
 The specification's limit on static drop is 2.5% of the supply for each
 rail, 17.5 mV at 0.7 V, shared between the levels because their drops add
-(specification, section 11.6). The shares and the drops measured so far are
-listed below.
+(specification, section 11.6). The shares and the drops of release 1.0
+are listed below (*Run: release build of the top and its sign-off*,
+sections 3 and 4).
 
 .. table:: Drop by level
 
-   =====  ======  =======  ========================================  ========================
-   level  share   mV       measured, VDD and VSS                     run
-   =====  ======  =======  ========================================  ========================
-   core   0.4%    2.8      0.270% and 0.342% (1.9 and 2.4 mV)        *Run: core re-implemented
-                                                                     for the rebudget*
-   top    2.1%    14.7     2.00% and 1.96% (14.0 and 13.8 mV), at    *Run: top fresh route and
-                           ``u_core_0`` and ``u_core_7``             ECO*, section 3
-   both   2.5%    17.5     2.27% and 2.31%                           ``make check-ir-sum``
-   =====  ======  =======  ========================================  ========================
+   =====  ======  =======  ========================================
+   level  share   mV       measured, VDD and VSS
+   =====  ======  =======  ========================================
+   core   0.4%    2.8      0.305% and 0.327% (2.1 and 2.3 mV)
+   top    2.1%    14.7     1.985% and 1.950% (13.9 and 13.7 mV), at
+                           ``u_core_0`` and ``u_core_7``
+   both   2.5%    17.5     2.291% and 2.278% (``make check-ir-sum``)
+   =====  ======  =======  ========================================
 
-Both levels meet their shares and the sum. The top's figure comes from its
-sign-off run of the timing and layout checks on the top of flow f8b7585,
-before its electrical ECO. The same check passes on the best routed top,
-for which the record gives no figure (*Run: top timing and closing ECOs*,
-section 2). Sign-off joins each core's current to the grid at its M6 pins
-(specification, section 11.7).
+Both levels meet their shares and the sum. Sign-off joins each core's
+current to the grid at its M6 pins (specification, section 11.7).
 
 6 PLL keep-out
 ==============
@@ -315,11 +275,10 @@ spacing error between a clock net and the keep-out's routing blockage
 clock trunk with row taps, to global route*, section 5). The first detailed
 route of the rebuilt top still left five metal spacing errors, at the
 keep-out's blockage edges and along the trunk on M6 and M7 (*Run: top
-routed on the freeze outline*, section 3). The routed tops of flows
-f8b7585 and ba1bf7a were left with no router violation, the first after its
-routing ECO, and sign-off's routing check passed on both (*Run: top fresh
-route and ECO*, sections 1 and 3, and *Run: top timing and closing ECOs*,
-sections 1 and 2). The clearance of each clock cell from the keep-out has
+routed on the freeze outline*, section 3). The top of release 1.0
+routed with no router violation, and sign-off's routing and DRC checks
+pass on it (*Run: release build of the top and its sign-off*, section 3).
+The clearance of each clock cell from the keep-out has
 not been measured on a routed top.
 
 7 Scan
@@ -345,14 +304,11 @@ southern cores within one 889 ps period (*SNN Array Timing Budgets*, section
 2.4). The tester must therefore change it only between shift and capture,
 away from any clock edge.
 
-The chain lengths are listed below, as *SNN array: interface* gives them in
-section 3.5. The array's scan shift simulation (``make check-scan-array``)
-ran on the routed top of flow f8b7585, joined with the netlist of the core
-re-implemented for the rebudget. All sixteen chains shifted, with 3,992
-flops in chain 0 and 3,880 or 3,881 in each of the others, as first
-measured on the placed top (*Run: top fresh route and ECO*, section 3, and
-*SNN array: design review*, row P4). No such run has been recorded on the
-top of ba1bf7a.
+The chain lengths are listed below (*SNN array: interface*, section 3.5).
+The array's scan shift simulation (``make check-scan-array``) ran on the
+routed top of release 1.0, joined with the core's final netlist, and all
+sixteen chains shifted with these lengths (*Run: release build of the top
+and its sign-off*, section 4).
 
 .. table:: Scan chain lengths
 
@@ -369,26 +325,24 @@ top of ba1bf7a.
 ================
 
 Power at TT on sign-off's workload (``test=workload``, ``clk`` at 889 ps and
-``aclk`` at 1,778 ps), by group, is listed below. The core's figures come
-from *Run: core re-implemented for the rebudget*. The top's come from its
-sign-off run in *Run: top fresh route and ECO*, which counts each core with
-the 65.72 mW of the core signed off before the rebudget.
+``aclk`` at 1,778 ps) is listed below by group. The figures come from the
+sign-off runs of release 1.0 (*Run: release build of the top and its
+sign-off*, section 3).
 
 .. table:: Power by group (mW)
 
    =====================  =======  =======  ==========  =============  =======
    level                  SRAM     clock    sequential  combinational  total
    =====================  =======  =======  ==========  =============  =======
-   one core               56.85    3.09     2.62        2.63           65.20
-   top's own cells        \-       3.86     1.24        1.42           6.52
-   array (eight cores)    \-       \-       \-          \-             532.26
+   one core               56.85    3.19     2.60        2.60           65.24
+   top's own cells        \-       5.30     1.23        1.60           8.13
+   array (eight cores)    \-       \-       \-          \-             530.02
    =====================  =======  =======  ==========  =============  =======
 
-The top's total adds its own cells to the eight cores' 525.74 mW. Leakage,
-included above, is 1.40 mW in a core and 0.22 mW in the top's cells.
-Sign-off of the best routed top reads 528.1 mW for the array (*Run: top
-timing and closing ECOs*, section 2), and its split by group has not been
-reported. These figures are not final.
+The array's total adds the top's own cells to eight times the core's own
+figure. Leakage, included above, is 1.40 mW in a core and 0.21 mW in the
+top's cells. The SRAM figures rest on typical-only views and are estimates
+(section 9).
 
 9 Estimates
 ===========
@@ -420,3 +374,30 @@ the final layout.
 The estimated worst drop lies in the east third of a core, under the
 membrane SRAMs and the update logic next to the spine (``u_core_5`` on VDD,
 ``u_core_6`` on VSS), as section 11.6 of the specification gives it.
+
+10 Status
+=========
+
+Release 1.0 is commit 405c4a2. ``make signoff`` ran at that commit from a
+clean checkout (*Run: release build of the top and its sign-off*). The core
+gives SIGNOFF PASS. The top gives SIGNOFF FAIL, with the misses listed
+below, and every project check passes.
+
+.. table:: Top sign-off misses of release 1.0
+
+   ========================  ==================================================
+   check                     figure
+   ========================  ==================================================
+   setup at SS               -29.8 ps at 104 endpoints (TNS -877 ps)
+   hold at SS                -12.8 ps at 1 endpoint (``scan_in[3]``)
+   hold at FF                -8.5 ps at 96 endpoints (TNS -294 ps)
+   slew                      14 pins over 320 ps at SS (worst 380.8 ps), 1 at TT
+                             and FF
+   port register skew        60.8 ps at SS (7 of 935) and 47.6 ps at TT (1),
+                             against 44.45 ps
+   ========================  ==================================================
+
+Capacitance, clock pin slew, IR drop, routing, DRC on the deck's 525
+windows, LVS and power pass. Flat timing meets setup and hold at every
+group of core ports at SS and FF in both modes, and misses only on the
+top's own paths above.

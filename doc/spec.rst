@@ -1177,11 +1177,12 @@ register skew is 160.1 ps at SS against 44.45 ps, with the ingress entry
 registers behind clock gates at the end of a row 4 leaf about 130 ps after
 the mean (*Run: top timing and closing ECOs*, section 2).
 
-``make check-clock-tree`` on the routed top of flow f8b7585 puts ``aclk``
-19.5 ps after ``clk`` at SS and 41.0 ps ahead of it at FF at the crossing
-registers, so the FF corner misses the 30 ps target. The SLVT delay cells
-at the ``aclk`` root scale by about 1.54 between SS and FF and the ``clk``
-trunk, which is mostly wire, by much less, so no number of cells brings
-both corners within 30 ps (*Run: top routed on the freeze outline*, section
-2). The port register skew and the crossing are open and stand in the list
-of pending sign-off items.
+The ``aclk`` root's delay cells scale by about 1.54 between SS and FF and
+the ``clk`` trunk, which is mostly wire, by much less, so no number of
+cells brings both corners within 30 ps (*Run: top routed on the freeze
+outline*, section 2). ``aclk`` therefore runs through a line of four trunk
+buffers along the spine ahead of its tree. On release 1.0 ``make
+check-clock-tree`` puts ``aclk`` 10.1 ps ahead of ``clk`` at SS and 7.8 ps
+at FF at the crossing registers. The port register skew (60.8 ps at SS
+against 44.45 ps) stays open (*Run: release build of the top and its
+sign-off*, sections 3 and 4).

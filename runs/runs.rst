@@ -74,6 +74,12 @@ stage did not produce the figure.
    top clock tree 10     top     1bc70bb    CTS        -42.9        -197         +0.8 FF   \-     5,398 hold bufs, skew 79.6 ps
    top global route 10   top     3ce20d6    GRT        -32.9        -121         +9.8 FF   \-     55,561 cells, skew 115.0 ps
    top route 10          top     b5c1fed    route      \-           \-           \-        0      views ECO then crashed (SIGSEGV)
+   top views ECO 11      top     cb80eb2    views ECO  \-           \-           \-        \-     crashed again (pin swap)
+   top views ECO 11b     top     405c4a2    views ECO  -38.9        -56          +7.7 FF   \-     56,491 cells, estimate
+   top timing ECO 11     top     405c4a2    route      -28.5        -750         -8.5 FF   0      57,049 cells, kept
+   top closing ECO 11    top     405c4a2    route      -46.4        -987         -7.5 FF   0      dropped by its judge
+   release sign-off 11   top     405c4a2    sign-off   -29.8        -877         -12.8     0      SIGNOFF FAIL, 24 checks
+   release sign-off 11   core    405c4a2    sign-off   +5.8         0            +6.3 FF   0      SIGNOFF PASS, 28 checks
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 The core's first global route had no overflow. The runs from *core freeze
