@@ -149,3 +149,16 @@ test-flat-timing: $(FLAT_OUT)/liberty/SS.list $(FLAT_DEV)/snn_array.v
 	    $(call flat_bad_session,$(FLAT_DEV)/snn_array.v,$(FLAT_BAD)/sparse.spef))
 	@$(call flat_expect_failure,$(FLAT_BAD)/stale_spef.log,FAIL reading SPEF: .*no_such_net not found, \
 	    $(call flat_bad_session,$(FLAT_DEV)/snn_array.v,$(FLAT_BAD)/stale.spef))
+
+# ----------------------------------------------------------------------------
+# Record by site
+# ----------------------------------------------------------------------------
+# Writes the per-site tables of the final run into FLAT_RECORD_OUT for a run
+# record, with FLAT_RECORD_RUN as the title of the record that made them.
+FLAT_RECORD_RUN ?= Run: release build of the top and its sign-off
+FLAT_RECORD_OUT ?= $(FLAT_OUT)/final/record.rst
+
+.PHONY: flat-timing-record
+flat-timing-record:
+	$(PYTHON) scripts/flat_timing_record.py $(FLAT_OUT)/final $(FLAT_CORE_DIR)/report.json \
+	    --run "$(FLAT_RECORD_RUN)" > $(FLAT_RECORD_OUT)
