@@ -365,3 +365,31 @@ on the new views has not run yet. Inside the cores the flat run gives +6.7 ps
 of setup at SS and +3.7 ps of hold at FF, as the core's own sign-off does. The
 top's own paths are unchanged (-70.5 ps setup at SS, -25.5 ps hold at FF).
 
+
+5.3 Release 1.0
+---------------
+
+The flat run of release 1.0 (commit 405c4a2) uses the same budgets and the
+same core at every site. Every port group meets setup and hold at SS and FF
+in ``func`` and ``shift``, as listed below for ``func`` (*Run: release build
+of the top and its sign-off*, section 4). The figures at each site are in
+*Run: flat timing by site, release 1.0*.
+
+.. table:: Worst slack over the eight sites on release 1.0 (ps)
+
+   ==============  =========  ========  =======  ========  =======
+   ports           direction  SS setup  SS hold  FF setup  FF hold
+   ==============  =========  ========  =======  ========  =======
+   ``evt_*``       input      246.1     92.6     501.5     6.2
+   ``evt_credit``  output     382.2     60.2     580.0     41.1
+   ``spk_credit``  input      399.8     173.5    622.8     51.3
+   ``spk_*``       output     79.2      3.6      388.4     12.9
+   ``cfg_*``       input      331.2     125.2    590.5     24.7
+   ``cfg_*``       output     345.7     49.2     541.2     14.4
+   ``rst_n``       input      189.5     145.1    474.9     33.1
+   ==============  =========  ========  =======  ========  =======
+
+The ``cfg_*`` and ``spk_*`` output hold misses of section 5.2 are gone on
+this top, whose hold repair ran on the core's views. The top's own
+paths still miss setup by 30.8 ps and hold by 13.1 ps at SS, so the flat
+run does not close.
