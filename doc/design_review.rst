@@ -187,14 +187,16 @@ gives the settlement of each in place of a fix.
 
 Registering the top's ports (an input buffer ahead of S0, an output and a
 hold register at ``spk_out``, and the AXI4-Lite bank gates taken off the
-port valids) brings the five failing cases listed below.
+port valids) brought the five failing cases listed below. The input buffer
+has since been replaced by a skid entry beside S0 (section 4), so P1, P3
+and P5 describe the earlier design and read superseded.
 
 .. table:: Registered top port cases
 
    ===  ========  ============================================  ========================================  ========================================  ========
    row  severity  failing case                                  fix                                       coverage                                  result
    ===  ========  ============================================  ========================================  ========================================  ========
-   P1   Medium    With the buffer ahead of S0, a packet taken   S0 stays the event input register. The    ``spine_latency_tb``, in which every      pass
+   P1   Medium    With the buffer ahead of S0, a packet taken   S0 stays the event input register. The    ``spine_latency_tb``, in which every      superseded
                   at edge e reaches a core's input register at  latency is five cycles from S0 to every   packet is timed from its S0 load and
                   e+6, not e+5.                                 core and at least six from ``evt_in``.    from its ``evt_in`` transfer at all
                                                                                                           eight sites (``check-spine-latency``,
@@ -205,7 +207,7 @@ port valids) brings the five failing cases listed below.
                   ``awready`` and ``wready`` rise in the reset  edge that samples it low.                 wait and with ``rst_n`` falling at odd
                   window and the write is taken while the core                                            and even ``clk`` edges.
                   domain is in reset.
-   P3   Low       Ready is not low from s+2 after S0 stops in   After S0 stops taking, at most two more   ``snn_array_tb`` ``test=blocked``, with   pass
+   P3   Low       Ready is not low from s+2 after S0 stops in   After S0 stops taking, at most two more   ``snn_array_tb`` ``test=blocked``, with   superseded
                   cycle s when the buffer is empty and the      packets are taken, and ready is low from  S1 held, the buffer empty and the sender
                   sender idle.                                  the cycle after the second.               starting 0 to 7 cycles later, and
                                                                                                           exactly two transfers each time.
@@ -214,7 +216,67 @@ port valids) brings the five failing cases listed below.
                                                                 array: interface*, section 3.5).          (``check-scan-array``, flow of f8b7585),
                                                                                                           in which all sixteen chains shift with
                                                                                                           the listed lengths.
-   P5   Low       The port registers add flops at ``evt_in``    In all, 599 flops are added (614 at       Yosys ``stat`` of the top before and      pass
+   P5   Low       The port registers add flops at ``evt_in``    In all, 599 flops are added (614 at       Yosys ``stat`` of the top before and      superseded
                   and ``spk_out``.                              ``evt_in`` and one at ``spk_out``, less   after, with 13,904 and 14,503 flops.
                                                                 16 removed at ``evt_in``).
    ===  ========  ============================================  ========================================  ========================================  ========
+
+4 Event input register
+======================
+
+The input buffer put a packet taken from ``evt_in`` at edge e into a core's
+input register at e+6, one cycle over the limit of five from the event input
+register. S0 now takes the port's transfer itself whenever it can, and one
+skid entry beside it takes a transfer in a cycle when it cannot. The
+change was reviewed from its plan, and against the RTL draft as it was
+written, in normal flow, each cause of an S0 stall (credits, a
+register read waiting for the label table), markers, ``rst_n`` alone in
+mid-traffic with a transfer in the first cycle after it, and scan. A
+bounded model check of ``event_ingress`` to 28 cycles, run for the review
+and not kept in the repository, held (transfer order, no packet lost or
+doubled, ready low with the skid entry full). The review found the six
+cases listed below.
+
+.. table:: Event input register cases
+
+   ===  ========  ============================================  ========================================  ========================================  ==========
+   row  severity  failing case                                  fix                                       coverage                                  result
+   ===  ========  ============================================  ========================================  ========================================  ==========
+   I1   Medium    The port register rule holds only where       ``s0_valid``, ``skid_valid`` and          ``check-port-registers`` (306 input       pass
+                  ``evt_in_valid`` is the select of one         ``evt_in_ready`` are each written as a    bits, 184 gates, none with a port in its
+                  multiplexer for each flop, with both arms     choice on ``evt_in_valid`` between two    enable), and ``test-check-port-
+                  made from state. Ready written as the         values of the block's own state, and the  registers`` with the port valid put into
+                  inverse of a shared next-state net, or        port valid enters no other expression.    the skid gate's enable.
+                  ``s0_valid`` with an AND of the port valid,
+                  fails it.
+   I2   Low       Five cycles from ``evt_in`` hold only for a   A packet in the skid entry has waited,    ``check-spine-latency``: 5 cycles from    pass
+                  packet that S0 takes at its transfer edge. A  as one held in S1 has. Every packet that  ``evt_in`` and from S0 at all eight
+                  packet caught by the skid entry waits,        waits nowhere reaches the cores five      sites, at most one packet beside S0, and
+                  behind a blocked S1 or while a register read  cycles after its transfer.                a bad case with one more register ahead
+                  holds S0.                                                                               of S0 that reads 6.
+   I3   Medium    The latency probe, its check, the             The probe counts S0's loads from its own  ``test-vectors``, ``check-spine-          pass
+                  ``blocked`` vectors and the bad cases of two  open edges, the port figure is 5, the     latency``, ``test-check-spine-latency``,
+                  checks assume the two-entry buffer. Behind a  vectors take one more transfer after S0   ``snn_array_tb`` ``test=blocked``, and a
+                  blocked S1 three packets stay untaken, not    stops, and a stream of short packets      bench check that ready falls only in the
+                  two, and ready no longer alternates.          gives the ready toggles.                  cycle after a transfer.
+   I4   Low       The documents describe the old buffer, and    The specification, the port datasheet     Yosys ``stat`` of the top before and      open
+                  the flop count and chain lengths change.      and the integration notes describe the    after (*Run: top synthesis and placement
+                  ``event_ingress`` goes from 1,298 to 990      skid entry. Chain lengths are taken       with the skid entry*). ``check-scan-
+                  flops and from four clock gates to three.     again from the scan shift simulation of   array`` on the next routed top is not
+                                                                the next routed top.                      run yet.
+   I5   Low       S0's gate opens in every cycle in which S0    No change. The specification notes that   ``check-reset-x``, with no unknown        pass
+                  is open and ready is high, because its        a sender that holds its data while idle   control output after reset.
+                  enable may not see the port, so S0 and the    saves power there.
+                  lookup tree switch on idle-cycle data.
+   I6   Medium    A 2:1 multiplexer now stands on the 304-bit   S0 and the skid entry are placed beside   The placement record (*Run: top           open
+                  port path ahead of S0, and S0 launches the    the ``evt_in`` pins, as the timing        synthesis and placement with the skid
+                  label lookup into S1, which has been among    closure of the top asks, and the path is  entry*), and sign-off of the next routed
+                  the top's worst paths.                        read at placement.                        top, not run yet.
+   ===  ========  ============================================  ========================================  ========================================  ==========
+
+Of fourteen hand-made mutants of the new skid logic, twelve fail the bench.
+The two that pass act only where no port can see them. One takes a port
+packet into S0 while ``rst_n`` holds ready low, between the port's low
+sample and the stage reset that clears S0. The other leaves the skid entry
+out of the busy flag, which differs only while a register read holds S0,
+when STATUS cannot be read. Both are listed here as weaknesses of the bench.

@@ -134,7 +134,7 @@ The outcome of each reset asserted alone in mid-traffic is listed below
    ===================================================  ==============================  ==============================
    state                                                ``rst_n`` alone                 ``aresetn`` alone
    ===================================================  ==============================  ==============================
-   packets in the input buffer, spine, FIFOs and merge  discarded                       unchanged
+   packets in the ingress, spine, FIFOs and merge       discarded                       unchanged
    ``evt_in_ready`` and ``spk_out_valid``               low until 4 ``clk`` cycles      unchanged
                                                         after release
    label table, descriptors and counters                cleared, every entry and layer  unchanged

@@ -113,44 +113,44 @@ end.
 valid packet unchanged until it is taken. ``evt_in_ready`` is a flop, so it
 never depends on ``evt_in_valid`` in the same cycle.
 
-The port loads a two-entry input buffer, the port's skid buffer, which feeds
-S0, the event input register. ``evt_in_ready`` is high in a cycle only when
-one entry is certain to be empty in it, with a transfer in the cycle before
-counted as taken. S0 takes the older entry. What the sender sees is listed
-below.
+The port feeds S0, the event input register, directly. S0 takes a packet
+from the port whenever it can take one, and a skid entry beside S0 takes the
+port's transfer in a cycle in which S0 cannot. S0 takes the skid entry before
+the port. Outside reset, ``evt_in_ready`` is high whenever the skid entry is
+empty and low while it is full. What the sender sees is listed below.
 
 .. table:: Event input handshake
 
    +--------------------------------------------+------------------------------------------------------------+
    | state                                      | ``evt_in_ready``                                           |
    +============================================+============================================================+
-   | S0 takes a packet in every cycle           | high in every cycle, so one packet is taken a cycle        |
+   | S0 can take a packet in every cycle        | high in every cycle, so one packet is taken a cycle        |
    +--------------------------------------------+------------------------------------------------------------+
-   | S0 stops taking, because S1 waits for      | at most two more packets are taken, and it is low from the |
-   | credits or a register read waits for the   | cycle after the second until the cycle after the one in    |
-   | label table                                | which the older entry moves into S0                        |
+   | S0 stops taking, because S1 waits for      | at most one more packet is taken, into the skid entry, and |
+   | credits or a register read waits for the   | it is low from the cycle after that transfer until the     |
+   | label table                                | cycle after the one in which the skid entry moves into S0  |
    +--------------------------------------------+------------------------------------------------------------+
-   | one entry full, S0 stopped, no packet      | can alternate between high and low, and no packet is       |
-   | offered                                    | lost or taken twice                                        |
+   | S0 stopped, skid entry empty, no packet    | stays high, and the next packet offered is taken into the  |
+   | offered                                    | skid entry                                                 |
    +--------------------------------------------+------------------------------------------------------------+
    | core domain in reset                       | low (section 8)                                            |
    +--------------------------------------------+------------------------------------------------------------+
 
-The event path has the stages listed below. A packet taken on ``evt_in`` at
-one clock edge is loaded into S0 at the next edge at the earliest. A packet
-in S0 moves to S1 when S1 is empty or moves on in the same cycle. Stages S2
-to S5 do not stall. A packet that is not held in S0 or S1 therefore reaches
-the input register of each core in its mask exactly five cycles after it was
-loaded into S0, and all of those cores receive it in the same cycle. From its
-transfer on ``evt_in`` to the cores' input registers a packet takes six
-cycles at the least.
+The event path has the stages listed below. A packet that S0 takes from the
+port is loaded at the edge of its transfer, and a packet in the skid entry is
+loaded at the first edge at which S0 can take. A packet in S0 moves to S1
+when S1 is empty or moves on in the same cycle. Stages S2 to S5 do not stall.
+A packet that is not held in S0 or S1 therefore reaches the input register
+of each core in its mask exactly five cycles after it was loaded into S0,
+and all of those cores receive it in the same cycle. A packet transferred on
+``evt_in`` at edge e reaches them at e+5 when no stage waits.
 
 .. table:: Event path stages
 
    =====  ======================  ==========================================================
    stage  unit                    content
    =====  ======================  ==========================================================
-   S0     ``event_ingress``       input register, loaded from the older buffer entry
+   S0     ``event_ingress``       input register, loaded from ``evt_in`` or the skid entry
    S1     ``event_ingress``       label-table result (next label, core mask, marker bit)
    S2     ``spine_broadcast``     trunk at the south end of the spine
    S3     ``spine_broadcast``     one bank for each row pair

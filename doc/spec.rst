@@ -118,9 +118,8 @@ contents (weights and membranes) are never cleared by a reset.
    +----------------------------------+-------------------------------------+-------------------------------------+
    | state                            | ``rst_n`` alone                     | ``aresetn`` alone                   |
    +==================================+=====================================+=====================================+
-   | packets in the input buffer,     | discarded                           | unchanged                           |
-   | spine, FIFOs, pipelines and      |                                     |                                     |
-   | merge                            |                                     |                                     |
+   | packets in the ingress, spine,   | discarded                           | unchanged                           |
+   | FIFOs, pipelines and merge       |                                     |                                     |
    +----------------------------------+-------------------------------------+-------------------------------------+
    | ``evt_in_ready``,                | low from the first cycle that the   | unchanged                           |
    | ``spk_out_valid``                | port reads low until 4 cycles after |                                     |
@@ -228,33 +227,40 @@ register, to every core's input register, through the stages listed below.
 Because the count is the same at all eight sites, all cores receive a
 packet, and each marker, in the same cycle.
 
-``evt_in`` loads a two-entry input buffer ahead of S0, the port's skid
-buffer, whose entries take the port's data and valid straight into their
-flops. At most one entry is
-open in a cycle, and ``evt_in_ready`` is a flop that is high while an entry
-is open. An entry is opened for the next cycle only when it is certain to be
-empty then, with the entry open now counted as filled, because the port's
-valid is not looked at before it is registered. S0 takes the older entry
-whenever S0 is empty or moves on, and takes nothing while a register read
-waits for the label table. A packet is therefore loaded into S0 one cycle
-after its transfer at the earliest, and from its transfer on ``evt_in`` to
-the cores' input registers it takes six cycles at the least. While S0 moves
-every cycle, one packet is taken from ``evt_in`` each cycle. After S0 stops
-taking, the buffer takes at most two more packets, and ``evt_in_ready`` is
-low from the cycle after the second.
+S0 takes the data and valid of ``evt_in`` directly whenever it can take a
+packet, that is, while it is empty or moves on to S1 and no register read
+waits for the label table. A skid entry beside S0 takes the port's transfer
+in a cycle in which S0 cannot, and S0 then takes the skid entry before the
+port. ``evt_in_ready`` is a flop that is high while the skid entry is empty.
+The clock-gate enables of S0 and the skid entry are formed from the top's
+state alone. ``evt_in_valid`` only selects between next values made from that
+state, so each port bit reaches its flop through one multiplexer.
+
+A packet that S0 takes from the port is loaded at the edge of its transfer.
+A packet transferred on ``evt_in`` at edge e therefore reaches the cores'
+input registers at e+5 when no stage waits. While S0 moves every cycle, one
+packet is taken from ``evt_in`` each cycle. After S0 stops taking, at most
+one more packet is taken, and ``evt_in_ready`` is low from the cycle after
+that transfer. A packet that waits in the skid entry has waited as one held
+in S1 has, and reaches the cores five cycles after S0 takes it.
+
+S0's gate is open in every cycle in which S0 can take and ready is high,
+whether or not a packet is offered, so S0 and the label lookup switch on
+whatever ``evt_in_data`` carries in idle cycles. A sender that holds its
+data while idle saves that power.
 
 .. table:: Event path stages
 
-   =====  ======================  ======================================================
+   =====  ======================  ========================================================
    stage  unit                    content
-   =====  ======================  ======================================================
-   S0     ``event_ingress``       input register, loaded from the input buffer
+   =====  ======================  ========================================================
+   S0     ``event_ingress``       input register, loaded from ``evt_in`` or the skid entry
    S1     ``event_ingress``       label-table result (next label, core mask, marker bit)
    S2     ``spine_broadcast``     trunk at the south end of the spine
    S3     ``spine_broadcast``     one bank for each row pair
    S4     ``spine_broadcast``     one bank for each row, gated per core by the mask
    S5     ``snn_core``            the core's input register
-   =====  ======================  ======================================================
+   =====  ======================  ========================================================
 
 A packet in S1 moves to S2 when every core in its mask holds a credit. Each
 such core then loses one credit. Stages S2 to S5 never stall. A packet in S0
@@ -1173,9 +1179,9 @@ the tree stage and the repair at global route left 7,706 hold buffers (same
 record, section 1). Sign-off puts the worst clock pin slew of the routed top
 of flow f8b7585 at 34.3 ps at TT (*Run: top fresh route and ECO*, section
 3), and the check passes on the top of ba1bf7a. On that top the port
-register skew is 160.1 ps at SS against 44.45 ps, with the ingress entry
-registers behind clock gates at the end of a row 4 leaf about 130 ps after
-the mean (*Run: top timing and closing ECOs*, section 2).
+register skew is 160.1 ps at SS against 44.45 ps, with the registers of
+its two-entry input buffer behind clock gates at the end of a row 4 leaf
+about 130 ps after the mean (*Run: top timing and closing ECOs*, section 2).
 
 The ``aclk`` root's delay cells scale by about 1.54 between SS and FF and
 the ``clk`` trunk, which is mostly wire, by much less, so no number of

@@ -163,9 +163,10 @@ check-spine-latency:
 
 # The valid bits of row 4 registered once more make cores 6 and 7 a cycle
 # late, which the probe must see even where the RTL assertion fires first.
-# S0 taking the older buffer entry a cycle late keeps S0 to the cores at
-# five cycles but puts every packet seven cycles from evt_in, which only the
-# port rule can see.
+# A register between the port and the ingress, moving whenever
+# evt_in_ready is high, keeps the handshake intact but makes every packet
+# a cycle late from evt_in. S0 to the cores stays at five cycles, so only
+# the port rule can see it.
 test-check-spine-latency:
 	@mkdir -p $(OWN_BAD)
 	sed 's/^        assign core_evt_valid\[2 \* r +: 2\] = valid;/        if (r == 3) begin : g_late always @(posedge clk) core_evt_valid[2 * r +: 2] <= valid; end else begin : g_now always @* core_evt_valid[2 * r +: 2] = valid; end/' \
@@ -174,14 +175,18 @@ test-check-spine-latency:
 	@$(call expect_failure,$(OWN_BAD)/spine_late_row.log,^FAIL spine latency: .*u_core_6 6, \
 	    $(PYTHON) $(OWN_SCRIPTS)/spine_latency.py --out $(OWN_BAD)/spine_latency --jobs 4 \
 	    --replace rtl/top/spine_broadcast.sv=$(OWN_BAD)/spine_broadcast.sv)
-	sed 's/^    assign head_valid   = |entry_valid;/    logic head_late; always_ff @(posedge clk) head_late <= |entry_valid; assign head_valid = |entry_valid \& head_late;/' \
-	    rtl/top/event_ingress.sv >$(OWN_BAD)/event_ingress_late.sv
-	@$(call changed,rtl/top/event_ingress.sv,$(OWN_BAD)/event_ingress_late.sv)
-	@$(call expect_failure,$(OWN_BAD)/spine_late_buffer.log,^FAIL port latency: , \
+	sed -e 's/^        \.evt_in_valid     (evt_in_valid),/        .evt_in_valid     (late_valid),/' \
+	    -e 's/^        \.evt_in_data      (evt_in_data),/        .evt_in_data      (late_data),/' \
+	    -e 's/^    event_ingress u_ingress (/    logic late_valid; logic [303:0] late_data;\n    always_ff @(posedge clk) if (evt_in_ready | reset_south) late_valid <= evt_in_valid \& ~reset_south;\n    always_ff @(posedge clk) if (evt_in_ready) late_data <= evt_in_data;\n&/' \
+	    rtl/top/snn_array.sv >$(OWN_BAD)/snn_array_late.sv
+	@$(call changed,rtl/top/snn_array.sv,$(OWN_BAD)/snn_array_late.sv)
+	@test $$(grep -c 'late_valid\|late_data' $(OWN_BAD)/snn_array_late.sv) -eq 5 \
+	    || { echo "$@: the port does not pass the late register in $(OWN_BAD)/snn_array_late.sv"; exit 1; }
+	@$(call expect_failure,$(OWN_BAD)/spine_late_port.log,^FAIL port latency: .*u_core_0 6, \
 	    $(PYTHON) $(OWN_SCRIPTS)/spine_latency.py --out $(OWN_BAD)/spine_latency --jobs 4 \
-	    --replace rtl/top/event_ingress.sv=$(OWN_BAD)/event_ingress_late.sv)
-	@grep -q '^PASS spine latency: ' $(OWN_BAD)/spine_late_buffer.log \
-	    || { echo "$@: the late buffer entry also moved the count from S0"; exit 1; }
+	    --replace rtl/top/snn_array.sv=$(OWN_BAD)/snn_array_late.sv)
+	@grep -q '^PASS spine latency: ' $(OWN_BAD)/spine_late_port.log \
+	    || { echo "$@: the late port register also moved the count from S0"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Port registers of the top
@@ -189,11 +194,11 @@ test-check-spine-latency:
 check-port-registers:
 	@$(PYTHON) scripts/port_registers.py --out $(OWN_CHECKS)/port_registers
 
-# The port valid in the enable of an input buffer gate, spk_out_ready through
+# The port valid in the enable of the skid entry's gate, spk_out_ready through
 # a gate ahead of its flop and a gate after the awready flop must each fail.
 test-check-port-registers:
 	@mkdir -p $(OWN_BAD)
-	sed 's/\.enable  (entry_open\[k\]),/.enable  (entry_open[k] \& evt_in_valid),/' \
+	sed 's/\.enable  (skid_catch),/.enable  (skid_catch \& evt_in_valid),/' \
 	    rtl/top/event_ingress.sv >$(OWN_BAD)/event_ingress.sv
 	sed 's/ready_seen <= spk_out_ready;/ready_seen <= spk_out_ready \& spk_out_valid;/' \
 	    rtl/top/spike_merge.sv >$(OWN_BAD)/spike_merge.sv
@@ -202,7 +207,7 @@ test-check-port-registers:
 	@for unit in event_ingress spike_merge axi_lite_slave; do \
 	    $(call changed,rtl/top/$$unit.sv,$(OWN_BAD)/$$unit.sv); \
 	done
-	@$(call expect_failure,$(OWN_BAD)/port_registers_bad.log,^FAIL gate enables: .*u_ingress\.g_entry, \
+	@$(call expect_failure,$(OWN_BAD)/port_registers_bad.log,^FAIL gate enables: .*u_ingress\.u_skid_gate, \
 	    $(PYTHON) scripts/port_registers.py --out $(OWN_BAD)/port_registers \
 	    --replace rtl/top/event_ingress.sv=$(OWN_BAD)/event_ingress.sv \
 	    --replace rtl/top/spike_merge.sv=$(OWN_BAD)/spike_merge.sv \

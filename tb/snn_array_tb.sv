@@ -256,6 +256,19 @@ module snn_array_tb;
     end
   end
 
+  // Outside the reset window evt_in_ready falls only in the cycle after a
+  // transfer, which the skid entry beside S0 took.
+  bit ready_before_edge    = 1'b0;
+  bit transfer_before_edge = 1'b0;
+
+  always @(posedge clk) begin
+    if (ready_before_edge && !evt_in_ready && !transfer_before_edge &&
+        !in_window(cycle, core_hold_from, core_hold_to))
+      fail("evt_in_ready fell with no transfer in the cycle before");
+    ready_before_edge    <= evt_in_ready;
+    transfer_before_edge <= evt_in_valid && evt_in_ready;
+  end
+
   // ==========================================================================
   // Spikes out
   // ==========================================================================

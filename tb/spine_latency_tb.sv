@@ -19,7 +19,7 @@ module spine_latency_tb;
   wire             reset   = bench.dut.reset_south;
   wire             taken   = bench.evt_in_valid & bench.evt_in_ready;
   wire [303:0]     data_in = bench.evt_in_data;
-  wire             s0_load = bench.dut.u_ingress.s0_load;
+  wire             s0_full = bench.dut.u_ingress.s0_valid;
   wire             s0_free = ~bench.dut.u_ingress.s0_valid | bench.dut.u_ingress.s0_move;
   wire             hold    = bench.dut.u_ingress.lookup_hold;
   wire             s1_load = bench.dut.u_ingress.s1_load;
@@ -48,27 +48,33 @@ module spine_latency_tb;
   // ==========================================================================
   // Packet tracking
   // ==========================================================================
-  // A packet is clean when it spent one cycle in S0 and one in S1, that is,
-  // when no credit wait held it or the packet ahead of it. It is direct when
-  // S0 took it at the edge after its transfer on evt_in. A packet is late
-  // when it stays in the input buffer at an edge where S0 is empty or moves
-  // on and no register read holds the table. Bitmap and values travel
+  // S0 is open at an edge where it is empty or moves on and no register read
+  // holds the label table. Whether it took a packet there shows in s0_valid
+  // after the edge, so each open edge is settled at the next falling edge,
+  // ahead of that edge's own moves. A packet is late when S0 is open and the
+  // packet is left waiting for it, which includes one taken at that edge.
+  //
+  // A packet is clean when it waited nowhere: S0 was open at every edge from
+  // its transfer to its load, and it then spent one cycle in S0 and one in S1.
+  // A packet that the skid entry took waited. Bitmap and values travel
   // unchanged, so each arrival is compared with the packet that the bench
   // handed over; the label is rewritten by the table, and the data of a
   // marker is don't-care inside the array.
   longint edge_count = 0;
   longint s1_edge;
+  bit     s0_open    = 1'b0;
 
   typedef struct {
     longint       taken;
     longint       loaded;
     longint       issued;
+    bit           waited;
     bit           clean;
     bit           marker;
     logic [287:0] body;
   } packet_t;
 
-  packet_t buffered [$];
+  packet_t waiting [$];
   packet_t in_s0;
   packet_t in_s1;
   packet_t in_flight [CORES][$];
@@ -77,10 +83,10 @@ module spine_latency_tb;
   longint loads     = 0;
   longint unmatched = 0;
   longint late      = 0;
+  int     deepest   = 0;
 
   int     packets     [CORES];
   int     clean_count [CORES];
-  int     direct      [CORES];
   int     stray       [CORES];
   int     wrong       [CORES];
   longint clean_min   [CORES];
@@ -114,6 +120,25 @@ module spine_latency_tb;
   endfunction
 
   always @(negedge bench.clk) begin
+    // S0 at the previous edge
+    if (s0_open) begin
+      if (s0_full) begin
+        loads++;
+        if (waiting.size() == 0) begin
+          unmatched++;
+          $display("SPINE UNMATCHED: S0 took a packet at edge %0d with none taken on evt_in", edge_count - 1);
+        end else begin
+          in_s0        = waiting.pop_front();
+          in_s0.loaded = edge_count - 1;
+        end
+      end else if (waiting.size() != 0) begin
+        late++;
+        $display("SPINE LATE: S0 open at edge %0d, but the packet taken on evt_in at edge %0d still waits",
+                 edge_count - 1, waiting[0].taken);
+      end
+    end
+    if (waiting.size() > deepest) deepest = waiting.size();
+
     // Arrivals at the cores' input registers
     for (int i = 0; i < CORES; i++) begin
       if (arrive[i]) begin
@@ -136,24 +161,20 @@ module spine_latency_tb;
           if (packet.clean) begin
             clean_count[i]++;
             widen(i, "S0", edge_count - packet.loaded, clean_min[i], clean_max[i]);
-            if (packet.loaded - packet.taken == 1) begin
-              direct[i]++;
-              widen(i, "evt_in", from_port, port_min[i], port_max[i]);
-            end
+            widen(i, "evt_in", from_port, port_min[i], port_max[i]);
           end
         end
       end
     end
 
-    // S1 into the spine, S0 into S1, the input buffer into S0, and last the
-    // port into the buffer, which S0 can take at the next edge at the soonest
+    // S1 into the spine and S0 into S1
     if (issue) begin
       for (int i = 0; i < CORES; i++) begin
         if (mask[i]) begin
           packet_t packet;
           packet        = in_s1;
           packet.issued = edge_count;
-          packet.clean  = (s1_edge - packet.loaded == 1) && (edge_count - s1_edge == 1);
+          packet.clean  = !packet.waited && s1_edge - packet.loaded == 1 && edge_count - s1_edge == 1;
           in_flight[i].push_back(packet);
         end
       end
@@ -162,35 +183,26 @@ module spine_latency_tb;
       in_s1   = in_s0;
       s1_edge = edge_count;
     end
-    if (buffered.size() != 0 && s0_free && !hold && !s0_load && !reset) begin
-      late++;
-      $display("SPINE LATE: S0 free at edge %0d, but the packet taken on evt_in at edge %0d stays in the buffer",
-               edge_count, buffered[0].taken);
-    end
-    if (s0_load && !reset) begin
-      loads++;
-      if (buffered.size() == 0) begin
-        unmatched++;
-        $display("SPINE UNMATCHED: S0 loaded at edge %0d with no packet taken on evt_in", edge_count);
-      end else begin
-        in_s0        = buffered.pop_front();
-        in_s0.loaded = edge_count;
-      end
-    end
+
+    // The port, and every packet still waiting when S0 cannot take
+    s0_open = s0_free && !hold && !reset;
     if (taken) begin
       packet_t packet;
       packet.taken  = edge_count;
+      packet.waited = 1'b0;
       packet.marker = data_in[15:0] == 16'hFFFF;
       packet.body   = data_in[303:16];
-      buffered.push_back(packet);
+      waiting.push_back(packet);
       transfers++;
     end
+    if (!s0_open)
+      foreach (waiting[k]) waiting[k].waited = 1'b1;
 
-    // The reset clears every stage and the buffer at this edge, after the
-    // arrivals above
+    // The reset clears every stage and the skid entry at this edge, after
+    // the arrivals above
     if (reset) begin
       for (int i = 0; i < CORES; i++) in_flight[i].delete();
-      buffered.delete();
+      waiting.delete();
     end
     edge_count++;
   end
@@ -199,12 +211,12 @@ module spine_latency_tb;
   // Summary
   // ==========================================================================
   final begin
-    $display("SPINE input transfers %0d loads %0d unmatched %0d late %0d buffered %0d",
-             transfers, loads, unmatched, late, buffered.size());
+    $display("SPINE input transfers %0d loads %0d unmatched %0d late %0d waiting %0d deepest %0d",
+             transfers, loads, unmatched, late, waiting.size(), deepest);
     for (int i = 0; i < CORES; i++)
-      $display("SPINE core %0d packets %0d clean %0d from_s0 %0d %0d from_issue %0d %0d stray %0d in_flight %0d direct %0d from_port %0d %0d port_least %0d wrong %0d",
+      $display("SPINE core %0d packets %0d clean %0d from_s0 %0d %0d from_issue %0d %0d stray %0d in_flight %0d from_port %0d %0d port_least %0d wrong %0d",
                i, packets[i], clean_count[i], clean_min[i], clean_max[i], issue_min[i], issue_max[i],
-               stray[i], in_flight[i].size(), direct[i], port_min[i], port_max[i], port_least[i], wrong[i]);
+               stray[i], in_flight[i].size(), port_min[i], port_max[i], port_least[i], wrong[i]);
   end
 
 endmodule

@@ -61,88 +61,39 @@ module event_ingress (
     assign s0_move   = ~s1_valid | s1_go;
 
     // ------------------------------------------------------------------------
-    // Input buffer
+    // S0 input register and skid entry
     // ------------------------------------------------------------------------
-    // The port reaches only the two entries, each loaded straight from it
-    // while the entry is open. The open entry and evt_in_ready are set one
-    // cycle ahead, counting the entry open now as filled, because the valid
-    // of this cycle is not looked at.
-    logic [1:0]   entry_open;
-    logic [1:0]   entry_valid;
-    logic [1:0]   entry_free;
-    logic [1:0]   entry_pop;
-    logic [1:0]   open_next;
-    logic [303:0] entry_data [2];
-    logic         entry_newest;
-    logic         head;
-    logic         head_valid;
+    // S0 takes the port's transfer whenever it can, and the skid entry takes
+    // it in a cycle when S0 cannot. The port's valid only selects between
+    // values made from the block's own state, so that it reaches each flop
+    // through one multiplexer, and both clock gates are enabled from state.
+    logic         s0_open;
+    logic         s0_gclk;
+    logic         s0_idle;
+    logic         skid_valid;
+    logic [303:0] skid_data;
+    logic         skid_gclk;
+    logic         skid_keep;
+    logic         skid_catch;
+    logic         port_to_s0;
 
-    for (genvar k = 0; k < 2; k++) begin : g_entry
-        logic         gclk;
-        logic [303:0] data;
+    assign s0_open    = (~s0_valid | s0_move) & ~lookup_hold;
+    assign skid_keep  = skid_valid & ~s0_open;
+    assign skid_catch = evt_in_ready & ~s0_open;
+    assign port_to_s0 = evt_in_ready & s0_open;
+    assign s0_idle    = s0_open ? skid_valid : s0_valid & ~s0_move;
+    assign s0_load    = s0_open & (skid_valid | evt_in_ready);
 
-        clock_gate u_gate (
-            .clk     (clk),
-            .enable  (entry_open[k]),
-            .scan_en (scan_en),
-            .gclk    (gclk)
-        );
+    clock_gate u_skid_gate (
+        .clk     (clk),
+        .enable  (skid_catch),
+        .scan_en (scan_en),
+        .gclk    (skid_gclk)
+    );
 
-        always_ff @(posedge gclk) begin
-            data <= evt_in_data;
-        end
-
-        always_ff @(posedge clk) begin
-            if (reset) begin
-                entry_valid[k] <= 1'b0;
-            end else if (entry_open[k]) begin
-                entry_valid[k] <= evt_in_valid;
-            end else if (entry_pop[k]) begin
-                entry_valid[k] <= 1'b0;
-            end
-        end
-
-        assign entry_data[k] = data;
-        assign entry_free[k] = ~entry_open[k] & (~entry_valid[k] | entry_pop[k]);
+    always_ff @(posedge skid_gclk) begin
+        skid_data <= evt_in_data;
     end
-
-    // entry 0 first when both are free
-    assign open_next[0] = entry_free[0];
-    assign open_next[1] = entry_free[1] & ~entry_free[0];
-
-    // The rst_n port clears evt_in_ready in the first cycle after it is
-    // sampled low, and reset_south_next keeps it low until reset falls.
-    always_ff @(posedge clk) begin
-        if (!rst_n || reset_south_next) begin
-            entry_open   <= 2'b00;
-            evt_in_ready <= 1'b0;
-        end else begin
-            entry_open   <= open_next;
-            evt_in_ready <= |open_next;
-        end
-    end
-
-    // The entry opened last holds the younger packet when both are full
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            entry_newest <= 1'b0;
-        end else if (|entry_open) begin
-            entry_newest <= entry_open[1];
-        end
-    end
-
-    assign head         = &entry_valid ? ~entry_newest : entry_valid[1];
-    assign head_valid   = |entry_valid;
-    assign entry_pop[0] = s0_load & ~head;
-    assign entry_pop[1] = s0_load & head;
-
-    // ------------------------------------------------------------------------
-    // S0 input register
-    // ------------------------------------------------------------------------
-    // S0 takes nothing while a register read waits for the label table.
-    logic s0_gclk;
-
-    assign s0_load = head_valid & (~s0_valid | s0_move) & ~lookup_hold;
 
     clock_gate u_s0_gate (
         .clk     (clk),
@@ -152,16 +103,33 @@ module event_ingress (
     );
 
     always_ff @(posedge s0_gclk) begin
-        s0_data <= head ? entry_data[1] : entry_data[0];
+        s0_data <= skid_valid ? skid_data : evt_in_data;
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            s0_valid <= 1'b0;
-        end else if (s0_load) begin
-            s0_valid <= 1'b1;
-        end else if (s0_move) begin
-            s0_valid <= 1'b0;
+            s0_valid   <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            s0_valid   <= evt_in_valid ? s0_idle | port_to_s0 : s0_idle;
+            skid_valid <= evt_in_valid ? skid_keep | skid_catch : skid_keep;
+        end
+    end
+
+    // The rst_n port clears evt_in_ready in the first cycle after it is
+    // sampled low, and reset_south_next keeps it low until reset falls.
+    always_ff @(posedge clk) begin
+        if (!rst_n || reset_south_next) begin
+            evt_in_ready <= 1'b0;
+        end else begin
+            evt_in_ready <= evt_in_valid ? ~(skid_keep | skid_catch) : ~skid_keep;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            assert (!(evt_in_ready && skid_valid))
+                else $error("evt_in_ready high with the skid entry full");
         end
     end
 
@@ -212,7 +180,7 @@ module event_ingress (
     assign issue_marker = s1_marker;
     assign issue_mask   = s1_mask;
     assign issue_data   = {s1_data[303:16], (s1_next & s1_care) | (s1_data[15:0] & ~s1_care)};
-    assign busy         = |entry_valid | s0_valid | s1_valid;
+    assign busy         = skid_valid | s0_valid | s1_valid;
 
     // ------------------------------------------------------------------------
     // Label table slot for register reads

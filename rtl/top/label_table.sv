@@ -106,8 +106,9 @@ module label_table (
     // the requested entry forced to hit and every other leaf to miss. It
     // takes a cycle in which S0 is empty or held by S1, so a packet is never
     // delayed by a read. While a read waits, S0 takes no packet from the
-    // input buffer, so such a cycle comes within two cycles. read_mode is a
-    // register, because it steers every leaf of the lookup tree.
+    // port or the skid entry, so such a cycle comes within two cycles.
+    // read_mode is a register, because it steers every leaf of the lookup
+    // tree.
     logic       read_pending;
     logic       read_mode;
     logic       index_gclk;

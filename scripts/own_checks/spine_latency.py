@@ -24,7 +24,7 @@ parser.add_argument("--out", default="build/own_checks/spine_latency")
 parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
                     help="build with COPY in place of one RTL file")
 parser.add_argument("--limit", type=int, default=5, help="most cycles from S0 to a core's input register")
-parser.add_argument("--port", type=int, default=6,
+parser.add_argument("--port", type=int, default=5,
                     help="cycles from evt_in to a core's input register for a packet that waits nowhere")
 parser.add_argument("--stream", type=int, default=1000,
                     help="fewest packets at each site that wait nowhere between evt_in and the core")
@@ -108,16 +108,16 @@ with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
 # The probe prints each new value at a site as it sees it, and a summary
 # line per site at the end of a run that finishes.
 summary = re.compile(r"^SPINE core (\d+) packets (\d+) clean (\d+) from_s0 (-?\d+) (-?\d+) "
-                     r"from_issue (-?\d+) (-?\d+) stray (\d+) in_flight (\d+) direct (\d+) "
+                     r"from_issue (-?\d+) (-?\d+) stray (\d+) in_flight (\d+) "
                      r"from_port (-?\d+) (-?\d+) port_least (-?\d+) wrong (\d+)$", re.MULTILINE)
-inputs = re.compile(r"^SPINE input transfers (\d+) loads (\d+) unmatched (\d+) late (\d+) buffered (\d+)$",
-                    re.MULTILINE)
+inputs = re.compile(r"^SPINE input transfers (\d+) loads (\d+) unmatched (\d+) late (\d+) waiting (\d+) "
+                    r"deepest (\d+)$", re.MULTILINE)
 note = re.compile(r"^SPINE NOTE core (\d+): (\d+) cycles from (S0|issue|evt_in) ", re.MULTILINE)
 fault = re.compile(r"^(%Error.*|.*Assertion failed.*|BENCH FAIL.*)$", re.MULTILINE)
 
-sites = {core: {"packets": 0, "clean": 0, "direct": 0, "stray": 0, "in_flight": 0, "wrong": 0,
+sites = {core: {"packets": 0, "clean": 0, "stray": 0, "in_flight": 0, "wrong": 0,
                 "least": None, "S0": set(), "issue": set(), "evt_in": set()} for core in range(CORES)}
-transfers = unmatched = late = buffered = 0
+transfers = unmatched = late = waiting = deepest = 0
 broken = []
 for name, status, text, log_path in results:
     lines = summary.findall(text)
@@ -132,13 +132,13 @@ for name, status, text, log_path in results:
         transfers += int(fields[0])
         unmatched += int(fields[2])
         late += int(fields[3])
-        buffered += int(fields[4])
+        waiting += int(fields[4])
+        deepest = max(deepest, int(fields[5]))
     for fields in lines:
-        core, packets, clean, _, _, _, _, stray, flight, direct, _, _, least, wrong = map(int, fields)
+        core, packets, clean, _, _, _, _, stray, flight, _, _, least, wrong = map(int, fields)
         site = sites[core]
         site["packets"] += packets
         site["clean"] += clean
-        site["direct"] += direct
         site["stray"] += stray
         site["in_flight"] += flight
         site["wrong"] += wrong
@@ -166,41 +166,41 @@ verdict.rule("stray", all(site["stray"] == 0 for site in sites.values()) and unm
              + ", ".join(f"u_core_{core} {site['stray']}" for core, site in sites.items())
              + f"; S0 loads without a packet taken on evt_in: {unmatched}")
 verdict.rule("packets", all(site["wrong"] == 0 and site["in_flight"] == 0 for site in sites.values())
-             and buffered == 0,
+             and waiting == 0,
              "packets at a core that differ from the one taken on evt_in, or are missing in its order: "
              + ", ".join(f"u_core_{core} {site['wrong']}" for core, site in sites.items())
              + "; left in flight: " + ", ".join(f"u_core_{core} {site['in_flight']}" for core, site in sites.items())
-             + f"; left in the input buffer: {buffered}, of {transfers} taken")
+             + f"; left waiting for S0: {waiting}, of {transfers} taken")
+verdict.rule("skid", deepest <= 1, f"most packets taken on evt_in and waiting for S0 after an edge: {deepest} "
+             "(at most 1, the skid entry)")
 
 equal, measured = single_value("S0")
 verdict.rule("spine latency", equal and max(measured) <= args.limit,
-             f"cycles from S0 to the core's input register, packets without a credit wait: {per_site('S0')} "
+             f"cycles from S0 to the core's input register, packets that waited nowhere: {per_site('S0')} "
              f"(at most {args.limit}, equal at all sites)")
 equal, _ = single_value("issue")
 verdict.rule("spine stages", equal, f"cycles from issue to the core's input register, every packet: "
              f"{per_site('issue')} (equal at all sites)")
 
-# S0 takes a packet at the edge after its transfer at the soonest, and
-# takes the older entry at every edge where it is free and no register read
-# holds the table. The port then adds exactly one cycle to the spine's count
-# for a packet that waits nowhere, and no packet arrives sooner.
+# S0 takes a packet at its own transfer edge at the soonest, and takes the
+# waiting one at every edge where it is open. A packet that waits nowhere
+# therefore has the same count from evt_in as from S0, and no packet
+# arrives sooner.
 equal, port_measured = single_value("evt_in")
 least = min((site["least"] for site in sites.values() if site["least"] is not None), default=None)
 verdict.rule("port latency", equal and port_measured == [args.port] and least is not None and least >= args.port
              and late == 0,
              f"cycles from the evt_in transfer to the core's input register, packets that waited nowhere: "
              f"{per_site('evt_in')} (exactly {args.port}, equal at all sites); fewest for any packet "
-             f"{least} (at least {args.port}); edges where a packet stayed in the input buffer while S0 "
-             f"was free: {late}")
-verdict.rule("stream", all(site["direct"] >= args.stream for site in sites.values()),
+             f"{least} (at least {args.port}); edges where a packet waited while S0 was open: {late}")
+verdict.rule("stream", all(site["clean"] >= args.stream for site in sites.values()),
              "packets that waited nowhere between evt_in and the core: "
-             + ", ".join(f"u_core_{core} {site['direct']}" for core, site in sites.items())
+             + ", ".join(f"u_core_{core} {site['clean']}" for core, site in sites.items())
              + f" (at least {args.stream} at each site)")
 
 packets = sum(site["packets"] for site in sites.values())
 clean = sum(site["clean"] for site in sites.values())
-direct = sum(site["direct"] for site in sites.values())
 verdict.finish(f"{'/'.join(map(str, measured)) or 'no'} cycles from S0 and "
                f"{'/'.join(map(str, port_measured)) or 'no'} from evt_in to every core's input register "
                f"(at most {args.limit} and exactly {args.port}, equal at all eight sites), {clean} of {packets} "
-               f"deliveries without a credit wait and {direct} without any wait over {len(results)} runs")
+               f"deliveries without any wait over {len(results)} runs")

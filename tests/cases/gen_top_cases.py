@@ -395,7 +395,10 @@ def case_workload():
     c.clear_updates()
 
     # Gaps on evt_in would stretch the window, so the figure is taken
-    # without them.
+    # without them. The first seven packets are taken in consecutive
+    # cycles, four on the cores' credits and one each by S1, S0 and the
+    # skid entry.
+    c.handshakes("evt_in")
     c.start_figure()
     for k in range(66):
         c.send(0x0010 + k % 3, ALL, -12, 12)
@@ -403,6 +406,7 @@ def case_workload():
     outputs = c.marker()
     c.sync()
     c.figure("updates_per_cycle")
+    c.handshakes("evt_in", run=7)
     c.note(f"workload: {c.spikes(outputs)} spike packets due")
 
     c.core_status()
@@ -501,10 +505,10 @@ def case_rst_core():
     c.core_status([0, 1, 7])
 
     # More packets for the busy core 7 than the array can hold, so that the
-    # input buffer is full when rst_n falls. The reset must discard both
-    # entries: a packet left there would reach the cleared label table after
-    # the release and be counted in DROP.
-    c.note("rst_core: reset with the input buffer full")
+    # skid entry is full when rst_n falls. The reset must discard it: a
+    # packet left there would reach the cleared label table after the
+    # release and be counted in DROP.
+    c.note("rst_core: reset with the skid entry full")
     for _ in range(14):
         c.send(0x0030, ALL)
     c.wait(60)
@@ -817,8 +821,8 @@ def case_blocked():
     c.read_membranes(5, 20, 2)
 
     # A core in a stalled sweep takes nothing from its FIFO. Its four credits
-    # let four packets through, S1 and S0 hold two more, the two entries of
-    # the input buffer two more, and the input then closes.
+    # let four packets through, S1 and S0 hold two more, the skid entry one
+    # more, and the input then closes.
     c.note("blocked: each core in turn stalled in a sweep of 128 rows")
     for core in range(CORES):
         c.disable(core, 0)
@@ -830,7 +834,7 @@ def case_blocked():
         for _ in range(10):
             c.send(0x0070 + core, [0])
         c.wait(200)
-        c.untaken(2)
+        c.untaken(3)
         c.backpressure(100, 0)
         c.drain()
         c.disable(core, 1)
@@ -870,11 +874,11 @@ def input_handshakes(c):
             c.send(0x0078, c.rng.sample(range(4), c.rng.randint(1, 4)), -128, 127)
 
     # S1 waits for a credit of the stalled core and S0 holds a counting
-    # packet, with the buffer empty. After a pause of 0 to 7 cycles the
-    # sender offers four more, and exactly two of them are taken. In the
-    # second round one entry is full during the pause, so ready alternates
-    # and the next packet meets it in either phase. Every fourth round puts
-    # a marker into the buffer behind the stall.
+    # packet. In the first round the skid entry is empty, and of the four
+    # packets offered after a pause of 0 to 7 cycles exactly one is taken.
+    # In the second the skid entry holds a counting packet through the pause
+    # and ready stays low, so none of the next three is taken. Every fourth
+    # round offers a marker first, which the skid entry takes when it can.
     for held in (1, 2):
         for pause in range(8):
             c.note(f"blocked: {held} counting packets ahead of a pause of {pause} cycles")
@@ -886,18 +890,30 @@ def input_handshakes(c):
             c.drain()
             c.wait(pause)
             if pause % 4 == 3:
-                counted(1)
                 c.marker()
-                counted(3 - held)
+                counted(4 - held)
             else:
                 counted(5 - held)
             c.wait(60)
-            c.untaken(2)
+            c.untaken(3)
             c.backpressure(100, 0)
             c.drain()
             c.marker()
             c.sync()
-    c.handshakes("evt_in", short=2, long=16, toggles=8, meets=8)
+    c.handshakes("evt_in", long=16, meets=8)
+
+    # The counting core takes a packet of eight inputs in two cycles, so a
+    # stream of them returns its credits at every other edge. S0 then opens
+    # at every other edge, and ready toggles with one-cycle waits between.
+    c.note("blocked: eight-input counting packets, one every two cycles")
+    c.weights(counting, 64, 1, 1, range(4, 8), -127, 127)
+    c.backpressure(100, 0)
+    for _ in range(40):
+        c.send(0x0078, range(8), -128, 127)
+    c.drain()
+    c.marker()
+    c.sync()
+    c.handshakes("evt_in", short=8, toggles=8)
     c.disable(stalled, 1)
 
     # Register reads of the label table stop S0 for a few cycles each
@@ -905,6 +921,22 @@ def input_handshakes(c):
     c.backpressure(100, 0)
     counted(80)
     for _ in range(6):
+        c.read(match_addr(20))
+        c.read(route_addr(20))
+    c.drain()
+    c.marker()
+    c.sync()
+    c.handshakes("evt_in")
+    c.read_membranes(counting, 120, 1)
+
+    # The same reads under a full-rate stream to the other cores, where S0
+    # moves at every edge. A packet that left S0 while a read borrowed the
+    # table would take entry 20's route to the counting core.
+    c.note("blocked: table reads under a full-rate stream to the other cores")
+    others = [core for core in range(CORES) if core != counting]
+    for k in range(64):
+        c.send(0x0070 + others[k % len(others)], [0], -128, 127)
+    for _ in range(4):
         c.read(match_addr(20))
         c.read(route_addr(20))
     c.drain()
