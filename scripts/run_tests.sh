@@ -14,6 +14,7 @@ mkdir -p "$logs"
 
 # Background group: sign-off function checks of both levels
 background=(test-model test-vectors check-reset-x test-check-reset-x check-port-registers test-check-port-registers \
+    check-spine-latency test-check-spine-latency \
     test-function-core test-function-top)
 
 # Foreground group: flow through placement and the checks that read it
