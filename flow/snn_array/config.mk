@@ -68,11 +68,6 @@ export TAPCELL_TCL         = $(SNN_SCRIPTS)/top_taps.tcl
 export PDN_TCL             = $(SNN_SCRIPTS)/top_pdn.tcl
 export POST_FLOORPLAN_TCL  = $(SNN_SCRIPTS)/scan_swap.tcl
 
-# The stock flow repairs no setup before the clock tree. The spine's long
-# wires need it: a trial repair on the placed top took WNS from -200.7 ps
-# to -16.8 ps.
-export POST_RESIZE_TCL     = $(SNN_SCRIPTS)/place_repair.tcl
-
 # Rows exist only in the spine and stop 2 um from the cores' port edges.
 export MACRO_PLACE_HALO   = 2 2
 export MACRO_ROWS_HALO_X  = 2
@@ -85,4 +80,23 @@ export MAX_ROUTING_LAYER  = M7
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY      = 0.60
-export POST_GLOBAL_PLACE_TCL = $(SNN_SCRIPTS)/top_scan_stitch.tcl
+
+# The evt_in and spk_out banks are set out beside their pins ahead of
+# global placement, a register column every SNN_PORT_BANK_PITCH register
+# widths on every other row within SNN_PORT_BANK_HEIGHT um of the south
+# edge, and released after it.
+export PRE_GLOBAL_PLACE_TCL  = $(SNN_SCRIPTS)/top_port_banks.tcl
+export POST_GLOBAL_PLACE_TCL = $(SNN_SCRIPTS)/top_global_place_post.tcl
+export SNN_PORT_BANK_PITCH   = 2
+export SNN_PORT_BANK_HEIGHT  = 60
+
+# The stock flow repairs no setup before the clock tree. The spine's long
+# wires need it: a trial repair on the placed top took WNS from -200.7 ps
+# to -16.8 ps. spk_out_ready gets a planned tree ahead of that repair, with
+# leaves of at most SNN_READY_LEAF_LOADS loads and middle buffers of at
+# most SNN_READY_MIDDLE_LOADS leaves.
+export POST_RESIZE_TCL        = $(SNN_SCRIPTS)/top_place_repair.tcl
+export SNN_READY_LEAF_LOADS   = 24
+export SNN_READY_MIDDLE_LOADS = 6
+export SNN_READY_LEAF_CELL    = BUFx6f_ASAP7_75t_SL
+export SNN_READY_ROOT_CELL    = BUFx16f_ASAP7_75t_SL

@@ -184,7 +184,8 @@ top-floorplan: $(TOP_STAMPS)/floorplan.done
 # Placement
 # ----------------------------------------------------------------------------
 $(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/floorplan.done top-force
-	$(call TOP_HASH,$(TOP_STAMPS)/floorplan.hash $(TOP_CONFIG) $(TOP_SCRIPTS)/place_repair.tcl \
+	$(call TOP_HASH,$(TOP_STAMPS)/floorplan.hash $(TOP_CONFIG) $(TOP_SCRIPTS)/place_repair.tcl $(TOP_SCRIPTS)/top_place_repair.tcl \
+	    $(TOP_SCRIPTS)/top_port_banks.tcl $(TOP_SCRIPTS)/top_global_place_post.tcl \
 	    $(TOP_SCRIPTS)/top_scan_stitch.tcl,)
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash
@@ -233,7 +234,7 @@ TOP_SIGNOFF_VIEWS    := $(TOP_SIGNOFF_ABSTRACT)/snn_core.lef $(TOP_SIGNOFF_ABSTR
 TOP_ORFS_SIGNOFF      = $(TOP_ORFS_LAYOUT) TOP_ABSTRACT_DIR=$(TOP_SIGNOFF_ABSTRACT)
 
 TOP_CTS_SCRIPTS   := $(addprefix $(TOP_SCRIPTS)/,top_clock_trunk.tcl top_post_cts.tcl top_clock_balance.tcl \
-    top_clock_report.tcl timing_summary.tcl core_rc.tcl top_chain_order.tcl)
+    top_clock_report.tcl timing_summary.tcl core_rc.tcl top_chain_order.tcl top_port_skew.tcl eco_skew.tcl)
 TOP_GRT_SCRIPTS   := $(addprefix $(TOP_SCRIPTS)/,top_post_global_route.tcl timing_summary.tcl)
 TOP_FINAL_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_final_timing.tcl timing_summary.tcl top_rc.tcl)
 
