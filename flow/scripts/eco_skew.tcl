@@ -14,9 +14,10 @@
 #
 # useful_skew tag margin cell step max_cells: margin (ps) is both the slack
 # aimed at and the slack the launched paths keep; cell and step are the
-# delay cell and its delay at SS; max_cells bounds a chain. Returns the
+# delay cell and its delay at SS; max_cells bounds a chain; registers named
+# in keep (the port registers, held at the mean) get none. Returns the
 # number of cells inserted.
-proc useful_skew {tag margin cell step max_cells} {
+proc useful_skew {tag margin cell step max_cells {keep {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
@@ -32,21 +33,33 @@ proc useful_skew {tag margin cell step max_cells} {
         if {[lsearch {D SI} [get_property $pin lib_pin_name]] < 0} continue
         set slack [get_property $path_end slack]
         set name [$inst getName]
+        if {$name in $keep} continue
         if {![dict exists $needs $name] || $slack < [dict get $needs $name]} {
             dict set needs $name $slack
         }
     }
 
     # Cells that each register can take: enough for the miss and the margin,
-    # as far as the paths that it launches allow
+    # as far as the paths that it launches allow, and the hold of the paths
+    # that it captures. The session times the functional and the shift
+    # inputs at once (scan enable free) at SS and FF, and each cell is taken
+    # at its SS delay, the larger, against the worst hold of both.
     set groups [dict create]
     set skipped 0
+    set held 0
     dict for {name slack} $needs {
         set clock_pin [get_pins $name/CLK]
         set launched [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1]
         set room [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] - $margin : 1e9}]
+        set data_pins [get_pins -quiet [list $name/D $name/SI]]
+        set captured [find_timing_paths -path_delay min -to $data_pins -group_path_count 1]
+        set hold_room [expr {[llength $captured] ? [get_property [lindex $captured 0] slack] - $margin : 1e9}]
         set count [expr {int(ceil((-$slack + $margin) / double($step)))}]
         set count [expr {min($count, $max_cells, int(floor($room / double($step))))}]
+        if {$count > int(floor($hold_room / double($step)))} {
+            set count [expr {int(floor($hold_room / double($step)))}]
+            incr held
+        }
         if {$count < 1} {
             incr skipped
             continue
@@ -78,7 +91,7 @@ proc useful_skew {tag margin cell step max_cells} {
         }
         puts [format "%s: %d delay cells ahead of %d registers on %s" $tag $count [llength $names] $net_name]
     }
-    puts "$tag: useful skew at [dict size $needs] registers under 0 ps, $skipped without room, $inserted cells"
+    puts "$tag: useful skew at [dict size $needs] registers under 0 ps, $skipped without room, $held held back by hold, $inserted cells"
 
     # The SLVT swaps before this left required times stale, and hold repair
     # after it reads them, so timing is invalidated in full.

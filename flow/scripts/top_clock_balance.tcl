@@ -233,6 +233,18 @@ proc early_tap {row} {
     return $net
 }
 
+# Gates whose branch holds a register on a chip port
+source $::env(SNN_SCRIPTS)/top_port_skew.tcl
+set ::port_insts [port_registers $block]
+set ::port_gates {}
+dict for {name entry} $nets {
+    if {[dict get $entry gate] eq ""} continue
+    foreach iterm [dict get $entry sinks] {
+        if {[lsearch -exact $::port_insts [$iterm getInst]] >= 0} { dict set ::port_gates [dict get $entry gate] 1 }
+    }
+}
+puts "top_clock_balance: [llength $::port_insts] port registers, gates of port banks: [lsort [dict keys $::port_gates]]"
+
 set raise {}
 dict for {row times} [grouped [top_only $nets] [leaf_means [top_only $nets]] row] {
     set point [percentile $times $::env(SNN_CLOCK_TARGET_PCT)]
@@ -247,6 +259,8 @@ dict for {gate times} $gate_means {
     set entry [dict get $nets [$above getName]]
     # A gate below another gate keeps its clock, and with it its function.
     if {[dict get $entry tap] ne "top" || [dict get $entry gate] ne ""} continue
+    # A port bank stays on its row, where the port pass below can set it.
+    if {[dict exists $::port_gates $gate]} continue
     set row [dict get $entry row]
     if {[mean $times] + [dict get $raise $row] - $target <= $tolerance} continue
     $pin disconnect
@@ -368,3 +382,146 @@ puts "top_clock_balance: $count delay cells ahead of leaf buffers"
 refresh
 set nets [tree_walk]
 report_spread $nets balanced
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean register arrival of the port's clock, so
+# every register on a chip port is brought within SNN_PORT_CLOCK_WINDOW (ps)
+# of that mean at SS and at FF. A late register moves up its leaf's buffer
+# chain, never above a clock gate or a row tap, and an early one gets delay
+# cells of its own. Hold repair follows in the post-CTS hook.
+proc port_offsets {insts} {
+    set offsets {}
+    foreach clock {clk aclk} {
+        foreach corner {slow fast} { dict set means $clock $corner [mean_clock_arrival $clock $corner] }
+    }
+    foreach inst $insts {
+        set pin [get_pins [$inst getName]/CLK]
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        foreach clock {clk aclk} {
+            if {![dict exists $found $clock]} continue
+            set entry {}
+            foreach corner {slow fast} {
+                lappend entry [expr {[sta::time_sta_ui [dict get $found $clock $corner]] - [dict get $means $clock $corner]}]
+            }
+            dict set offsets $inst [list $clock {*}$entry]
+        }
+    }
+    return $offsets
+}
+
+proc port_report {offsets tag} {
+    set worst 0.0
+    set over 0
+    dict for {inst entry} $offsets {
+        lassign $entry clock slow fast
+        foreach offset [list $slow $fast] {
+            if {abs($offset) > abs($worst)} { set worst $offset }
+        }
+        if {max(abs($slow), abs($fast)) > $::env(SNN_PORT_CLOCK_WINDOW)} { incr over }
+    }
+    puts [format "top_clock_balance: port registers %-8s %d, worst offset %+.1f ps, %d outside %s ps" $tag \
+        [dict size $offsets] $worst $over $::env(SNN_PORT_CLOCK_WINDOW)]
+}
+
+proc leaf_driver {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { return [$other getInst] }
+    }
+    return ""
+}
+
+set window $::env(SNN_PORT_CLOCK_WINDOW)
+refresh
+set offsets [port_offsets $::port_insts]
+port_report $offsets tree
+
+# Late registers up the tree builder's own buffers, one level a round.
+# A move that leaves a register further from the mean is taken back, and
+# buffers left without a load go only at the end.
+set lifted 0
+set emptied {}
+for {set round 0} {$round < 3} {incr round} {
+    set moves {}
+    dict for {inst entry} $offsets {
+        lassign $entry clock slow fast
+        if {min($slow, $fast) <= $window} continue
+        set iterm [$inst findITerm CLK]
+        set driver [leaf_driver $iterm]
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
+        set above [[$driver findITerm A] getNet]
+        if {[$above isDoNotTouch]} continue
+        set source [leaf_driver [$driver findITerm A]]
+        if {$source eq "" || !([string match clkbuf_* [$source getName]] || [string match ICG* [[$source getMaster] getName]])} continue
+        set net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $above
+        dict set moves $inst [list $net [expr {max(abs($slow), abs($fast))}]]
+    }
+    if {![dict size $moves]} break
+    refresh
+    set offsets [port_offsets $::port_insts]
+    set kept 0
+    dict for {inst move} $moves {
+        lassign $move net before
+        lassign [dict get $offsets $inst] clock slow fast
+        if {max(abs($slow), abs($fast)) < $before} {
+            incr kept
+            lappend emptied [$net getName]
+        } else {
+            set iterm [$inst findITerm CLK]
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    incr lifted $kept
+    refresh
+    set offsets [port_offsets $::port_insts]
+    if {!$kept} break
+}
+foreach name [lsort -unique $emptied] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { drop_unloaded $net }
+}
+refresh
+set offsets [port_offsets $::port_insts]
+puts "top_clock_balance: $lifted port register clock pins moved up the tree builder's buffers"
+port_report $offsets lifted
+
+# Early registers delayed, by leaf net, in the count that leaves the
+# smaller worst offset over both corners. The count is taken at the
+# nominal step and set again from what the first round gave.
+set fast_step [expr {$step / 1.5}]
+foreach pass {1 2} {
+    set groups {}
+    dict for {inst entry} $offsets {
+        lassign $entry clock slow fast
+        if {max($slow, $fast) >= -$window} continue
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set added 0
+    dict for {net_name insts} $groups {
+        set best 0
+        set best_worst ""
+        for {set cells 0} {$cells <= 8} {incr cells} {
+            set worst 0.0
+            foreach inst $insts {
+                lassign [dict get $offsets $inst] clock slow fast
+                set worst [expr {max($worst, abs($slow + $cells * $step), abs($fast + $cells * $fast_step))}]
+            }
+            if {$best_worst eq "" || $worst < $best_worst - 1.0} {
+                set best $cells
+                set best_worst $worst
+            }
+        }
+        if {$best < 1} continue
+        set sinks [lmap inst $insts { $inst findITerm CLK }]
+        delay_sinks [leaf_driver [lindex $sinks 0]] $sinks $best
+        incr added $best
+    }
+    refresh
+    set offsets [port_offsets $::port_insts]
+    puts "top_clock_balance: port pass $pass, $added delay cells ahead of [dict size $groups] early port leaves"
+    port_report $offsets "pass$pass"
+}

@@ -328,6 +328,32 @@ if {$::env(TOP_REPAIR_TIMING)} {
     }
     foreach inst $tree { $inst setDoNotTouch 1 }
 
+    # Useful skew ahead of repair. The label lookup's capture registers
+    # (S1, the issue mask, the read registers) hang from an early tap and
+    # came out 100 ps before S0, which launches the lookup and, as the event
+    # input register, stays at the mean (-111 ps at the tree on the skid
+    # entry's top). The registers that miss setup get delay cells as far as
+    # the paths that they launch and the hold of what they capture allow.
+    # Port registers keep their clocks.
+    if {$::env(TOP_CTS_USEFUL_SKEW)} {
+        source $::env(SNN_SCRIPTS)/eco_skew.tcl
+        foreach inst $tree { $inst setDoNotTouch 0 }
+        useful_skew tree_skew $::env(TOP_CTS_SKEW_MARGIN) $::env(SNN_CLOCK_DELAY_CELL) $::env(SNN_CLOCK_DELAY_STEP) 6 \
+            [lmap inst $::port_insts { $inst getName }]
+        estimate_parasitics -placement
+        timing_summary tree_skew
+        set tree {}
+        foreach inst [$block getInsts] {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    lappend tree $inst
+                    break
+                }
+            }
+        }
+        foreach inst $tree { $inst setDoNotTouch 1 }
+    }
+
     # Hold repair can stop on a buffer insertion without loads (RSZ-3009,
     # after 1,500 iterations on the rebuilt top). What it repaired stays,
     # and global routing repairs hold again.

@@ -41,6 +41,11 @@ export HOLD_SLACK_MARGIN      = 10
 # Timing is repaired after the tree and its balance. TOP_REPAIR_TIMING=0 on
 # the command line leaves the repair out for trials of the tree.
 export TOP_REPAIR_TIMING     ?= 1
+
+# Useful skew at the registers that miss setup after the tree, with
+# TOP_CTS_SKEW_MARGIN (ps) kept on the paths that they launch and capture
+export TOP_CTS_USEFUL_SKEW    = 1
+export TOP_CTS_SKEW_MARGIN    = 10
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # With propagated clocks, a setup move in the label table's lookup cone
@@ -64,6 +69,10 @@ export SNN_CLOCK_TARGET_PCT   = 0.85
 export SNN_CLOCK_DELAY_CELL   = BUFx4_ASAP7_75t_L
 export SNN_CLOCK_DELAY_STEP   = 22
 export SNN_CLOCK_TOLERANCE    = 10
+
+# Every register on a chip port is held within this window (ps) of its
+# clock's mean register arrival at SS and FF, inside sign-off's 44.45 ps.
+export SNN_PORT_CLOCK_WINDOW  = 20
 
 # Sign-off's clock pin slew limit (ps), which it applies at TT only, and
 # the farthest a register clock pin may sit from its leaf buffer (um)
