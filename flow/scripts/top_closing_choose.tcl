@@ -4,12 +4,19 @@
 # ============================================================================
 
 # tclsh top_closing_choose.tcl BEFORE AFTER exits 0 where the closing ECO's
-# result (AFTER) is kept and 3 where the timing ECO's (BEFORE) stays. A
-# result is kept where no worst slack falls more than 2 ps below the
-# input's (slack above zero counts as zero), no count of clock pin slew or
-# router violations grows, and the sum of all violation counts falls.
-set names {setup_slow hold_slow hold_fast setup_endpoints hold_endpoints slew_pins cap_pins
-           clock_slew_pins port_registers_over route_violations}
+# result (AFTER) is kept and 3 where the timing ECO's (BEFORE) stays. The
+# figures are judged in sign-off's classes. A class is worse where one of
+# its worst slacks falls more than 2 ps (slack above zero counts as zero)
+# or one of its counts grows. The result is kept only where no class is
+# worse and some class is better.
+set classes {
+    slack      {setup_slow hold_slow hold_fast setup_endpoints hold_endpoints}
+    electrical {slew_pins cap_pins}
+    clocks     {clock_slew_pins port_registers_over}
+    routing    {route_violations}
+}
+set slacks {setup_slow hold_slow hold_fast}
+set names [concat {*}[dict values $classes]]
 
 proc read_figures {path names} {
     set figures [dict create]
@@ -31,32 +38,40 @@ lassign $argv before_file after_file
 set before [read_figures $before_file $names]
 set after  [read_figures $after_file $names]
 
-set reasons {}
-foreach name {setup_slow hold_slow hold_fast} {
-    set was [expr {min([dict get $before $name], 0.0)}]
-    set now [expr {min([dict get $after $name], 0.0)}]
-    if {$now < $was - 2.0} { lappend reasons [format "%s %.1f ps against %.1f ps" $name $now $was] }
-}
-foreach name {clock_slew_pins route_violations} {
-    if {[dict get $after $name] > [dict get $before $name]} {
-        lappend reasons "$name [dict get $after $name] against [dict get $before $name]"
+set worse {}
+set better {}
+dict for {class members} $classes {
+    set verdict same
+    foreach name $members {
+        set was [dict get $before $name]
+        set now [dict get $after $name]
+        if {$name in $slacks} {
+            set was [expr {min($was, 0.0)}]
+            set now [expr {min($now, 0.0)}]
+            set change [expr {$now < $was - 2.0 ? "worse" : $now > $was + 2.0 ? "better" : "same"}]
+            puts [format "closing: %-10s %-20s %8.1f %8.1f  %s" $class $name [dict get $before $name] [dict get $after $name] $change]
+        } else {
+            set change [expr {$now > $was ? "worse" : $now < $was ? "better" : "same"}]
+            puts [format "closing: %-10s %-20s %8s %8s  %s" $class $name $was $now $change]
+        }
+        if {$change eq "worse"} {
+            set verdict worse
+        } elseif {$change eq "better" && $verdict eq "same"} {
+            set verdict better
+        }
     }
+    puts "closing: class $class $verdict"
+    if {$verdict eq "worse"} { lappend worse $class }
+    if {$verdict eq "better"} { lappend better $class }
 }
-set total_before 0
-set total_after 0
-foreach name [lrange $names 3 end] {
-    incr total_before [dict get $before $name]
-    incr total_after [dict get $after $name]
-    puts [format "closing: %-20s %8s %8s" $name [dict get $before $name] [dict get $after $name]]
-}
-foreach name {setup_slow hold_slow hold_fast} {
-    puts [format "closing: %-20s %8.1f %8.1f" $name [dict get $before $name] [dict get $after $name]]
-}
-if {$total_after >= $total_before} { lappend reasons "violations $total_after against $total_before" }
 
-if {[llength $reasons]} {
-    puts "closing: the timing ECO's result stays ([join $reasons {, }])"
+if {[llength $worse]} {
+    puts "closing: the timing ECO's result stays (worse in [join $worse {, }])"
     exit 3
 }
-puts "closing: the closing ECO's result is kept ($total_after violations against $total_before)"
+if {![llength $better]} {
+    puts "closing: the timing ECO's result stays (no class better)"
+    exit 3
+}
+puts "closing: the closing ECO's result is kept (better in [join $better {, }], no class worse)"
 exit 0
