@@ -15,9 +15,11 @@
 # useful_skew tag margin cell step max_cells: margin (ps) is both the slack
 # aimed at and the slack the launched paths keep; cell and step are the
 # delay cell and its delay at SS; max_cells bounds a chain; registers named
-# in keep (the port registers, held at the mean) get none. Returns the
-# number of cells inserted.
-proc useful_skew {tag margin cell step max_cells {keep {}}} {
+# in keep (the port registers, held at the mean) get none. With hold_room 0
+# the hold of the captured paths sets no bound, for the tree stage, where
+# hold is unrepaired and its repair follows. Returns the number of cells
+# inserted.
+proc useful_skew {tag margin cell step max_cells {keep {}} {hold_room 1}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
@@ -51,13 +53,23 @@ proc useful_skew {tag margin cell step max_cells {keep {}}} {
         set clock_pin [get_pins $name/CLK]
         set launched [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1]
         set room [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] - $margin : 1e9}]
-        set data_pins [get_pins -quiet [list $name/D $name/SI]]
-        set captured [find_timing_paths -path_delay min -to $data_pins -group_path_count 1]
-        set hold_room [expr {[llength $captured] ? [get_property [lindex $captured 0] slack] - $margin : 1e9}]
+        set data_pins {}
+        foreach data_pin [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction==input"] {
+            if {[get_property $data_pin lib_pin_name] in {D SI}} { lappend data_pins $data_pin }
+        }
+        if {![llength $data_pins]} {
+            incr skipped
+            continue
+        }
+        set room_for_hold 1e9
+        if {$hold_room} {
+            set captured [find_timing_paths -path_delay min -to $data_pins -group_path_count 1]
+            if {[llength $captured]} { set room_for_hold [expr {[get_property [lindex $captured 0] slack] - $margin}] }
+        }
         set count [expr {int(ceil((-$slack + $margin) / double($step)))}]
         set count [expr {min($count, $max_cells, int(floor($room / double($step))))}]
-        if {$count > int(floor($hold_room / double($step)))} {
-            set count [expr {int(floor($hold_room / double($step)))}]
+        if {$count > int(floor($room_for_hold / double($step)))} {
+            set count [expr {int(floor($room_for_hold / double($step)))}]
             incr held
         }
         if {$count < 1} {

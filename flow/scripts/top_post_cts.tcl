@@ -334,12 +334,14 @@ if {$::env(TOP_REPAIR_TIMING)} {
     # input register, stays at the mean (-111 ps at the tree on the skid
     # entry's top). The registers that miss setup get delay cells as far as
     # the paths that they launch and the hold of what they capture allow.
-    # Port registers keep their clocks.
+    # Port registers keep their clocks. Hold is unrepaired here (-77 ps at
+    # SS before repair) and bounds no chain, because the hold repair below
+    # follows in the same step, which is judged on both corners after it.
     if {$::env(TOP_CTS_USEFUL_SKEW)} {
         source $::env(SNN_SCRIPTS)/eco_skew.tcl
         foreach inst $tree { $inst setDoNotTouch 0 }
         useful_skew tree_skew $::env(TOP_CTS_SKEW_MARGIN) $::env(SNN_CLOCK_DELAY_CELL) $::env(SNN_CLOCK_DELAY_STEP) 6 \
-            [lmap inst $::port_insts { $inst getName }]
+            [lmap inst $::port_insts { $inst getName }] 0
         estimate_parasitics -placement
         timing_summary tree_skew
         set tree {}
