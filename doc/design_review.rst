@@ -259,19 +259,22 @@ cases listed below.
                   checks assume the two-entry buffer. Behind a  vectors take one more transfer after S0   ``snn_array_tb`` ``test=blocked``, and a
                   blocked S1 three packets stay untaken, not    stops, and a stream of short packets      bench check that ready falls only in the
                   two, and ready no longer alternates.          gives the ready toggles.                  cycle after a transfer.
-   I4   Low       The documents describe the old buffer, and    The specification, the port datasheet     Yosys ``stat`` of the top before and      open
-                  the flop count and chain lengths change.      and the integration notes describe the    after (*Run: top synthesis and placement
-                  ``event_ingress`` goes from 1,298 to 990      skid entry. Chain lengths are taken       with the skid entry*). ``check-scan-
-                  flops and from four clock gates to three.     again from the scan shift simulation of   array`` on the next routed top is not
-                                                                the next routed top.                      run yet.
+   I4   Low       The documents describe the old buffer, and    The specification, the port datasheet     Yosys ``stat`` of the top before and      pass
+                  the flop count and chain lengths change.      and the integration notes describe the    after, and ``check-scan-array`` on the
+                  ``event_ingress`` goes from 1,298 to 990      skid entry. The chain lengths of the      clock-tree database of the new top, in
+                  flops and from four clock gates to three.     port datasheet are taken again from the   which all sixteen chains shift (61,886
+                                                                scan shift simulation of the new top.     flops), both in *Run: top rebuilt with
+                                                                                                          the skid entry*.
    I5   Low       S0's gate opens in every cycle in which S0    No change. The specification notes that   ``check-reset-x``, with no unknown        pass
                   is open and ready is high, because its        a sender that holds its data while idle   control output after reset.
                   enable may not see the port, so S0 and the    saves power there.
                   lookup tree switch on idle-cycle data.
-   I6   Medium    A 2:1 multiplexer now stands on the 304-bit   S0 and the skid entry are placed beside   The placement record (*Run: top           open
-                  port path ahead of S0, and S0 launches the    the ``evt_in`` pins, as the timing        synthesis and placement with the skid
-                  label lookup into S1, which has been among    closure of the top asks, and the path is  entry*), and sign-off of the next routed
-                  the top's worst paths.                        read at placement.                        top, not run yet.
+   I6   Medium    A 2:1 multiplexer now stands on the 304-bit   S0 and the skid entry stay beside the     *Run: top rebuilt with the skid entry*,   open
+                  port path ahead of S0, and S0 launches the    label lookup, where placement puts them,  sections 3 and 4. Sign-off of a routed
+                  label lookup into S1, which has been among    because beside the pins the lookup        top on this RTL is not run yet.
+                  the top's worst paths.                        gained 100 um of wire. Their clock gates
+                                                                are moved to them, and the path is read
+                                                                at placement and after the tree.
    ===  ========  ============================================  ========================================  ========================================  ==========
 
 Of fourteen hand-made mutants of the new skid logic, twelve fail the bench.

@@ -252,21 +252,21 @@ k/4, then a lockup latch, then chain k%2 of ``u_core_(k/2)``, which ends on
 the core's own lockup latch. The 112 ``aclk`` flops lead chain 0, behind a
 lockup latch of their own. Each scan flop has only an inverting output, so
 data is inverted at every flop. The lengths listed below were measured by the
-array's scan shift simulation (``make check-scan-array``) on the routed top
-of the registered ports (flow of f8b7585), joined with the netlist of the
-core re-implemented for the rebudget. All sixteen chains shifted their
-pattern through (*Run: top fresh route and ECO*, section 3).
+array's scan shift simulation (``make check-scan-array``) on the clock-tree
+database of the top with the skid entry, whose chain order the later stages
+keep, joined with the routed core's netlist. All sixteen chains shifted
+their pattern through (*Run: top rebuilt with the skid entry*, section 5).
 
 .. table:: Scan chain lengths
 
-   =========================  ==========  ===========  ==========  =========
-   chains                     top flops   core flops   total       inverted
-   =========================  ==========  ===========  ==========  =========
-   0                          1,006       2,986        3,992       no
-   1, 3, 5, 7, 9, 11, 13, 15  895         2,985        3,880       no
-   2, 4, 8, 10, 12            894         2,986        3,880       no
-   6, 14                      895         2,986        3,881       yes
-   =========================  ==========  ===========  ==========  =========
+   ===============================  ==========  ===========  ==========  =========
+   chains                           top flops   core flops   total       inverted
+   ===============================  ==========  ===========  ==========  =========
+   0                                987         2,986        3,973       yes
+   1, 9                             875         2,985        3,860       no
+   3, 5, 7, 11, 13, 15              876         2,985        3,861       yes
+   2, 4, 6, 8, 10, 12, 14           875         2,986        3,861       yes
+   ===============================  ==========  ===========  ==========  =========
 
 4 Top registers
 ===============

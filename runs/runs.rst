@@ -80,6 +80,12 @@ stage did not produce the figure.
    top closing ECO 11    top     405c4a2    route      -46.4        -987         -7.5 FF   0      dropped by its judge
    release sign-off 11   top     405c4a2    sign-off   -29.8        -877         -12.8     0      SIGNOFF FAIL, 24 checks
    release sign-off 11   core    405c4a2    sign-off   +5.8         0            +6.3 FF   0      SIGNOFF PASS, 28 checks
+   top synthesis 12      top     84f7cea    synthesis  \-           \-           \-        \-     41,596 cells, 14,426 flops (1.0)
+   top synthesis 12      top     5844b70    synthesis  \-           \-           \-        \-     41,570 cells, 14,118 flops
+   top placement 12      top     957de89    placement  -45.3        -957         \-        \-     45,030 cells, spk_out at pins
+   top clock tree 12     top     2a8772b    CTS        -111.4       -7,610       +8.3 FF   \-     54,560 cells, port regs +21.0 ps
+   top global route 12   top     2a8772b    GRT        -163.1       \-           \-        \-     0 overflow, stopped in repair
+   top tree skew 12      top     work tree  CTS        -127.2       -6,125       -96.0 FF  \-     before repair, 162 skew cells, stopped
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 The core's first global route had no overflow. The runs from *core freeze
