@@ -85,7 +85,7 @@ stage did not produce the figure.
    top placement 12      top     957de89    placement  -45.3        -957         \-        \-     45,030 cells, spk_out at pins
    top clock tree 12     top     2a8772b    CTS        -111.4       -7,610       +8.3 FF   \-     54,560 cells, port regs +21.0 ps
    top global route 12   top     2a8772b    GRT        -163.1       \-           \-        \-     0 overflow, stopped in repair
-   top tree skew 12      top     work tree  CTS        -127.2       -6,125       -96.0 FF  \-     before repair, 162 skew cells, stopped
+   top tree skew 12      top     163c9d2    CTS        -127.2       -6,125       -96.0 FF  \-     before repair, 162 skew cells, stopped
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 The core's first global route had no overflow. The runs from *core freeze

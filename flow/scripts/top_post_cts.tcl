@@ -314,6 +314,22 @@ if {$::env(TOP_REPAIR_TIMING)} {
     # Database ahead of repair, for repair trials
     if {$::env(CTS_SNAPSHOTS)} { save_progress 4_1_pre_repair_timing }
 
+    # Useful skew ahead of repair. The label lookup's capture registers
+    # (S1, the issue mask, the read registers) hang from an early tap and
+    # came out 100 ps before S0, which launches the lookup and, as the event
+    # input register, stays at the mean (-111 ps at the tree on the skid
+    # entry's top). The registers that miss setup get delay cells as far as
+    # the paths that they launch allow, and port registers keep their
+    # clocks. Hold is unrepaired here (-77 ps at SS) and bounds no chain,
+    # because the hold repair below follows in the same step.
+    if {$::env(TOP_CTS_USEFUL_SKEW)} {
+        source $::env(SNN_SCRIPTS)/eco_skew.tcl
+        useful_skew tree_skew $::env(TOP_CTS_SKEW_MARGIN) $::env(SNN_CLOCK_DELAY_CELL) $::env(SNN_CLOCK_DELAY_STEP) 6 \
+            [lmap inst $::port_insts { $inst getName }] 0
+        estimate_parasitics -placement
+        timing_summary tree_skew
+    }
+
     # The clock tree is kept out of timing repair. Left open, setup repair
     # swapped buffers near the root to SLVT, which moved cores' registers
     # away from their top registers.
@@ -327,34 +343,6 @@ if {$::env(TOP_REPAIR_TIMING)} {
         }
     }
     foreach inst $tree { $inst setDoNotTouch 1 }
-
-    # Useful skew ahead of repair. The label lookup's capture registers
-    # (S1, the issue mask, the read registers) hang from an early tap and
-    # came out 100 ps before S0, which launches the lookup and, as the event
-    # input register, stays at the mean (-111 ps at the tree on the skid
-    # entry's top). The registers that miss setup get delay cells as far as
-    # the paths that they launch and the hold of what they capture allow.
-    # Port registers keep their clocks. Hold is unrepaired here (-77 ps at
-    # SS before repair) and bounds no chain, because the hold repair below
-    # follows in the same step, which is judged on both corners after it.
-    if {$::env(TOP_CTS_USEFUL_SKEW)} {
-        source $::env(SNN_SCRIPTS)/eco_skew.tcl
-        foreach inst $tree { $inst setDoNotTouch 0 }
-        useful_skew tree_skew $::env(TOP_CTS_SKEW_MARGIN) $::env(SNN_CLOCK_DELAY_CELL) $::env(SNN_CLOCK_DELAY_STEP) 6 \
-            [lmap inst $::port_insts { $inst getName }] 0
-        estimate_parasitics -placement
-        timing_summary tree_skew
-        set tree {}
-        foreach inst [$block getInsts] {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-                    lappend tree $inst
-                    break
-                }
-            }
-        }
-        foreach inst $tree { $inst setDoNotTouch 1 }
-    }
 
     # Hold repair can stop on a buffer insertion without loads (RSZ-3009,
     # after 1,500 iterations on the rebuilt top). What it repaired stays,
