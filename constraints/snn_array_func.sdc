@@ -69,12 +69,11 @@ foreach outputs [list $event_out $spike_out $scan_out] {
     set_output_delay {*}$outside -min 0   $outputs
 }
 
-# Where the flow leaves scan enable free, it arrives with the clock. The
-# tester changes it only between shift and capture, well away from a clock
-# edge, so its buffer tree has the whole period and needs no hold padding.
+# Where the flow leaves scan enable free, it arrives with the clock, and
+# its hold is repaired against the same minimum delay of 0 ps that the shift
+# constraints give it.
 if {[info exists ::scan_en_free]} {
     set_input_delay {*}$outside 0 [get_ports scan_en]
-    set_false_path -hold -from [get_ports scan_en]
 }
 
 # Each chain ends in a lockup latch that opens on the falling edge, which

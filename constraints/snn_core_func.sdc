@@ -96,12 +96,11 @@ set_input_delay {*}$outside -min [dict get $reset_in_delay min] $reset_in
 set_input_delay {*}$outside -max [dict get $scan_in_delay max] $scan_in
 set_input_delay {*}$outside -min [dict get $scan_in_delay min] $scan_in
 
-# Where the flow leaves scan enable free, it arrives with the clock. The
-# tester changes it only between shift and capture, well away from a clock
-# edge, so its buffer tree has the whole period and needs no hold padding.
+# Where the flow leaves scan enable free, it arrives with the clock, and
+# its hold is repaired against the same minimum delay of 0 ps that the shift
+# constraints give it.
 if {[info exists ::scan_en_free]} {
     set_input_delay {*}$outside 0 [get_ports scan_en]
-    set_false_path -hold -from [get_ports scan_en]
 }
 
 set_output_delay {*}$outside -max [dict get $event_out_delay max] $event_out

@@ -24,12 +24,6 @@ set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late  1.10 -cell_delay $srams
 
 # ----------------------------------------------------------------------------
-# Scan enable
-# ----------------------------------------------------------------------------
-# Scan enable is held high while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
-
-# ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -48,6 +42,14 @@ set outside [at_mean_arrival clk]
 # Scan chains
 set scan_in  [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
+
+# Scan enable is not held constant in this mode: it is timed as a data input
+# with the scan ports' budget, to every scan flop's SE pin and every clock
+# gate's test enable, at the shift period. With it free, the functional D
+# paths are timed here too, at the shift period.
+set scan_en [get_ports scan_en]
+set_input_delay {*}$outside -max $budget $scan_en
+set_input_delay {*}$outside -min 0 $scan_en
 
 # Functional ports, which still reach registers while the chains shift
 set event_in   [get_ports {evt_valid evt_marker evt_data[*]}]
