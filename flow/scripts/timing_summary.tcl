@@ -139,9 +139,20 @@ proc core_neighbours {core} {
     return $::core_neighbours($core)
 }
 
+# The core's mean register arrival after its clock pin at a corner (ps),
+# written with its timing views
+proc core_clock_latency {corner} {
+    set file [open $::env(TOP_ABSTRACT_DIR)/snn_core_$corner.latency]
+    set latency [string trim [read $file]]
+    close $file
+    if {![string is double -strict $latency]} {
+        error "core_clock_latency: no figure in $::env(TOP_ABSTRACT_DIR)/snn_core_$corner.latency"
+    }
+    return $latency
+}
+
 # Each core's registers against the top registers that it exchanges data
-# with, at each corner. SNN_CORE_CLOCK_LATENCY gives the core's mean
-# register arrival after its clock pin.
+# with, at each corner
 proc core_offsets {} {
     source /opt/signoff/sdc.tcl
     set cores {}
@@ -153,7 +164,7 @@ proc core_offsets {} {
         set neighbours [mean_arrivals [core_neighbours $core] clk]
         set pin [dict get [clock_arrivals $core/clk] clk]
         foreach corner {slow fast} {
-            set internal [expr {[dict get $pin $corner] + [dict get $::env(SNN_CORE_CLOCK_LATENCY) $corner]}]
+            set internal [expr {[dict get $pin $corner] + [core_clock_latency $corner]}]
             dict set offsets $core $corner [list [dict get $pin $corner] $internal [dict get $neighbours $corner] \
                 [expr {$internal - [dict get $neighbours $corner]}]]
         }

@@ -49,6 +49,14 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name snn_core_$corner -cell_name snn_core \
     [file join $out_dir snn_core_$corner.lib]
 
+# Mean register clock arrival, as sign-off measures it, for the top's
+# clock balance. It is 0 ps before the tree.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built [expr {$stage >= 4}]
+set latency [open [file join $out_dir snn_core_$corner.latency] w]
+puts $latency [format %.1f [mean_clock_arrival clk]]
+close $latency
+
 # ----------------------------------------------------------------------------
 # Abstract LEF
 # ----------------------------------------------------------------------------

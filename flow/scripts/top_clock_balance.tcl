@@ -175,7 +175,7 @@ proc core_target {} {
         if {![[$inst getMaster] isBlock] || [$inst findITerm clk] eq "NULL"} continue
         lappend times [midway [get_pins [$inst getName]/clk]]
     }
-    return [expr {[mean $times] + [dict get $::env(SNN_CORE_CLOCK_LATENCY) slow]}]
+    return [expr {[mean $times] + [core_clock_latency slow]}]
 }
 
 refresh

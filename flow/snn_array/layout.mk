@@ -58,13 +58,11 @@ export TNS_END_PERCENT        = 5
 # ----------------------------------------------------------------------------
 # Clock balance
 # ----------------------------------------------------------------------------
-# Midway arrivals at SS (ps). The cores' registers sit SNN_CORE_CLOCK_LATENCY
-# after their clock pin (the routed core's final report), and the top's
-# registers are raised to meet them: each row's tree until
-# SNN_CLOCK_TARGET_PCT of its registers are short of them, then each clock
-# gate and leaf buffer. A step is the delay of one delay cell. A run on an
-# older core abstract gives that core's latency on the command line.
-export SNN_CORE_CLOCK_LATENCY ?= slow 261 fast 162
+# Midway arrivals at SS (ps). The cores' registers sit one core insertion
+# after their clock pin, as measured on the core's database when its views
+# are written, and the top's registers are raised to meet them: each row's
+# tree until SNN_CLOCK_TARGET_PCT of its registers are short of them, then
+# each clock gate and leaf buffer. A step is the delay of one delay cell.
 export SNN_CLOCK_TARGET_PCT   = 0.85
 export SNN_CLOCK_DELAY_CELL   = BUFx4_ASAP7_75t_L
 export SNN_CLOCK_DELAY_STEP   = 22

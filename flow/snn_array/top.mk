@@ -132,7 +132,8 @@ $(TOP_ABSTRACT)/abstract.done: $(TOP_ABSTRACT)/abstract.hash
 top-abstract: $(TOP_ABSTRACT)/abstract.done
 
 TOP_VIEWS := $(TOP_ABSTRACT)/snn_core.lef $(TOP_ABSTRACT)/snn_core_slow.lib \
-    $(TOP_ABSTRACT)/snn_core_fast.lib
+    $(TOP_ABSTRACT)/snn_core_fast.lib $(TOP_ABSTRACT)/snn_core_slow.latency \
+    $(TOP_ABSTRACT)/snn_core_fast.latency
 
 # ----------------------------------------------------------------------------
 # Synthesis
