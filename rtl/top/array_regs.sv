@@ -252,39 +252,66 @@ module array_regs (
     // Core access unit
     // ------------------------------------------------------------------------
     // One access is outstanding. The older of a waiting write and read goes
-    // first and the write wins a tie.
+    // first and the write wins a tie. Age follows the rise of the request
+    // levels, so a core request still held behind an abandoned access on its
+    // own channel keeps a younger access on the other channel waiting.
+    // An abandoned access was taken before its aresetn and a live held
+    // request rose after it, so the abandoned access goes ahead whatever
+    // read_first says. A held request that a second aresetn withdraws leaves
+    // read_first as it set it. This is harmless, because every request that
+    // is compared afterwards rises later and sets it again.
     logic        core_for_read;
     logic        read_first;
+    logic        write_request_seen;
+    logic        read_request_seen;
+    logic        write_rise;
+    logic        read_rise;
+    logic        write_core_held;
+    logic        read_core_held;
     logic        write_core_wait;
     logic        read_core_wait;
+    logic        write_ahead;
+    logic        read_ahead;
     logic        grant_write;
     logic        grant_read;
     logic        core_done;
     logic [18:2] core_address;
 
+    assign write_rise      = write_request & ~write_request_seen;
+    assign read_rise       = read_request & ~read_request_seen;
+    assign write_core_held = write_request & write_request_seen & ~write_answer
+                           & (~write_pending | write_abandoned) & write_address[19];
+    assign read_core_held  = read_request & read_request_seen & ~read_answer
+                           & (~read_pending | read_abandoned) & read_address[19];
     assign write_core_wait = write_pending & write_core & ~write_issued;
     assign read_core_wait  = read_pending & read_core & ~read_issued;
-    assign grant_read      = ~core_busy & read_core_wait & (~write_core_wait | read_first);
-    assign grant_write     = ~core_busy & write_core_wait & ~grant_read;
+    assign write_ahead     = ~read_first & (write_core_wait | (write_core_held & ~read_abandoned));
+    assign read_ahead      = read_first & (read_core_wait | (read_core_held & ~write_abandoned));
+    assign grant_read      = ~core_busy & read_core_wait & ~write_ahead;
+    assign grant_write     = ~core_busy & write_core_wait & ~read_ahead;
     assign core_done       = core_busy & cfg_ack;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            core_busy     <= 1'b0;
-            core_for_read <= 1'b0;
-            read_first    <= 1'b0;
-            cfg_req       <= 1'b0;
+            write_request_seen <= 1'b0;
+            read_request_seen  <= 1'b0;
+            core_busy          <= 1'b0;
+            core_for_read      <= 1'b0;
+            read_first         <= 1'b0;
+            cfg_req            <= 1'b0;
         end else begin
-            cfg_req <= grant_write | grant_read;
+            write_request_seen <= write_request;
+            read_request_seen  <= read_request;
+            cfg_req            <= grant_write | grant_read;
             if (grant_write | grant_read) begin
                 core_busy     <= 1'b1;
                 core_for_read <= grant_read;
             end else if (core_done) begin
                 core_busy <= 1'b0;
             end
-            if (read_take & read_address[19]) begin
+            if (read_rise & read_address[19]) begin
                 read_first <= 1'b0;
-            end else if (write_take & write_address[19]) begin
+            end else if (write_rise & write_address[19]) begin
                 read_first <= 1'b1;
             end
         end
