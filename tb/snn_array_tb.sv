@@ -846,6 +846,72 @@ module snn_array_tb;
     answer_hold = 0;
   endtask
 
+  // The second access of a timed pair is presented 4 cycles ahead of its
+  // handshake, because the slave sets its ready flop at the aclk edge that
+  // first sees the valid.
+  task automatic present_after(input bit after_write, input int gap);
+    do next_aclk();
+    while (!(after_write ? aw_fire : ar_fire));
+    repeat (gap / 2 - 2) next_aclk();
+  endtask
+
+  // A write and a read of addr in the background, with the read's handshake
+  // gap clk cycles after the write's (before it for a negative gap). The
+  // read must answer want, and the handshakes must lie exactly gap cycles
+  // apart, so that the order tested is the one intended.
+  task automatic timed_pair(input int gap, input logic [19:0] addr, input logic [31:0] data,
+                            input logic [31:0] want);
+    if (write_busy || read_busy) fail("vector file starts a timed pair while an access is open");
+    write_busy  = 1'b1;
+    read_busy   = 1'b1;
+    write_taken = NEVER;
+    read_taken  = NEVER;
+    align_aclk();
+    fork
+      begin
+        logic [31:0] value;
+        logic [1:0]  read_resp;
+        bit          read_answered;
+        string       order = gap < 0 ? "before" : "after";
+        fork
+          begin
+            logic [1:0] resp;
+            bit         taken;
+            bit         answered;
+            longint     latency;
+            if (gap < 0) present_after(1'b0, -gap);
+            axi_write(addr, data, 4'hF, 1'b0, resp, taken, answered, latency);
+            check_write(addr, data, 4'h0, resp, taken, answered);
+            if (answered) $display("NOTE cycle %0d: write %05h answered", aclk_edge, addr);
+          end
+          begin
+            bit     taken;
+            longint latency;
+            if (gap > 0) present_after(1'b1, gap);
+            axi_read(addr, value, read_resp, taken, read_answered, latency);
+            check_read(addr, value, '0, 4'h0, value, read_resp, taken, read_answered);
+            if (read_answered) $display("NOTE cycle %0d: read %05h answered %08h", aclk_edge, addr, value);
+          end
+        join
+
+        // Handshake order, then the value of that order
+        if (write_taken == NEVER || read_taken == NEVER)
+          fail($sformatf("timed pair on %05h not taken", addr));
+        else if (read_taken - write_taken != gap)
+          fail($sformatf("read %05h taken in cycle %0d and write in cycle %0d, %0d cycles apart, not %0d",
+                         addr, read_taken, write_taken, read_taken - write_taken, gap));
+        else
+          $display("NOTE cycle %0d: write %05h taken in cycle %0d and read in cycle %0d", cycle, addr,
+                   write_taken, read_taken);
+        if (read_answered && read_resp == 2'b00 && value != want)
+          fail($sformatf("read %05h taken %0d cycles %s the write gave %08h, expected %08h, the older access first",
+                         addr, gap < 0 ? -gap : gap, order, value, want));
+        write_busy = 1'b0;
+        read_busy  = 1'b0;
+      end
+    join_none
+  endtask
+
   // A blocking access waits for the background one on its channel
   task automatic write_word(input logic [19:0] addr, input logic [31:0] data, input logic [3:0] strb,
                             input logic [3:0] due);
@@ -1102,6 +1168,8 @@ module snn_array_tb;
     logic [31:0]            updates [CORES];
     expected_t              entry;
     int                     lead;
+    int                     gap;
+    logic [31:0]            want;
     longint                 least [5];
 
     done = 1'b0;
@@ -1128,6 +1196,11 @@ module snn_array_tb;
         background_read(addr, data, old, mask, due, 1'b1);
       end
       "J": join_background();
+      "B": begin
+        if ($sscanf(line, "B %d %h %h %h", gap, addr, data, want) != 4 || gap % 2 != 0 ||
+            (gap != 0 && gap > -4 && gap < 4)) bad_line(line);
+        timed_pair(gap, addr, data, want);
+      end
       "D": begin
         if ($sscanf(line, "D %h %h %h %h %d", addr, data, old, mask, number) != 5 || number < 1) bad_line(line);
         overlapped(addr, data, old, mask, number);

@@ -97,6 +97,9 @@ def pack_halves(values):
 #   r addr data mask resp     read in the background (resp f: aresetn abandons it)
 #   V addr new old mask resp  background read, new if the background write was taken first or with it
 #   J                         wait for the background accesses
+#   B gap addr data want      write of data to addr and read of addr in the background, the read's
+#                             handshake gap clk cycles after the write's (decimal, negative: before);
+#                             the read answers want and both answer OKAY
 #   D addr first second want hold
 #                             writes first and then second to addr, and reads addr twice, each second
 #                             access presented while the response to the first is held back for hold
@@ -191,6 +194,19 @@ class Case:
 
     def join(self):
         self.emit("J")
+
+    def timed_pair(self, addr, data, gap):
+        """A background write and read of one word taken gap cycles apart.
+        The older one goes first and a tie goes to the write."""
+        if gap < 0:
+            want, read_resp = self.array.axi_read(addr)
+            write_resp = self.array.axi_write(addr, data)
+        else:
+            write_resp = self.array.axi_write(addr, data)
+            want, read_resp = self.array.axi_read(addr)
+        if (write_resp, read_resp) != (OKAY, OKAY):
+            raise AssertionError(f"{self.name}: timed pair on {addr:05x} gave {write_resp} and {read_resp}")
+        self.emit("B", gap, f"{addr:05x}", f"{data:08x}", f"{want:08x}")
 
     def overlapped(self, addr, first, second, hold):
         for data in (first, second):
@@ -616,7 +632,47 @@ def case_rst_axi():
     c.sync()
     c.counters()
     c.core_status([0, 6])
+
+    abandoned_order(c)
     return c
+
+
+def abandoned_order(c):
+    """A write and a read of one descriptor, taken 12 cycles apart in either
+    order while a core access abandoned by aresetn still waits."""
+    core = 0
+    c.note("rst_axi: core 0 fires every neuron of rows 0 to 63 at each marker")
+    c.backpressure(100, 0)
+    for row in range(64):
+        c.membrane_row(core, row, [1000] * 8)
+    c.layer(core, 0, 0x0400, 1, 0, 0, 64, 0x1000, 0, 15, 4)
+
+    # spk_out_ready stays low until well after the pair is taken, so the
+    # abandoned access and both of the pair wait for the stopped sweep.
+    def episode(abandon, gap, data):
+        c.backpressure(0, 0)
+        c.marker()
+        c.drain()
+        c.wait(60)
+        abandon()
+        c.wait(60)
+        c.axi_reset(4)
+        c.timed_pair(layer_addr(core, 2, LAYER_FIRE), data, gap)
+        c.wait(100)
+        c.backpressure(100, 0)
+        c.join()
+        c.sync()
+
+    c.note("rst_axi: abandoned core write, then a write and a read 12 cycles later")
+    episode(lambda: c.start_write(layer_addr(core, 1, LAYER_FIRE), 0x00040000, resp=ABANDONED), 12, 0x00000500)
+    c.read(layer_addr(core, 1, LAYER_FIRE))
+    c.read(layer_addr(core, 2, LAYER_FIRE))
+
+    c.note("rst_axi: abandoned core read, then a read and a write 12 cycles later")
+    episode(lambda: c.start_read(layer_addr(core, 1, LAYER_LABEL), resp=ABANDONED), -12, 0x00000A00)
+    c.read(layer_addr(core, 2, LAYER_FIRE))
+    c.counters()
+    c.core_status([core])
 
 
 def case_barrier():
