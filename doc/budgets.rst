@@ -29,7 +29,7 @@ The following values hold in every mode and at every level.
    derate, SRAM macros        0.90 early, 1.10 late (typical view only)
    port driver                BUFx4_ASAP7_75t_R, on every input and clock
    port load                  10 fF on every output
-   minimum port delay         0 ps on every input and output
+   minimum port delay         0 ps on every port of the top
    =========================  ==========================================
 
 2 Core port budgets
@@ -126,7 +126,9 @@ The budgets of the core in mission mode are listed below.
 In scan shift (``shift``) ``scan_en`` is held high and ``clk`` runs at
 10 ns. The tester gives every port 40% of the period, 4000 ps, as input
 and output delay. The same budget is applied to the functional ports,
-which still reach registers while the chains shift.
+which still reach registers while the chains shift. The functional ports
+keep their minimum delays of mission mode, and ``scan_en``, ``scan_in`` and
+``scan_out`` have a minimum delay of 0 ps.
 
 2.4 Flow constraints
 --------------------

@@ -117,14 +117,14 @@ only the AXI4-Lite protocol logic. Each must be held for at least 4 cycles
 of its own clock, which is 8 ``clk`` cycles for ``aresetn`` (specification,
 sections 3.2 and 9).
 
-``rst_n`` is registered once at the south edge and reaches every
-core-domain register through pipelines of equal depth, so the whole core
-domain leaves reset in one cycle, 4 ``clk`` cycles after the port is
-released. ``evt_in_ready`` and ``spk_out_valid`` read low from the first
-cycle after a ``clk`` edge samples ``rst_n`` low. The AXI4-Lite ready
-outputs read low from the first ``aclk`` cycle after an ``aclk`` edge
-samples it low. All of them stay low until the core domain leaves reset.
-Weights and membranes are never cleared by a reset.
+``rst_n`` is registered once at the south edge and reaches every core-domain
+register through pipelines of equal depth, so the whole core domain leaves
+reset in one cycle, which the specification gives in section 3.2.
+``evt_in_ready`` and ``spk_out_valid`` read low from the first cycle after a
+``clk`` edge samples ``rst_n`` low. The AXI4-Lite ready outputs read low
+from the first ``aclk`` cycle after an ``aclk`` edge samples it low. All of
+them stay low until the core domain leaves reset. Weights and membranes are
+never cleared by a reset.
 
 The outcome of each reset asserted alone in mid-traffic is listed below
 (specification, section 3.2, and *SNN array: interface*, section 8).
@@ -135,8 +135,8 @@ The outcome of each reset asserted alone in mid-traffic is listed below
    state                                                ``rst_n`` alone                 ``aresetn`` alone
    ===================================================  ==============================  ==============================
    packets in the ingress, spine, FIFOs and merge       discarded                       unchanged
-   ``evt_in_ready`` and ``spk_out_valid``               low until 4 ``clk`` cycles      unchanged
-                                                        after release
+   ``evt_in_ready`` and ``spk_out_valid``               low until the core domain       unchanged
+                                                        leaves reset
    label table, descriptors and counters                cleared, every entry and layer  unchanged
                                                         disabled, input credits 4,
                                                         output credits 2
@@ -145,9 +145,11 @@ The outcome of each reset asserted alone in mid-traffic is listed below
    access handed to the core domain, not yet answered   answered with SLVERR            completes, so a write takes
                                                                                         effect, and its answer is
                                                                                         discarded
-   next AXI4-Lite access                                taken when the port shows       taken in the first ``aclk``
-                                                        ready                           cycle after release, handed on
-                                                                                        once the abandoned one is done
+   access waiting behind one abandoned earlier          answered with SLVERR            dropped without effect
+   next AXI4-Lite access                                taken when the port shows       taken as usual, and on the
+                                                        ready                           abandoned access's channel
+                                                                                        handed on once that access is
+                                                                                        done, also for a top register
    ===================================================  ==============================  ==============================
 
 The specification sets no order between the two resets or their releases.
@@ -185,6 +187,11 @@ The chip must keep the rules listed below (specification, section 9, and
   provided that the enabled layers of each core have disjoint output rows
   (specification, section 5.3). A fabric that stores one timestep for replay
   must hold 8 x 35 spike packets and one marker.
+- A fabric that feeds ``spk_out`` back into ``evt_in`` must have room,
+  without waiting for ``evt_in``, for 8 x 35 spike packets and one marker
+  for each marker that it has sent on ``evt_in`` and not yet received on
+  ``spk_out``. A loop fabric of one timestep's size that has sent several
+  markers ahead can stop the loop for good.
 
 Both streams follow the usual valid/ready rules, and the sender holds a
 valid packet unchanged until it is taken. ``evt_in_ready`` is a flop and

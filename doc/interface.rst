@@ -201,12 +201,19 @@ is free. With disjoint output rows in each core, one timestep brings at most
 -------------------
 
 ``axi_lite_slave`` accepts one write and one read at a time. A write is taken
-in a cycle in which ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and
-``s_axi_awready`` and ``s_axi_wready`` then rise together for one cycle. A
-read is taken on ``s_axi_arvalid``. The response is OKAY (2'b00) or SLVERR
-(2'b10). Every ready and response output comes straight from a flop. The
-ready outputs are low from the first ``aclk`` cycle after an ``aclk`` edge
-that samples ``rst_n`` low until the core domain leaves reset (section 8).
+at the ``aclk`` edge at which ``s_axi_awvalid``, ``s_axi_wvalid``,
+``s_axi_awready`` and ``s_axi_wready`` are all high, and a read at the edge at
+which ``s_axi_arvalid`` and ``s_axi_arready`` are high. Each ready rises in
+the ``aclk`` cycle after an edge that finds its channel idle and its valid
+high (both valids for a write), and the transfer is taken at the next edge. A
+channel is idle while it holds no access, which is from the cycle after the
+edge that takes its last response. After ``aresetn``, valids that are high at
+the first edge that samples ``aresetn`` high are taken at the edge after it.
+
+The response is OKAY (2'b00) or SLVERR (2'b10). Every ready and response
+output comes straight from a flop. The ready outputs are low from the first
+``aclk`` cycle after an ``aclk`` edge that samples ``rst_n`` low until the
+core domain leaves reset (section 8).
 
 The address is decoded as listed below. ``addr[1:0]`` is ignored.
 
@@ -228,7 +235,8 @@ memory words at both levels. SLVERR is given in the cases listed below.
 - a core access answered with ``cfg_err`` (section 5.5)
 - an access that was handed to the core domain when ``rst_n`` was asserted
 
-A write refused in one of the first three cases changes nothing.
+A write refused in one of the first three cases changes nothing. Read data
+is zero with every SLVERR.
 
 Each access that has been taken is handed to ``array_regs`` in the core
 domain through a four-phase handshake, one for writes and one for reads. The
@@ -285,9 +293,13 @@ to it clears the count.
    ================  ======  ======  ============  =================================================
    0x00000           ID      RO      0x534E0804    [31:16] 16'h534E, [15:8] number of cores (8),
                                                    [7:0] LANES (4)
-   0x00004           STATUS  RO      0             [0] core request outstanding,
-                                                   [1] ingress holds a packet,
-                                                   [2] merge holds a packet
+   0x00004           STATUS  RO      0             [0] a core access has been sent on the
+                                                   configuration bus and not yet answered,
+                                                   [1] S0, the skid entry or S1 holds a
+                                                   packet or marker,
+                                                   [2] an output buffer of a core at the top,
+                                                   a merge node, or the hold or output
+                                                   register holds a packet or marker
    0x00008           DROP    W-clr   0             [31:0] label-table misses, saturating
    0x0000C           ERRORS  W-clr   0             SLVERR responses given, saturating
    0x00010           STEPS   W-clr   0             markers sent on ``spk_out``, wrapping
@@ -297,7 +309,8 @@ to it clears the count.
    ================  ======  ======  ============  =================================================
 
 The reset values are set by ``rst_n``. ``aresetn`` leaves them
-unchanged.
+unchanged. Packets in S2 to S4 and in the cores count in neither STATUS
+bit.
 
 4.2 Label table
 ---------------
@@ -423,7 +436,9 @@ writes.
    8L + 3                   LAYER_LABEL   RW      0          [15:0] output label base
    8L + 4                   LAYER_FIRE    RW      0          [14:0] threshold, [19:16] leak shift,
                                                              [27:24] output shift
-   0x020                    CORE_STATUS   RO      0          [7:0] markers processed (wrapping),
+   0x020                    CORE_STATUS   RO      0          [7:0] markers whose sweep is done,
+                                                             counted when the core's marker enters
+                                                             its output FIFO (wrapping),
                                                              [15:8] unmatched packets (saturating),
                                                              [16] datapath busy
    0x021                    CORE_UPDATES  W-clr   0          synaptic updates applied (wrapping)
@@ -453,8 +468,11 @@ listed below.
                                    (``output_label + max(ceil(rows / 4), 1) - 1 >= 16'hFFFF``),
                                    whether the layer is enabled or not
    all descriptors                 access waits for an idle datapath and stops FIFO pops meanwhile
-   CORE_UPDATES                    any write clears, and each membrane write of a packet step adds
-                                   8 for each lane that contributed an input
+   CORE_UPDATES                    each membrane write of a packet step adds 8 for each lane that
+                                   contributed an input. Any write clears it and keeps the updates
+                                   written in the clear's own cycle. Whether updates of packets
+                                   still in the datapath when the write is taken count before or
+                                   after the clear is free.
    CORE_LAST                       loaded with CORE_CYCLES in the cycle of each packet update
    MEMBRANE, WEIGHT                access waits for an idle datapath, and a write reads the 64-bit
                                    row, merges the enabled bytes and writes the row back
@@ -483,12 +501,16 @@ resource is listed below.
    +------------------------------------------+-------------------------------------------------------------+
    | case                                     | outcome                                                     |
    +==========================================+=============================================================+
-   | AXI4-Lite write and read of one core     | Both need the core and the write goes first, so the read    |
-   | address taken in the same cycle          | returns the value after the write (the old value when the   |
-   |                                          | write was refused).                                         |
+   | AXI4-Lite write and read of one address  | The write goes first, at a top register as at a core        |
+   | taken in the same cycle                  | address, so the read returns the value after the write (the |
+   |                                          | old value when the write was refused). After ``aresetn``, a |
+   |                                          | top register read is answered first when the write still    |
+   |                                          | waits behind an abandoned access (last row).                |
    +------------------------------------------+-------------------------------------------------------------+
-   | write and read both needing a core       | One core access is outstanding at a time. The older         |
-   |                                          | access goes first, and a tie goes to the write.             |
+   | write and read both needing a core       | One core access is outstanding at a time. The older access  |
+   |                                          | goes first, and a tie goes to the write. The older access   |
+   |                                          | is the one whose AXI4-Lite handshake came at the earlier    |
+   |                                          | ``aclk`` edge. Handshakes at one edge tie.                  |
    +------------------------------------------+-------------------------------------------------------------+
    | top register access while a core         | Answered at once, unless its channel holds the core         |
    | access is outstanding                    | access. A STATUS read waits only behind a core read.        |
@@ -534,8 +556,10 @@ resource is listed below.
    |                                          | and the integration rules (section 7) require the fabric    |
    |                                          | to let it move.                                             |
    +------------------------------------------+-------------------------------------------------------------+
-   | access after ``aresetn`` while the       | Not handed on until the abandoned access has completed,     |
-   | abandoned core access still waits        | also for a top register.                                    |
+   | access after ``aresetn`` while the       | On the abandoned access's channel, not handed on until the  |
+   | abandoned access still waits             | abandoned access has completed, also for a top register.    |
+   |                                          | The other channel is served as while a core access is       |
+   |                                          | outstanding.                                                |
    +------------------------------------------+-------------------------------------------------------------+
 
 7 Integration rules
@@ -551,16 +575,18 @@ They are explained for the chip in *SNN array: integration notes*, sections
 
 ``rst_n`` is registered once at the top's south edge and reaches the top's
 core-domain registers and all eight cores through pipelines of equal depth.
-Every core-domain register thus leaves reset in the same cycle, 4 ``clk``
-cycles after the port is released. ``rst_n`` also clears the output flops of
-``evt_in_ready`` and ``spk_out_valid`` directly, so that both read low from
-the first cycle after a ``clk`` edge samples the port low. The AXI4-Lite
-ready flops read the port too, and are low from the first ``aclk`` cycle
-after an ``aclk`` edge samples it low. Each clock gate of a register bank
-with a reset value is enabled while the core-domain reset is asserted.
-Weights and membranes are not cleared by either reset.
+Every core-domain register thus leaves reset in the same cycle, which *SNN
+array: specification*, section 3.2, gives from the release of the port.
+``rst_n`` also clears the output flops of ``evt_in_ready`` and
+``spk_out_valid`` directly, so that both read low from the first cycle after a
+``clk`` edge samples the port low. The AXI4-Lite ready flops read the port
+too, and are low from the first ``aclk`` cycle after an ``aclk`` edge samples
+it low. Each clock gate of a register bank with a reset value is enabled while
+the core-domain reset is asserted. Weights and membranes are not cleared by
+either reset.
 
 The outcome of each reset asserted alone in mid-traffic is given in *SNN
 array: specification*, section 3.2. An access abandoned by ``aresetn``
 alone completes in the core domain and its answer is discarded, so an
 answer is never given to a later request (same document, section 4.6).
+Only its own channel waits for it (section 6).

@@ -88,10 +88,10 @@ every level is held until the other side answers, and the core domain's
 reset state, which lasts at least 4 cycles. The design therefore does not
 depend on which ``clk`` edge is aligned.
 
-Inside the core, the registers sit 255.5 ps behind the core's clock pin at
-SS and 159.3 ps at FF, on the mean (section 12.1). The top's clock
-distribution feeds the eight cores' clock pins from one trunk and brings
-its own port registers to the cores' registers (section 12).
+Inside the core, the registers sit one core insertion behind the core's clock
+pin (section 12.1). The top's clock distribution feeds the eight cores' clock
+pins from one trunk and brings its own port registers to the cores' registers
+(section 12).
 
 3.2 Resets
 ----------
@@ -101,45 +101,55 @@ domain, ``aresetn`` only the AXI4-Lite protocol logic in ``axi_lite_slave``.
 A reset must be held for at least 4 cycles of its own clock.
 
 ``rst_n`` is registered once at the top's south edge and reaches the top's
-core-domain registers and all eight cores through pipelines of equal depth.
-All core-domain registers therefore leave reset in the same cycle, 4 ``clk``
-cycles after the port is released. The reset pipeline registers carry no
-reset themselves. Because ``evt_in_ready`` and ``spk_out_valid`` are flops
-at the south edge that must read low from the first cycle after ``rst_n`` is
-sampled low, the port also clears these two flops directly. The south branch
-of the pipeline keeps them low until the core domain leaves reset. The
-AXI4-Lite ready flops read the port in the same way (section 4.6).
+core-domain registers and all eight cores through pipelines of equal depth,
+whose registers carry no reset themselves. All core-domain registers
+therefore leave reset in the same cycle. With R the first ``clk`` edge that
+samples ``rst_n`` high, the core domain is out of reset from the cycle after
+edge R+3, in which ``evt_in_ready`` can be high and CORE_CYCLES reads 0.
+
+Because ``evt_in_ready`` and ``spk_out_valid`` are flops at the south edge
+that must read low from the first cycle after ``rst_n`` is sampled low, the
+port also clears these two flops directly. The south branch of the pipeline
+keeps them low until the core domain leaves reset. The AXI4-Lite ready flops
+read the port in the same way (section 4.6).
 
 The outcome of each reset asserted alone in mid-traffic is given below. SRAM
 contents (weights and membranes) are never cleared by a reset.
 
 .. table:: Reset outcomes
 
-   +----------------------------------+-------------------------------------+-------------------------------------+
-   | state                            | ``rst_n`` alone                     | ``aresetn`` alone                   |
-   +==================================+=====================================+=====================================+
-   | packets in the ingress, spine,   | discarded                           | unchanged                           |
-   | FIFOs, pipelines and merge       |                                     |                                     |
-   +----------------------------------+-------------------------------------+-------------------------------------+
-   | ``evt_in_ready``,                | low from the first cycle that the   | unchanged                           |
-   | ``spk_out_valid``                | port reads low until 4 cycles after |                                     |
-   |                                  | release                             |                                     |
-   +----------------------------------+-------------------------------------+-------------------------------------+
-   | descriptors, label table,        | reset to zero (every layer and      | unchanged                           |
-   | counters, credits                | entry disabled), with input credits |                                     |
-   |                                  | set to 4 and output credits to 2    |                                     |
-   +----------------------------------+-------------------------------------+-------------------------------------+
-   | AXI4-Lite channels               | accept no transfer while the core   | reset, with no response pending and |
-   |                                  | domain is in reset                  | the ready outputs low during reset  |
-   +----------------------------------+-------------------------------------+-------------------------------------+
-   | transaction handed to the core   | answered with SLVERR                | completes in the core domain (a     |
-   | domain, not yet answered         |                                     | write takes effect), and its answer |
-   |                                  |                                     | is discarded                        |
-   +----------------------------------+-------------------------------------+-------------------------------------+
-   | next AXI transaction after the   | accepted in the first cycle that    | accepted in the first ``aclk``      |
-   | reset                            | the port shows ready, and handled   | cycle after release, and handed on  |
-   |                                  | as usual                            | once the abandoned one has finished |
-   +----------------------------------+-------------------------------------+-------------------------------------+
+   +----------------------------------+-------------------------------------+-------------------------------------------+
+   | state                            | ``rst_n`` alone                     | ``aresetn`` alone                         |
+   +==================================+=====================================+===========================================+
+   | packets in the ingress, spine,   | discarded                           | unchanged                                 |
+   | FIFOs, pipelines and merge       |                                     |                                           |
+   +----------------------------------+-------------------------------------+-------------------------------------------+
+   | ``evt_in_ready``,                | low from the first cycle after an   | unchanged                                 |
+   | ``spk_out_valid``                | edge samples the port low until the |                                           |
+   |                                  | core domain is out of reset         |                                           |
+   +----------------------------------+-------------------------------------+-------------------------------------------+
+   | descriptors, label table,        | reset to zero (every layer and      | unchanged                                 |
+   | counters, credits                | entry disabled), with input credits |                                           |
+   |                                  | set to 4 and output credits to 2    |                                           |
+   +----------------------------------+-------------------------------------+-------------------------------------------+
+   | AXI4-Lite channels               | accept no transfer while the core   | reset, with no response pending and the   |
+   |                                  | domain is in reset                  | ready outputs low during reset            |
+   +----------------------------------+-------------------------------------+-------------------------------------------+
+   | transaction handed to the core   | answered with SLVERR                | completes in the core domain (a write     |
+   | domain, not yet answered         |                                     | takes effect), and its answer is          |
+   |                                  |                                     | discarded                                 |
+   +----------------------------------+-------------------------------------+-------------------------------------------+
+   | transaction still waiting behind | answered with SLVERR                | dropped without effect                    |
+   | one abandoned by an earlier      |                                     |                                           |
+   | ``aresetn``                      |                                     |                                           |
+   +----------------------------------+-------------------------------------+-------------------------------------------+
+   | next AXI transaction after the   | accepted in the first cycle that    | taken as *SNN array: interface*, section  |
+   | reset                            | the port shows ready, and handled   | 3.4, gives. On the channel of an          |
+   |                                  | as usual                            | abandoned access it is handed on once     |
+   |                                  |                                     | that access has completed, also for a top |
+   |                                  |                                     | register. The other channel is served as  |
+   |                                  |                                     | while a core access is outstanding.       |
+   +----------------------------------+-------------------------------------+-------------------------------------------+
 
 Each clock gate of a register bank with a reset value is enabled while the
 core-domain reset is asserted, to let the synchronous reset reach the bank.
@@ -318,8 +328,10 @@ on every writable register.
    address             name    access  content
    ==================  ======  ======  ==============================================================
    0x00000             ID      RO      [31:16] 16'h534E, [15:8] number of cores (8), [7:0] LANES (4)
-   0x00004             STATUS  RO      [0] core request outstanding, [1] ingress holds a packet,
-                                       [2] merge holds a packet
+   0x00004             STATUS  RO      [0] a core access has been sent on the configuration bus and
+                                       not yet answered, [1] S0, the skid entry or S1 holds a packet
+                                       or marker, [2] an output buffer of a core at the top, a merge
+                                       node, or the hold or output register holds a packet or marker
    0x00008             DROP    W-clr   label-table misses, saturating at 2^32-1
    0x0000C             ERRORS  W-clr   SLVERR responses given, saturating
    0x00010             STEPS   W-clr   markers sent on ``spk_out``, wrapping
@@ -330,8 +342,7 @@ on every writable register.
 Unused bits read as zero and ignore writes. A write to a read-only
 register is answered OKAY and changes nothing. A write to a W-clr register
 clears it whatever its data and strobes. An access to any other top address
-gets SLVERR, and a write there changes nothing. Read data is zero with
-SLVERR.
+gets SLVERR, and a write there changes nothing.
 
 A write to MATCH or ROUTE is refused with SLVERR, leaving the entry
 unchanged, when the entry after the write would be valid and
@@ -358,9 +369,11 @@ at zero outside its ``cfg_ack`` cycle. ``cfg_err`` gives SLVERR.
 ------------------
 
 ``axi_lite_slave`` accepts one write and one read at a time. A write is taken
-when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and both ready
-outputs rise together for one cycle. A read is taken on
-``s_axi_arvalid``. Responses are OKAY (2'b00) or SLVERR (2'b10).
+at an ``aclk`` edge at which ``s_axi_awvalid``, ``s_axi_wvalid``,
+``s_axi_awready`` and ``s_axi_wready`` are all high, and a read at an edge at
+which ``s_axi_arvalid`` and ``s_axi_arready`` are high. The timing of the
+ready outputs is given in *SNN array: interface*, section 3.4. Responses are
+OKAY (2'b00) or SLVERR (2'b10), and read data is zero with every SLVERR.
 
 Each taken access is handed to ``array_regs`` in the core domain over a
 four-phase handshake. The request level stays high until the answer level
@@ -369,14 +382,20 @@ reads have a handshake each. ``array_regs`` answers the top's registers at
 once, also while a core access is outstanding. A status read therefore
 waits for a core only when the read channel itself is occupied by a core
 read.
+
 Only one core access is outstanding. When a write and a read both need a
-core, the older one goes first and a tie goes to the write.
+core, the one whose AXI4-Lite handshake came at the earlier ``aclk`` edge
+goes first, and a tie goes to the write. A write and a read of top
+registers taken at the same edge are also served write first.
 
 When ``aresetn`` is asserted alone, the request level falls before its
 answer. ``array_regs``, which only ``rst_n`` resets, then marks the
-outstanding request as abandoned, lets it complete in the core, discards its
-answer and takes no new request until it has completed. An answer is
-therefore never given to a later request.
+outstanding request as abandoned, lets it complete, discards its answer and
+takes no new request on that channel until it has completed. An answer is
+therefore never given to a later request. The other channel is served as
+while a core access is outstanding. A top register read can therefore be
+answered ahead of a write that was taken at the same edge and waits behind
+an abandoned write.
 
 When ``rst_n`` is asserted alone, ``axi_lite_slave`` sees the core domain in
 reset, answers the access that it has handed over with SLVERR and holds its
@@ -553,8 +572,10 @@ listed below. Layer L (0 to 3) has its descriptor at ``8L + k``.
    8L + 2                   LAYER_OUTPUT    RW      [6:0] row base, [15:8] rows (0 to 128)
    8L + 3                   LAYER_LABEL     RW      [15:0] output label base
    8L + 4                   LAYER_FIRE      RW      [14:0] threshold, [19:16] leak shift, [27:24] output shift
-   0x020                    CORE_STATUS     RO      [7:0] markers processed (wrapping), [15:8] unmatched
-                                                    packets (saturating), [16] datapath busy
+   0x020                    CORE_STATUS     RO      [7:0] markers whose sweep is done, counted when the
+                                                    core's marker enters its output FIFO (wrapping),
+                                                    [15:8] unmatched packets (saturating),
+                                                    [16] datapath busy
    0x021                    CORE_UPDATES    W-clr   synaptic updates applied (wrapping)
    0x022                    CORE_CYCLES     RO      cycles since the core domain left reset (wrapping)
    0x023                    CORE_LAST       RO      CORE_CYCLES in the cycle of the latest packet update
@@ -581,8 +602,11 @@ descriptor after the write would have
 Both rules apply to LAYER_OUTPUT and LAYER_LABEL writes, enabled or not.
 
 A step in which a lanes contribute an input applies 8a synaptic updates,
-and CORE_UPDATES adds them in the cycle of the membrane write. CORE_CYCLES
-reads 0 in the first cycle in which the core domain is out of reset. These
+and CORE_UPDATES adds them in the cycle of the membrane write. Any write to
+CORE_UPDATES clears it and keeps the updates written in the clear's own
+cycle. Whether updates of packets still in the datapath when the AXI4-Lite
+write is taken count before or after the clear is free. CORE_CYCLES reads 0
+in the first cycle in which the core domain is out of reset. These
 three counters give the workload figure of section 8 without a view inside
 the core.
 
@@ -683,8 +707,9 @@ A group with k active inputs spread evenly over the lanes updates one
 256 updates per row in 8 cycles, or 32 per cycle. The workload figure is the
 number of synaptic updates applied by the eight cores divided by eight times
 the cycles from the first event accepted on ``evt_in`` to the last membrane
-update before the marker. With balanced groups of 32 active inputs and layers
-of at least four rows it must be at least 30.4.
+update before the marker (the edge of the last membrane write less the edge
+that takes the first event). With balanced groups of 32 active inputs and
+layers of at least four rows it must be at least 30.4.
 
 The four input credits cover the credit round trip of about ten cycles only
 for packets that keep the core busy for three cycles or more. Packets of one
@@ -707,6 +732,10 @@ The chip must keep the rules below.
   core and a core in its sweep waits for ``spk_out``.
 - A fabric that stores one timestep for replay must hold 8 x 35 spike packets
   and one marker.
+- A fabric that feeds ``spk_out`` back into ``evt_in`` must have room,
+  without waiting for ``evt_in``, for 8 x 35 spike packets and one marker
+  for each marker that it has sent on ``evt_in`` and not yet received on
+  ``spk_out``.
 - Each reset is held for at least 4 cycles of its own clock.
 
 10 Floorplan
@@ -950,20 +979,21 @@ target. Register branches below the target are then raised by BUFx4 delay
 cells to 85% of the way up the register arrivals, which halves the skew at a
 cost of about 12 ps of mean insertion.
 
-The insertion delay from the clock pin to the registers is listed below, on
-the routed layout at the freeze outline (*Run: core at the freeze outline*).
-It is what the top pays for in OCV on every path that crosses the core's
-edge, so the tree is kept as short as the core allows. SLVT in place of LVT
-tree buffers shortened it by about 35 ps.
+The insertion delay from the clock pin to the registers of the signed-off
+core is listed below, with the skew over its 5,973 registers (*Run: core
+rebuilt from an empty build*, section 1). It is what the top pays for in OCV
+on every path that crosses the core's edge, so the tree is kept as short as
+the core allows. SLVT in place of LVT tree buffers shortened it by about
+35 ps at the freeze outline (*Run: core at the freeze outline*).
 
 .. table:: Core clock insertion
 
-   ======  ==========  ================  ==========
-   corner  mean (ps)   range (ps)        skew (ps)
-   ======  ==========  ================  ==========
-   SS      255.5       241.3 to 286.0    44.7
-   FF      159.3       149.4 to 181.8    32.4
-   ======  ==========  ================  ==========
+   ======  ==========  ==========
+   corner  mean (ps)   skew (ps)
+   ======  ==========  ==========
+   SS      266.2       81.9
+   FF      165.4       67.3
+   ======  ==========  ==========
 
 On the routed tree of the previous layout (LVT buffers, 293 ps mean at SS), a
 register sat seven to nine cells behind the clock pin. Of its mean insertion,
@@ -1036,17 +1066,16 @@ takes them.
    clock cell to a routing keep-out                        at least 5 um    \-
    ======================================================  ===============  ===========
 
-The cores' registers sit one core insertion behind their clock pins (256 ps
-at SS and 159 ps at FF for the present core). Every core port is budgeted
-from the mean arrival at the core's registers, and the top's port registers
-must meet the same arrival, because an offset between the two moves slack
-across the boundary, to one side for setup and to the other for hold. The 30
-ps window is a third of the smallest setup slack of a core port group in
-flat timing before the rebudget (82.9 ps, ``evt_*`` into the cores at SS).
-The eight cores share one set of budgets, and the top's registers of each
-row are matched to that row's cores, so the spread between the cores' pins
-comes on top of the match between rows. The 20 ps spread leaves 10 ps of the
-30 ps window for the match.
+The cores' registers sit one core insertion behind their clock pins (section
+12.1). Every core port is budgeted from the mean arrival at the core's
+registers, and the top's port registers must meet the same arrival, because
+an offset between the two moves slack across the boundary, to one side for
+setup and to the other for hold. The 30 ps window is a third of the smallest
+setup slack of a core port group in flat timing before the rebudget (82.9 ps,
+``evt_*`` into the cores at SS). The eight cores share one set of budgets,
+and the top's registers of each row are matched to that row's cores, so the
+spread between the cores' pins comes on top of the match between rows. The 20
+ps spread leaves 10 ps of the 30 ps window for the match.
 
 The top's registers cannot come before the cores' registers, and these
 cannot come before the trunk has reached the farthest row. The shortest
