@@ -222,35 +222,84 @@ core-synth-report: core-synth
 # Flow sanity through placement, each SDC in a session of its own. A
 # session passes only when its log holds the pass line and neither
 # check_setup nor a name that matches nothing left a warning, because
-# OpenSTA only prints those.
-# $(1) SDC, $(2) log name, $(3) check_setup warnings tolerated (regex)
+# OpenSTA only prints those. Every session times the clock gates as
+# sign-off does, on the mended Liberty of gate_liberty.mk.
+include flow/gate_liberty.mk
+
+CI_WORK    := $(BUILD)/tests/ci_flow
+CI_LISTS   := $(GATE_LIBERTY)/SS.list $(GATE_LIBERTY)/FF.list
+CI_LIBERTY  = SLOW_LIB_FILES="$$(cat $(GATE_LIBERTY)/SS.list)" FAST_LIB_FILES="$$(cat $(GATE_LIBERTY)/FF.list)"
+
+# $(1) SDC, $(2) log name, $(3) library settings
 define ci_session
 rm -f $(CORE_LOGS)/$(2).log; \
-$(CORE_RUN)/ci_checks.tcl RUN_LOG_NAME_STEM=$(2) CHECK_SDC=$(CURDIR)/$(1) >/dev/null 2>&1 || true; \
+$(CORE_RUN)/ci_checks.tcl RUN_LOG_NAME_STEM=$(2) CHECK_SDC=$(CURDIR)/$(1) $(3) NUM_CORES=1 >/dev/null 2>&1 || true; \
 grep -E '^ci_checks:' $(CORE_LOGS)/$(2).log || true; \
-! grep -E "^Warning: There (is|are) |\[(WARNING|ERROR) STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(CORE_LOGS)/$(2).log \
-    | grep -vE '$(or $(3),^$$)' && \
+grep -q 'read_liberty -corner slow $(CURDIR)/$(GATE_LIBERTY)/SS/' $(CORE_LOGS)/$(2).log && \
+    grep -q 'read_liberty -corner fast $(CURDIR)/$(GATE_LIBERTY)/FF/' $(CORE_LOGS)/$(2).log \
+    || { echo "ci-flow: $(2) did not read the mended clock gates"; false; } && \
+! grep -E "^Warning: There (is|are) |\[(WARNING|ERROR) STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(CORE_LOGS)/$(2).log && \
     grep -q '^ci_checks: pass' $(CORE_LOGS)/$(2).log
 endef
 
-# In shift, OpenSTA passes no clock edge through a clock gate whose test
-# enable is held high, so the registers behind the gates show as
-# unconstrained there. The shift session tolerates that one warning, and
-# sign-off times those registers.
-ci-flow: core-place
-	@echo "ci-flow: $(word 1,$(CORE_SDC))"
-	@$(call ci_session,$(word 1,$(CORE_SDC)),ci_flow) || { echo "ci-flow: failed"; exit 1; }
-	@echo "ci-flow: constraints/snn_core_func.sdc"
-	@$(call ci_session,constraints/snn_core_func.sdc,ci_func) || { echo "ci-flow: failed"; exit 1; }
-	@echo "ci-flow: constraints/snn_core_shift.sdc"
-	@$(call ci_session,constraints/snn_core_shift.sdc,ci_shift,unconstrained endpoints) || { echo "ci-flow: failed"; exit 1; }
+# $(1) SDC files. The sessions run side by side on one thread each, and
+# their lines are printed in order. The shell variable failed is left
+# with the SDC files whose session failed.
+define ci_sessions
+mkdir -p $(CI_WORK); \
+pids=(); \
+for sdc in $(1); do \
+    log=ci_$$(basename $$sdc .sdc); \
+    ( $(call ci_session,$$sdc,$$log,$(CI_LIBERTY)) ) >$(CI_WORK)/$$log.out 2>&1 & pids+=($$!); \
+done; \
+failed=""; \
+index=0; \
+for sdc in $(1); do \
+    status=0; \
+    wait $${pids[$$index]} || status=$$?; \
+    index=$$((index + 1)); \
+    echo "$@: $$sdc"; \
+    cat $(CI_WORK)/ci_$$(basename $$sdc .sdc).out; \
+    [ $$status -eq 0 ] || failed="$$failed $$sdc"; \
+done
+endef
+
+ci-flow: core-place $(CI_LISTS)
+	@$(call ci_sessions,$(CORE_SDC) constraints/snn_core_shift.sdc); \
+	if [ -n "$$failed" ]; then echo "ci-flow: failed with$$failed"; exit 1; fi
 	$(CHECK_FLOORPLAN)
 	@echo "ci-flow: pass"
 
-# Constraints with a misspelled port and unconstrained outputs must fail.
-test-ci-flow: core-place
-	@if $(call ci_session,tests/cases/floorplan/bad_names.sdc,ci_bad_names); then \
-	    echo "test-ci-flow: the bad constraints passed"; exit 1; fi
+# Constraints with a misspelled port and unconstrained outputs must fail,
+# and so must shift constraints that stop the clock at the clock gates,
+# which leaves the registers behind them without a clock. The shift
+# constraints read on the kit's own clock gates must fail too, and so must
+# the mended copy of a kit whose gate condition reads otherwise.
+CI_BAD_NAMES := tests/cases/floorplan/bad_names.sdc
+CI_BAD_SHIFT := $(CI_WORK)/shift_gates_stopped.sdc
+
+test-ci-flow: core-place $(CI_LISTS)
+	@mkdir -p $(CI_WORK)
+	@{ cat constraints/snn_core_shift.sdc; echo 'set_disable_timing -from CLK -to GCLK [get_lib_cells */ICGx*]'; } \
+	    >$(CI_BAD_SHIFT)
+	@( $(call ci_session,constraints/snn_core_shift.sdc,ci_kit_gates,) ) >$(CI_WORK)/ci_kit_gates.out 2>&1 & kit=$$!; \
+	$(call ci_sessions,$(CI_BAD_NAMES) $(CI_BAD_SHIFT)); \
+	if wait $$kit; then failed_kit=""; else failed_kit=" kit gates"; fi; \
+	echo "$@: constraints/snn_core_shift.sdc on the kit's clock gates"; \
+	cat $(CI_WORK)/ci_kit_gates.out; \
+	if [ "$$failed$$failed_kit" != " $(CI_BAD_NAMES) $(CI_BAD_SHIFT) kit gates" ]; then \
+	    echo "test-ci-flow: a bad case passed (failed:$$failed$$failed_kit)"; exit 1; fi
+	@grep -q '^ci-flow: ci_kit_gates did not read the mended clock gates' $(CI_WORK)/ci_kit_gates.out \
+	    || { echo "test-ci-flow: the kit's clock gates were not refused"; exit 1; }
+	@if $(MAKE) --no-print-directory $(CI_WORK)/other_gate/SS.list GATE_LIBERTY=$(CI_WORK)/other_gate \
+	    GATE_WHEN='when : "(SE)"' >$(CI_WORK)/other_gate.log 2>&1; then \
+	    echo "test-ci-flow: a kit without the gate condition was mended"; exit 1; fi
+	@grep -q '^gate-liberty: no SS library holds the clock gate' $(CI_WORK)/other_gate.log \
+	    || { cat $(CI_WORK)/other_gate.log; echo "test-ci-flow: the other gate condition failed otherwise"; exit 1; }
+	@grep -q "'cfg_akc' not found" $(CORE_LOGS)/ci_bad_names.log \
+	    || { echo "test-ci-flow: the bad names failed without the misspelled port"; exit 1; }
+	@grep -qE '^Warning: There (is|are) [0-9]+ unconstrained endpoints?' $(CORE_LOGS)/ci_shift_gates_stopped.log \
+	    || { echo "test-ci-flow: the bad shift constraints failed without unconstrained endpoints"; exit 1; }
 	@echo "test-ci-flow: the bad constraints failed as expected"
 
 CHECK_FLOORPLAN = CHECK_ODB=$(CORE_RESULTS)/3_place.odb CHECK_CONFIG=$(CORE_CONFIG) CHECK_LEVEL=core \
@@ -276,6 +325,64 @@ test-check-floorplan:
 # Top flow
 # ----------------------------------------------------------------------------
 include flow/snn_array/top.mk
+
+# ----------------------------------------------------------------------------
+# Top floorplan checks
+# ----------------------------------------------------------------------------
+# The top is checked on its floorplan, the last stage that CI builds. The
+# settings are those that the top's later stages read, through ORFS, and
+# pins_macros.tcl holds the cores' sites, the ports, the channels and the
+# keep-out's blockages.
+CHECK_TOP_WORK     := $(TOP_BUILD)/checks
+CHECK_TOP_SETTINGS := MAX_ROUTING_LAYER PLACE_DENSITY MACRO_ROWS_HALO_X
+
+# $(1) database, $(2) settings
+check_floorplan_top = CHECK_ODB=$(1) CHECK_CONFIG=$(2) CHECK_LEVEL=top \
+    $(OPENROAD) -no_splash -threads 4 -exit scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan-top test-check-floorplan-top
+
+$(CHECK_TOP_WORK)/settings.mk: top-floorplan
+	@mkdir -p $(@D)
+	@$(TOP_ORFS_LAYOUT) $(addprefix print-,$(CHECK_TOP_SETTINGS)) \
+	    | sed -E 's/^([A-Z0-9_]+): ?(.*)$$/export \1 = \2/' >$@.new
+	@test $$(grep -c '^export ' $@.new) -eq $(words $(CHECK_TOP_SETTINGS)) \
+	    || { echo "check-floorplan-top: the top's settings could not be read"; exit 1; }
+	@mv $@.new $@
+
+check-floorplan-top: top-floorplan $(CHECK_TOP_WORK)/settings.mk
+	$(call check_floorplan_top,$(TOP_RESULTS)/2_floorplan.odb,$(CHECK_TOP_WORK)/settings.mk)
+	$(call own_run,$(CHECK_TOP_WORK)/pins_macros.log,CHECK_ODB=$(TOP_RESULTS)/2_floorplan.odb \
+	    $(OWN_OPENROAD) $(OWN_SCRIPTS)/pins_macros.tcl)
+	@echo "check-floorplan-top: pass"
+
+# A bad copy of the top's floorplan and of its settings must fail each rule
+# of check_floorplan.tcl, and bad_database.tcl's copy each rule of
+# pins_macros.tcl.
+CHECK_TOP_FAULTS := 'utilization: .*PLACE_DENSITY 0\.15' 'supply_pins: .*VSS \(' \
+    'layers: MAX_ROUTING_LAYER M8 .*pin aclk' 'scan_flops: .*bad_plain_flop' \
+    'rows: .*bad_keepout_row \(in the keep-out\)' 'keepout: .*VDD on M5' 'supplies: .*u_core_2/VDD'
+
+test-check-floorplan-top: top-floorplan $(CHECK_TOP_WORK)/settings.mk
+	sed -e 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' \
+	    -e 's/^export PLACE_DENSITY = .*/export PLACE_DENSITY = 0.15/' \
+	    $(CHECK_TOP_WORK)/settings.mk >$(CHECK_TOP_WORK)/bad_settings.mk
+	@$(call changed,$(CHECK_TOP_WORK)/settings.mk,$(CHECK_TOP_WORK)/bad_settings.mk)
+	$(call own_run,$(CHECK_TOP_WORK)/bad_top.log,BAD_SOURCE=$(TOP_RESULTS)/2_floorplan.odb \
+	    BAD_ODB=$(CHECK_TOP_WORK)/bad_top.odb BAD_CASE=rules $(OWN_OPENROAD) tests/cases/floorplan/bad_top.tcl)
+	@$(call expect_failure,$(CHECK_TOP_WORK)/check_floorplan_bad.log,check_floorplan: rules failed, \
+	    $(call check_floorplan_top,$(CHECK_TOP_WORK)/bad_top.odb,$(CHECK_TOP_WORK)/bad_settings.mk))
+	@for fault in $(CHECK_TOP_FAULTS); do \
+	    grep -qE "^FAIL $$fault" $(CHECK_TOP_WORK)/check_floorplan_bad.log \
+	        || { echo "$@: no failure '$$fault'"; exit 1; }; \
+	done
+	$(call own_run,$(CHECK_TOP_WORK)/bad_floorplan.log,$(call own_bad_database,$(TOP_RESULTS)/2_floorplan.odb,floorplan,$(CHECK_TOP_WORK)/bad_floorplan.odb))
+	@$(call expect_failure,$(CHECK_TOP_WORK)/pins_macros_bad.log,^FAIL orientation: , \
+	    $(call own_quiet,CHECK_ODB=$(CHECK_TOP_WORK)/bad_floorplan.odb $(OWN_OPENROAD) $(OWN_SCRIPTS)/pins_macros.tcl,$(CHECK_TOP_WORK)/pins_macros_bad.tool.log))
+	@for fault in status channels ports keepout; do \
+	    grep -q "^FAIL $$fault:" $(CHECK_TOP_WORK)/pins_macros_bad.log || { echo "$@: no '$$fault' failure"; exit 1; }; \
+	done
+	@echo "test-check-floorplan-top: the bad cases failed as expected"
 
 # ----------------------------------------------------------------------------
 # Four-state reset and scan shift simulations

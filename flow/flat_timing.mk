@@ -19,35 +19,9 @@ FLAT_DEV      := $(FLAT_OUT)/development
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-# The flow's own lists at each corner, with the SRAMs' typical views
-FLAT_ORFS = $(MAKE) --no-print-directory -s -C $(FLOW_HOME) MAKEOVERRIDES= \
-    DESIGN_CONFIG=$(CURDIR)/flow/snn_core/config.mk
-
-# The kit's clock gates give their falling output arc a condition that
-# disables the default arc, so a gate held open (scan enable high) passes
-# no rising edge. Sign-off times a copy without that condition, and so
-# does this run.
-FLAT_GATE_WHEN = when : "(ENA) + (!ENA \* SE)"
-FLAT_GATE_ARC  = /combinational_fall;/{n;s/^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$$//}
-
-FLAT_LIST_SS := WC_NLDM_LIB_FILES
-FLAT_LIST_FF := BC_NLDM_LIB_FILES
-
-$(FLAT_OUT)/liberty/%.list: FORCE
-	@mkdir -p $(FLAT_OUT)/liberty/$*
-	@libs="$$($(FLAT_ORFS) print-$(FLAT_LIST_$*) print-ADDITIONAL_LIBS | sed -E 's/^[A-Z_]+: ?//')"; \
-	test $$(echo $$libs | wc -w) -gt 2 || { echo "flat-timing: no $* libraries from ORFS"; exit 1; }; \
-	for lib in $$libs; do \
-	    copy=$(FLAT_OUT)/liberty/$*/$$(basename $$lib); \
-	    if [[ $$lib == *.lib ]] && grep -q '$(FLAT_GATE_WHEN)' $$lib; then \
-	        sed -E '$(FLAT_GATE_ARC)' $$lib >$$copy; \
-	        ! grep -A1 'combinational_fall;' $$copy | grep -q '$(FLAT_GATE_WHEN)' \
-	            || { echo "flat-timing: $$lib not mended"; exit 1; }; \
-	        echo $$copy; \
-	    else \
-	        echo $$lib; \
-	    fi; \
-	done >$@
+# Each corner's list comes from gate_liberty.mk, with the clock gates
+# mended as sign-off has them.
+FLAT_LISTS := $(FLAT_CORNERS:%=$(GATE_LIBERTY)/%.list)
 
 # ----------------------------------------------------------------------------
 # Sessions
@@ -61,7 +35,7 @@ for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
     session=$(1)/$${mode}_$${corner}; \
     rm -rf $$session && mkdir -p $$session; \
     echo "flat-timing: $$mode $$corner"; \
-    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$(cat $(FLAT_OUT)/liberty/$$corner.list)" \
+    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$(cat $(GATE_LIBERTY)/$$corner.list)" \
     FLAT_SDC=constraints/snn_array_$$mode.sdc \
     FLAT_CORE_NETLIST=$(FLAT_CORE_DIR)/layout/final.v FLAT_CORE_SPEF=$(FLAT_CORE_DIR)/parasitics/$$corner.spef \
     FLAT_TOP_NETLIST=$(2) FLAT_TOP_SPEF=$(if $(3),$(3)/$$corner.spef) FLAT_DEVELOPMENT=$(if $(3),0,1) \
@@ -73,8 +47,6 @@ for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 done; done; \
 tclsh scripts/flat_timing_summary.tcl $(1) $(if $(3),final,development) $(FLAT_MODES) -- $(FLAT_CORNERS)
 endef
-
-FLAT_LISTS := $(FLAT_CORNERS:%=$(FLAT_OUT)/liberty/%.list)
 
 # ----------------------------------------------------------------------------
 # Routed run
@@ -126,13 +98,13 @@ echo "$@: $(notdir $(basename $(1))) failed as expected"
 endef
 
 # $(1) top netlist, $(2) top SPEF
-flat_bad_session = FLAT_MODE=func FLAT_CORNER=SS FLAT_LIBS="$$(cat $(FLAT_OUT)/liberty/SS.list)" \
+flat_bad_session = FLAT_MODE=func FLAT_CORNER=SS FLAT_LIBS="$$(cat $(GATE_LIBERTY)/SS.list)" \
     FLAT_SDC=constraints/snn_array_func.sdc FLAT_CORE_NETLIST=$(FLAT_CORE_DIR)/layout/final.v \
     FLAT_CORE_SPEF=$(FLAT_CORE_DIR)/parasitics/SS.spef FLAT_TOP_NETLIST=$(1) FLAT_TOP_SPEF=$(2) \
     FLAT_DEVELOPMENT=0 FLAT_OUT=$(FLAT_BAD)/session \
     sta -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl
 
-test-flat-timing: $(FLAT_OUT)/liberty/SS.list $(FLAT_DEV)/snn_array.v
+test-flat-timing: $(GATE_LIBERTY)/SS.list $(FLAT_DEV)/snn_array.v
 	@rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)/no_top
 	sed 's/^ snn_core u_core_5 / snn_core_stub u_core_5 /' $(FLAT_DEV)/snn_array.v >$(FLAT_BAD)/unlinked.v
 	@! cmp -s $(FLAT_DEV)/snn_array.v $(FLAT_BAD)/unlinked.v || { echo "$@: the edit left the netlist unchanged"; exit 1; }

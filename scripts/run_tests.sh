@@ -17,8 +17,10 @@ background=(test-model test-vectors check-reset-x test-check-reset-x check-port-
     check-spine-latency test-check-spine-latency \
     test-function-core test-function-top)
 
-# Foreground group: flow through placement and the checks that read it
-foreground=(test-check-floorplan ci-flow test-ci-flow test-early-core top-synth test-early-top)
+# Foreground group: the core through placement, the top through its
+# floorplan, and the checks that read them
+foreground=(test-check-floorplan ci-flow test-ci-flow test-early-core top-synth check-floorplan-top \
+    test-check-floorplan-top test-early-top)
 
 run_group() {
     local status_file=$1

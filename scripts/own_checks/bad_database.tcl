@@ -51,7 +51,7 @@ switch $case {
     }
     floorplan {
         # u_core_1 unmirrored, u_core_3 no longer fixed, row 3 lowered by
-        # 3 um, evt_in_valid on the north edge and the keep-out open on M3.
+        # 5 um, evt_in_valid on the north edge and the keep-out open on M3.
         # A FIRM instance refuses to move, so each is freed for its change.
         set inst [$block findInst u_core_1]
         $inst setPlacementStatus PLACED
@@ -62,7 +62,7 @@ switch $case {
             set inst [$block findInst $name]
             lassign [$inst getLocation] x y
             $inst setPlacementStatus PLACED
-            $inst setLocation $x [expr {$y - 3 * $dbu}]
+            $inst setLocation $x [expr {$y - 5 * $dbu}]
             $inst setPlacementStatus FIRM
         }
 
