@@ -123,8 +123,10 @@ The budgets of the core in mission mode are listed below.
 2.3 Scan shift
 --------------
 
-In scan shift (``shift``) ``scan_en`` is held high and ``clk`` runs at
-10 ns. The tester gives every port 40% of the period, 4000 ps, as input
+In scan shift (``shift``) ``clk`` runs at 10 ns. ``scan_en`` is not held
+constant in this mode. It is timed as a data input to every scan flop's SE
+pin and every clock gate's test enable, and with it free the functional
+paths are timed at 10 ns as well. The tester gives every port 40% of the period, 4000 ps, as input
 and output delay. The same budget is applied to the functional ports,
 which still reach registers while the chains shift. The functional ports
 keep their minimum delays of mission mode, and ``scan_en``, ``scan_in`` and
@@ -136,10 +138,12 @@ keep their minimum delays of mission mode, and ``scan_en``, ``scan_in`` and
 Placement and repair read one set of constraints, the mission-mode file
 with ``scan_en`` left free. Every scan flop then has its functional and its
 shift input timed in the same analysis, so the shift paths receive hold
-repair. ``scan_en`` is static in both modes, and its own paths are not
-timed there. From the clock tree on, the top's flow also drops the setup
-check from ``scan_en``, whose tree cannot reach the southern cores within
-one period and which no sign-off mode times.
+repair. ``scan_en`` arrives with the clock (0 ps from the mean register
+arrival) and its hold is repaired against that minimum. From the clock tree
+on, the top's flow bounds the setup paths from ``scan_en`` by 5,973 ps (the
+10 ns shift period less the 4,000 ps budget and the 27 ps setup
+uncertainty) in place of one 889 ps period, which its tree cannot meet at
+the southern cores.
 
 3 Top port budgets
 ==================

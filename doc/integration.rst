@@ -300,16 +300,29 @@ their own. The lockup latches are open while the clock is low, so
 inverting output, so data is inverted at every flop (*SNN array:
 interface*, section 3.5).
 
-In ``shift``, ``scan_en`` is held at 1 and both clock ports carry a 10 ns
-(100 MHz) scan clock, and every port of the top has 40% of the period, 4 ns,
-as input and output delay (*SNN Array Timing Budgets*, sections 2.3 and 3).
-In ``func``, ``scan_en`` is held at 0 and the scan inputs are ignored.
-``scan_en`` is static in both modes. It reaches the scan flops and the
-clock-gate test enables through a buffer tree with no register on the way,
-no sign-off mode times a path from it, and its tree cannot reach the
-southern cores within one 889 ps period (*SNN Array Timing Budgets*, section
-2.4). The tester must therefore change it only between shift and capture,
-away from any clock edge.
+In ``shift`` both clock ports carry a 10 ns (100 MHz) scan clock, and
+every port of the top has 40% of the period, 4 ns, as input and output
+delay (*SNN Array Timing Budgets*, sections 2.3 and 3). ``scan_en`` is one
+of those ports. It is timed as a data input with a maximum delay of 4 ns
+and a minimum of 0 ns after the mean register clock arrival, to every scan
+flop's scan enable and every clock-gate test enable, and it must change
+only in that window after a rising edge of ``clk``. It reaches them
+through a buffer tree with no register on the way. In ``func`` it is held
+at 0 and the scan inputs are ignored.
+
+The routed tree delays from the port are listed below (``make
+report-scan-en``, at SS the latest and at FF the earliest endpoint).
+
+.. table:: Routed scan_en tree
+
+   =====  =========  ==================  ==================  ====================
+   level  endpoints  delay at SS         delay at FF         run
+   =====  =========  ==================  ==================  ====================
+   core   6,029      123.8 to 527.7 ps   49.8 to 250.9 ps    *Run: core rebuilt
+                                                             with scan enable
+                                                             timed in shift*
+   top    \-         not yet routed      not yet routed      \-
+   =====  =========  ==================  ==================  ====================
 
 The chain lengths are listed below (*SNN array: interface*, section 3.5).
 The array's scan shift simulation (``make check-scan-array``) ran on the

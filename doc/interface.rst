@@ -24,8 +24,9 @@ are timed as synchronous over one ``clk`` period. The resets ``rst_n`` (core
 domain) and ``aresetn`` (AXI4-Lite protocol logic) are synchronous and active
 low, and each must be held for at least 4 cycles of its own clock.
 
-In mode ``func`` the input ``scan_en`` is held at 0. In mode ``shift`` it is
-held at 1 and both clock ports carry a 10 ns scan clock.
+In mode ``func`` the input ``scan_en`` is held at 0. In mode ``shift`` both
+clock ports carry a 10 ns scan clock, and ``scan_en`` is timed as a data
+input with 40% of the period. It is high while the chains shift.
 
 2 Packets
 =========

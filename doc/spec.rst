@@ -157,8 +157,9 @@ core-domain reset is asserted, to let the synchronous reset reach the bank.
 3.3 Modes
 ---------
 
-In ``func`` the input ``scan_en`` is held at 0. In ``shift`` it is held at 1
-and both clock ports carry the 10 ns scan clock. Every register is scanned.
+In ``func`` the input ``scan_en`` is held at 0. In ``shift`` both clock
+ports carry the 10 ns scan clock, and ``scan_en`` is timed as a data input
+with 40% of the period (section 4.1). It is high while the chains shift. Every register is scanned.
 Scan chains never mix the two clock domains without a lockup latch, and each
 crossing of the core boundary has one. ``scan_en`` reaches every scan flop
 and every clock-gate test enable directly through a buffer tree, never
@@ -979,21 +980,25 @@ target. Register branches below the target are then raised by BUFx4 delay
 cells to 85% of the way up the register arrivals, which halves the skew at a
 cost of about 12 ps of mean insertion.
 
-The insertion delay from the clock pin to the registers of the signed-off
-core is listed below, with the skew over its 5,973 registers (*Run: core
-rebuilt from an empty build*, section 1). It is what the top pays for in OCV
-on every path that crosses the core's edge, so the tree is kept as short as
-the core allows. SLVT in place of LVT tree buffers shortened it by about
-35 ps at the freeze outline (*Run: core at the freeze outline*).
+The insertion delay from the clock pin to the registers of the routed core
+is listed below, with the skew over its 5,973 registers (*Run: core rebuilt
+with scan enable timed in shift*, section 1). It is what the top pays for in
+OCV on every path that crosses the core's edge, so the tree is kept as short
+as the core allows. SLVT in place of LVT tree buffers shortened it by about
+35 ps at the freeze outline (*Run: core at the freeze outline*). The core's
+own report counts the BUFx4 driving cell of the core's constraints at the
+clock pin. The timing views are written without it, with an ideal edge at
+the pin, and the top's clock balance aims at the mean measured that way,
+which the flow writes beside each view.
 
 .. table:: Core clock insertion
 
-   ======  ==========  ==========
-   corner  mean (ps)   skew (ps)
-   ======  ==========  ==========
-   SS      266.2       81.9
-   FF      165.4       67.3
-   ======  ==========  ==========
+   ======  ==================  ====================  ==========
+   corner  report mean (ps)    ideal edge mean (ps)  skew (ps)
+   ======  ==================  ====================  ==========
+   SS      266.0               237.7                 80.9
+   FF      165.5               155.3                 66.0
+   ======  ==================  ====================  ==========
 
 On the routed tree of the previous layout (LVT buffers, 293 ps mean at SS), a
 register sat seven to nine cells behind the clock pin. Of its mean insertion,

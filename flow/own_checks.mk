@@ -137,6 +137,24 @@ test-check-clock-tree:
 	    $(call own_quiet,$(call OWN_TOP_CLOCK,$(OWN_BAD),$(OWN_BAD)/aclk_late.sdc),$(OWN_BAD)/clock_aclk_late.tool.log))
 
 # ----------------------------------------------------------------------------
+# Scan enable tree of both levels
+# ----------------------------------------------------------------------------
+# Figures for the integration notes. Sign-off judges the slack.
+own_scan_en = CHECK_ODB=$(1) CHECK_SPEF=$(2) CHECK_SDC=$(3) CHECK_LIBS=$(4) \
+    $(OWN_OPENROAD) $(OWN_SCRIPTS)/scan_en_tree.tcl
+
+.PHONY: report-scan-en
+report-scan-en:
+	$(call own_libraries,$(CORE_ORFS_LAYOUT),$(OWN_CHECKS)/core_libraries.tcl)
+	$(call own_libraries,$(TOP_ORFS),$(OWN_CHECKS)/top_libraries.tcl)
+	@$(call own_scan_en,$(CHECK_CORE_ODB),$(CHECK_CORE_SPEF),constraints/snn_core_shift.sdc,$(OWN_CHECKS)/core_libraries.tcl) \
+	    >$(OWN_CHECKS)/scan_en_core.log 2>&1 || { tail -5 $(OWN_CHECKS)/scan_en_core.log; exit 1; }
+	@sed -n 's/^scan_en_tree: /core: /p' $(OWN_CHECKS)/scan_en_core.log
+	@$(call own_scan_en,$(CHECK_TOP_ODB),$(CHECK_TOP_SPEF),constraints/snn_array_shift.sdc,$(OWN_CHECKS)/top_libraries.tcl) \
+	    >$(OWN_CHECKS)/scan_en_top.log 2>&1 || { tail -5 $(OWN_CHECKS)/scan_en_top.log; exit 1; }
+	@sed -n 's/^scan_en_tree: /top: /p' $(OWN_CHECKS)/scan_en_top.log
+
+# ----------------------------------------------------------------------------
 # Top floorplan
 # ----------------------------------------------------------------------------
 check-pins-macros:
