@@ -86,6 +86,9 @@ stage did not produce the figure.
    top clock tree 12     top     2a8772b    CTS        -111.4       -7,610       +8.3 FF   \-     54,560 cells, port regs +21.0 ps
    top global route 12   top     2a8772b    GRT        -163.1       \-           \-        \-     0 overflow, stopped in repair
    top tree skew 12      top     163c9d2    CTS        -127.2       -6,125       -96.0 FF  \-     before repair, 162 skew cells, stopped
+   core scan_en 13       core    d1762b7    GDS        +5.6         0            +6.3 FF   681    46,592 cells, 52.4% util
+   core sign-off 13      core    d1762b7    sign-off   +6.4         0            +8.6 FF   0      SIGNOFF FAIL, record only
+   top trial 13          top     e6aafe4    CTS        -105.5       -1,001.8     -48.6     \-     core abstract of 4_cts, 58,962 cells
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 The core's first global route had no overflow. The runs from *core freeze

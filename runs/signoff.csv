@@ -14,15 +14,15 @@ snn_array,synth_cells,41596
 snn_array,timed_endpoints,64604
 snn_array,wire_length_um,970176
 snn_core,bench_core_updates_per_cycle,31.88
-snn_core,cell_area_um2,6359.43
+snn_core,cell_area_um2,6366.05
 snn_core,core_area_um2,24191.1
 snn_core,die_area_um2,25572.2
 snn_core,excepted_endpoints,4
-snn_core,exceptions,4
-snn_core,hold_slack_ns,0.003669
+snn_core,exceptions,3
+snn_core,hold_slack_ns,0.008551
 snn_core,period_ns,0.889
-snn_core,power_mw,65.1954
-snn_core,setup_slack_ns,0.006009
+snn_core,power_mw,65.232
+snn_core,setup_slack_ns,0.006403
 snn_core,synth_cells,41899
-snn_core,timed_endpoints,26110
-snn_core,wire_length_um,289126
+snn_core,timed_endpoints,32139
+snn_core,wire_length_um,286974
