@@ -437,7 +437,8 @@ test-early-top: top-early
 # project's own checks. The top's abstract is chosen when make reads its
 # file, so each level runs in a make of its own once the core exists.
 # Every step runs, and the target fails at the end if any step failed.
-SIGNOFF_STEPS := check-reset-x check-scan-core check-scan-array flat-timing check-own
+SIGNOFF_STEPS := check-reset-x check-scan-core check-scan-array flat-timing check-own report-scan-en \
+    handoff check-handoff test-check-handoff
 
 .PHONY: signoff signoff-core signoff-top
 

@@ -104,6 +104,16 @@ port at SS, 407.1 ps at TT and 347.3 ps at FF, and that of ``aclk`` 514.9,
 405.4 and 345.1 ps (*Run: release build of the top and its sign-off*,
 section 3).
 
+The hand-off holds one SDC for each level, mode and corner
+(``snn_array_func_ss.sdc`` and so on). Each names the register clock pin
+nearest the mean arrival of each clock at its corner as the
+``-reference_pin`` of its port delays and propagates the clocks, so it
+loads in any STA session with the hand-off netlist, Liberty and SPEF and
+times the ports as sign-off did. The reference pin differs between
+corners. The constraints under ``constraints/`` are the sign-off command's
+form, which finds that pin through the command's own helper, and are not
+handed off.
+
 ``make check-clock-tree`` on release 1.0 puts ``aclk`` 10.1 ps ahead of
 ``clk`` at SS and 7.8 ps ahead at FF at the crossing registers, against a
 limit of 30 ps (same record, section 4).

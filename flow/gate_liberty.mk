@@ -17,6 +17,7 @@ GATE_WHEN = when : "(ENA) + (!ENA \* SE)"
 GATE_ARC  = /combinational_fall;/{n;s/^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$$//}
 
 GATE_LIST_SS := WC_NLDM_LIB_FILES
+GATE_LIST_TT := TC_NLDM_LIB_FILES
 GATE_LIST_FF := BC_NLDM_LIB_FILES
 
 $(GATE_LIBERTY)/%.list: FORCE

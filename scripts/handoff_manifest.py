@@ -7,6 +7,7 @@
 import argparse
 import hashlib
 import os
+import re
 import shlex
 import shutil
 import subprocess
@@ -24,6 +25,9 @@ parser.add_argument("--abstract", required=True, help="folder of the core's LEF 
 parser.add_argument("--top-results", required=True)
 parser.add_argument("--top-stamps", required=True)
 parser.add_argument("--rcx-rules", required=True, help="OpenRCX rules of the final stage")
+parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=LIST",
+                    help="file listing a corner's Liberty (ss, tt, ff), SRAMs included")
+parser.add_argument("--levels", nargs="+", default=["snn_core", "snn_array"], choices=["snn_core", "snn_array"])
 parser.add_argument("--openroad", default="openroad -no_init -no_splash -threads 2 -exit")
 args = parser.parse_args()
 
@@ -71,6 +75,19 @@ def sdc(name):
     return os.path.join(ROOT, "constraints", name)
 
 
+# Hand-off corners, as sign-off names them, and the role in the name of the
+# core's Liberty
+CORNERS = {"ss": "slow", "tt": "typical", "ff": "fast"}
+MODES = ["func", "shift"]
+HELPER = "/opt/signoff/sdc.tcl"
+
+
+def constraints(level, stage):
+    """One standalone SDC for each mode and corner, written from the sign-off SDC."""
+    return [(f"{level}/{level}_{mode}_{corner}.sdc", f"sdc-{mode}-{corner}", sdc(f"{level}_{mode}.sdc"), stage)
+            for mode in MODES for corner in CORNERS]
+
+
 STAGES = {
     "core/final": (args.core_stamps, "final"),
     "core/gds":   (args.core_stamps, "gds"),
@@ -79,7 +96,9 @@ STAGES = {
     "top/gds":    (args.top_stamps, "gds"),
 }
 
-# path, view, source, stage. A SPEF is extracted, every other view copied.
+# path, view, source, stage. A SPEF is extracted, an SDC written from the
+# routed database, every other view copied. A level's SPEF comes before its
+# SDC files, which are timed with it.
 VIEWS = [
     ("snn_core/snn_core.gds",         "gds",           core("6_final.gds"),              "core/gds"),
     ("snn_core/snn_core.lef",         "lef",           abstract("snn_core.lef"),         "abstract"),
@@ -88,14 +107,13 @@ VIEWS = [
     ("snn_core/snn_core_fast.lib",    "lib-ff",        abstract("snn_core_fast.lib"),    "abstract"),
     ("snn_core/snn_core.v",           "netlist",       core("6_final.v"),                "core/final"),
     ("snn_core/snn_core.spef",        "spef-ss/tt/ff", core("6_final.odb"),              "core/final"),
-    ("snn_core/snn_core_func.sdc",    "sdc-func",      sdc("snn_core_func.sdc"),         None),
-    ("snn_core/snn_core_shift.sdc",   "sdc-shift",     sdc("snn_core_shift.sdc"),        None),
+    *constraints("snn_core", "core/final"),
     ("snn_array/snn_array.gds",       "gds",           top("6_final.gds"),               "top/gds"),
     ("snn_array/snn_array.v",         "netlist",       top("6_final.v"),                 "top/final"),
     ("snn_array/snn_array.spef",      "spef-ss/tt/ff", top("6_final.odb"),               "top/final"),
-    ("snn_array/snn_array_func.sdc",  "sdc-func",      sdc("snn_array_func.sdc"),        None),
-    ("snn_array/snn_array_shift.sdc", "sdc-shift",     sdc("snn_array_shift.sdc"),       None),
+    *constraints("snn_array", "top/final"),
 ]
+VIEWS = [view for view in VIEWS if view[0].split("/")[0] in args.levels]
 
 # ----------------------------------------------------------------------------
 # Sources and stages
@@ -139,6 +157,30 @@ else:
 if not os.path.isfile(args.rcx_rules):
     problems.append(f"the extraction rules {args.rcx_rules} do not exist")
 
+if not os.path.isfile(HELPER):
+    problems.append(f"the sign-off SDC helper {HELPER} does not exist")
+
+# Liberty of each corner, as the sign-off timing sessions read it
+liberty = {}
+for entry in args.liberty:
+    corner, _, listing = entry.partition("=")
+    if corner not in CORNERS or not listing:
+        problems.append(f"--liberty {entry} is not CORNER=LIST with a corner of {', '.join(CORNERS)}")
+        continue
+    try:
+        with open(listing) as handle:
+            liberty[corner] = handle.read().split()
+    except OSError as error:
+        problems.append(f"the {corner} Liberty list {shown(listing)} cannot be read ({error.strerror})")
+        continue
+    missing = [path for path in liberty[corner] if not os.path.isfile(path)]
+    if not liberty[corner] or missing:
+        problems.append(f"the {corner} Liberty list {shown(listing)} is empty or names missing files "
+                        f"({', '.join(missing[:3])})")
+for corner in CORNERS:
+    if corner not in liberty and not any(arg.startswith(f"{corner}=") for arg in args.liberty):
+        problems.append(f"no Liberty list for {corner} (--liberty {corner}=LIST)")
+
 for problem in problems:
     print(f"handoff: {problem}")
 if problems:
@@ -160,6 +202,7 @@ commit = head.stdout.strip() + ("-dirty" if status.stdout.strip() else "")
 # ----------------------------------------------------------------------------
 source_sums = {source: sha256(source) for _, _, source, _ in VIEWS}
 rules_sum = sha256(args.rcx_rules)
+helper_sum = sha256(HELPER)
 
 shutil.rmtree(staging, ignore_errors=True)
 os.makedirs(args.logs, exist_ok=True)
@@ -193,11 +236,45 @@ def extract(odb, spef):
         fail(f"extraction of {shown(odb)} wrote no net to {shown(spef)}")
 
 
+def constrain(path, view, source):
+    level = path.split("/")[0]
+    _, mode, corner = view.split("-")
+    odb = core("6_final.odb") if level == "snn_core" else top("6_final.odb")
+    spef = os.path.abspath(os.path.join(staging, level, f"{level}.spef"))
+    libs = [os.path.abspath(lib) for lib in liberty[corner]]
+    if level == "snn_array":
+        libs.append(os.path.abspath(abstract(f"snn_core_{CORNERS[corner]}.lib")))
+    log = os.path.join(args.logs, f"{os.path.splitext(os.path.basename(path))[0]}.log")
+    print(f"handoff: writing {path} from {shown(source)}, log {shown(log)}")
+    environment = dict(os.environ, HANDOFF_ROOT=ROOT, HANDOFF_ODB=os.path.abspath(odb), HANDOFF_LIBS=" ".join(libs),
+                       HANDOFF_SPEF=spef, HANDOFF_SIGNOFF_SDC=os.path.relpath(source, ROOT),
+                       HANDOFF_OUT=os.path.abspath(os.path.join(staging, path)), HANDOFF_LEVEL=level, HANDOFF_MODE=mode,
+                       HANDOFF_CORNER=corner)
+    command = shlex.split(args.openroad) + [os.path.join(ROOT, "flow/scripts/handoff_sdc.tcl")]
+    with open(log, "w") as handle:
+        try:
+            code = subprocess.run(command, env=environment, cwd=args.logs, stdout=handle,
+                                  stderr=subprocess.STDOUT).returncode
+        except OSError as error:
+            fail(f"openroad cannot be started ({error})")
+    with open(log, errors="replace") as handle:
+        lines = handle.read().splitlines()
+    failures = [line for line in lines if re.match(r"handoff_sdc: FAIL|Error\b", line) or "[ERROR" in line]
+    if code != 0 or failures or f"handoff_sdc: done {level} {mode} {corner.upper()}" not in " ".join(lines):
+        detail = f"status {code}" + (f", {failures[0]}" if failures else "")
+        fail(f"{path} was not written ({detail}), see {shown(log)}")
+    for line in lines:
+        if line.startswith(f"handoff_sdc: {level} {mode} "):
+            print(f"handoff: {path} {' '.join(line.split()[4:])}")
+
+
 for path, view, source, _ in VIEWS:
     target = os.path.join(staging, path)
     os.makedirs(os.path.dirname(target), exist_ok=True)
     if view.startswith("spef"):
         extract(source, target)
+    elif view.startswith("sdc"):
+        constrain(path, view, source)
     else:
         shutil.copyfile(source, target)
 
@@ -233,6 +310,7 @@ header = f"""\
 # ============================================================================
 # Written by scripts/handoff_manifest.py. A path is under this folder, and a
 # source is under the repository unless it is absolute.
+# Levels handed off: {", ".join(args.levels)}.
 #
 # The ASAP7 platform has one OpenRCX rules file with a single model, so a
 # level has one SPEF, and it serves SS, TT and FF alike. It was extracted
@@ -240,12 +318,23 @@ header = f"""\
 # write it back, with rcx_patterns.rules of sha256
 # {rules_sum}.
 #
-# The SDC files are the sign-off constraints unchanged. They source the SDC
-# helper of the sign-off command, which is not part of the hand-off.
+# The sign-off SDC files count port delays from the mean clock arrival at
+# the registers, through a helper of the sign-off command that is not part
+# of the hand-off. Each LEVEL_MODE_CORNER.sdc here was written from one of
+# them by flow/scripts/handoff_sdc.tcl, in a session loaded as sign-off
+# loads it: the corner's Liberty (the top's with the core's own), the final
+# database and the SPEF above, with the clock tree marked as built. The
+# helper's call is replaced by the words that it returned there, -clock and
+# the -reference_pin of the register nearest the mean arrival at that
+# corner, and its source line by set_propagated_clock. Each file therefore
+# loads on its own and times the ports as sign-off does at its corner.
+# There is one file for every corner even where the pins agree. The helper
+# had sha256
+# {helper_sum}.
 #
 # The stage is the flow stage whose stamp made the source, and stage_hash
-# the content of its hash file. A committed source has neither (-). The
-# commit is the checkout at hand-off, with -dirty when the tree had changes.
+# the content of its hash file. The commit is the checkout at hand-off, with
+# -dirty when the tree had changes.
 """
 
 with open(os.path.join(staging, "MANIFEST.txt"), "w") as handle:
