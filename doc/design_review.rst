@@ -283,3 +283,33 @@ packet into S0 while ``rst_n`` holds ready low, between the port's low
 sample and the stage reset that clears S0. The other leaves the skid entry
 out of the busy flag, which differs only while a register read holds S0,
 when STATUS cannot be read. Both are listed here as weaknesses of the bench.
+
+5 Access order after ``aresetn``
+================================
+
+A channel of ``array_regs`` takes a request only while it holds nothing, so
+a core request that arrived while its own channel still held an access
+abandoned by ``aresetn`` was not seen by the grant, and the age of the two
+channels was set only when a core request was taken. The younger access on
+the other channel then went first. The cases are listed below.
+
+.. table:: Access order cases
+
+   ===  ========  ============================================  ========================================  ========================================  ==========
+   row  severity  failing case                                  fix                                       coverage                                  result
+   ===  ========  ============================================  ========================================  ========================================  ==========
+   A1   Medium    After an abandoned core write, a write of     Age follows the rise of each request      ``snn_array_tb`` ``test=rst_axi``, two    pass
+                  0x80050 at edge e and a read of it at e+12:   level, and a core request held behind an  rounds with a write and a read of
+                  the read is served first and returns the old  abandoned access counts as waiting in     0x80050 taken 12 cycles apart in either
+                  value. The mirror case with an abandoned      the grant. An abandoned access still      order, the gap checked by the bench.
+                  read serves the write first.                  goes ahead of any held request.           Both fail on the earlier RTL.
+   A2   Low       A held request that a second ``aresetn``      The held term needs the request level,    A directed simulation outside the         open
+                  withdraws could leave an order behind.        so a withdrawn request leaves the grant   repository, with random traffic and
+                                                                at once. Every request compared later     ``aresetn`` (0 of 27,064 accesses out of
+                                                                rises after it and sets the order again.  order). No bench case covers it.
+   ===  ========  ============================================  ========================================  ========================================  ==========
+
+The bench's check of the gap between the two handshakes was seen to fail
+once, on a copy of the bench that presents the second access one ``aclk``
+cycle late. That copy is not kept, because the bench has no run that is
+expected to fail.

@@ -208,15 +208,9 @@ shutil.rmtree(staging, ignore_errors=True)
 os.makedirs(args.logs, exist_ok=True)
 
 
-def extract(odb, spef):
-    level = os.path.basename(os.path.dirname(spef))
-    log = os.path.join(args.logs, f"{level}_spef.log")
-    print(f"handoff: extracting {shown(odb)}, log {shown(log)}")
-    environment = dict(os.environ, HANDOFF_ODB=os.path.abspath(odb),
-                       HANDOFF_RCX_RULES=os.path.abspath(args.rcx_rules), HANDOFF_SPEF=os.path.abspath(spef))
-    command = shlex.split(args.openroad) + [os.path.join(ROOT, "flow/scripts/handoff_spef.tcl")]
-    # The session runs in the log folder, where the extractor may leave files
-    # of its own.
+def session(script, environment, log):
+    """Exit status and log lines of an OpenROAD session run in the log folder."""
+    command = shlex.split(args.openroad) + [os.path.join(ROOT, script)]
     with open(log, "w") as handle:
         try:
             code = subprocess.run(command, env=environment, cwd=args.logs, stdout=handle,
@@ -224,7 +218,19 @@ def extract(odb, spef):
         except OSError as error:
             fail(f"openroad cannot be started ({error})")
     with open(log, errors="replace") as handle:
-        errors = [line.strip() for line in handle if "[ERROR" in line]
+        return code, handle.read().splitlines()
+
+
+def extract(odb, spef):
+    level = os.path.basename(os.path.dirname(spef))
+    log = os.path.join(args.logs, f"{level}_spef.log")
+    print(f"handoff: extracting {shown(odb)}, log {shown(log)}")
+    environment = dict(os.environ, HANDOFF_ODB=os.path.abspath(odb),
+                       HANDOFF_RCX_RULES=os.path.abspath(args.rcx_rules), HANDOFF_SPEF=os.path.abspath(spef))
+    # The session runs in the log folder, where the extractor may leave files
+    # of its own.
+    code, lines = session("flow/scripts/handoff_spef.tcl", environment, log)
+    errors = [line.strip() for line in lines if "[ERROR" in line]
     if code != 0 or errors:
         detail = f"status {code}" + (f", {errors[0]}" if errors else "")
         fail(f"extraction of {shown(odb)} failed ({detail}), see {shown(log)}")
@@ -250,15 +256,7 @@ def constrain(path, view, source):
                        HANDOFF_SPEF=spef, HANDOFF_SIGNOFF_SDC=os.path.relpath(source, ROOT),
                        HANDOFF_OUT=os.path.abspath(os.path.join(staging, path)), HANDOFF_LEVEL=level, HANDOFF_MODE=mode,
                        HANDOFF_CORNER=corner)
-    command = shlex.split(args.openroad) + [os.path.join(ROOT, "flow/scripts/handoff_sdc.tcl")]
-    with open(log, "w") as handle:
-        try:
-            code = subprocess.run(command, env=environment, cwd=args.logs, stdout=handle,
-                                  stderr=subprocess.STDOUT).returncode
-        except OSError as error:
-            fail(f"openroad cannot be started ({error})")
-    with open(log, errors="replace") as handle:
-        lines = handle.read().splitlines()
+    code, lines = session("flow/scripts/handoff_sdc.tcl", environment, log)
     failures = [line for line in lines if re.match(r"handoff_sdc: FAIL|Error\b", line) or "[ERROR" in line]
     if code != 0 or failures or f"handoff_sdc: done {level} {mode} {corner.upper()}" not in " ".join(lines):
         detail = f"status {code}" + (f", {failures[0]}" if failures else "")
