@@ -89,7 +89,7 @@ stage did not produce the figure.
    core scan_en 13       core    d1762b7    GDS        +5.6         0            +6.3 FF   681    46,592 cells, 52.4% util
    core sign-off 13      core    d1762b7    sign-off   +6.4         0            +8.6 FF   0      SIGNOFF FAIL, record only
    top trial 13          top     e6aafe4    CTS        -105.5       -1,001.8     -48.6     \-     core abstract of 4_cts, 58,962 cells
-   top access order 13   top     ad9c38e    CTS        -63.3        -5,901       -24.7     \-     stopped in hold repair, 8,500 hold buffers
+   top access order 13   top     ad9c38e    CTS        -63.3        -5,901       -14.3     \-     stopped in hold repair, 9,100 hold buffers
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 The core's first global route had no overflow. The runs from *core freeze

@@ -60,8 +60,8 @@ full.
 Useful skew delayed the leaves of the label table's read gate and of S1 by
 six delay cells each, which set the stage's hold repair at -162.3 ps on
 shift paths into S1 (``u_ingress/s1_next[0]/SI``) and later on S0 to S1
-paths (``u_ingress/s1_care``). The repair had added about 8,500 hold
-buffers and stood at -24.7 ps when the run was stopped.
+paths (``u_ingress/s1_care``). The repair had added about 9,100 hold
+buffers and stood at -14.3 ps when the run was stopped.
 
 3 Trial on the core's clock tree database
 =========================================
