@@ -43,8 +43,13 @@ export HOLD_SLACK_MARGIN      = 10
 export TOP_REPAIR_TIMING     ?= 1
 
 # Useful skew at the registers that miss setup after the tree, with
-# TOP_CTS_SKEW_MARGIN (ps) kept on the paths that they launch and capture
-export TOP_CTS_USEFUL_SKEW    = 1
+# TOP_CTS_SKEW_MARGIN (ps) kept on the paths that they launch and capture.
+# Off: at the tree the hold of the captured paths cannot bound the chains,
+# and on the top of flow ad9c38e six delay cells ahead of the S1 and label
+# read leaves took hold before repair from -63.1 to -138.9 ps at FF and left
+# hold repair at -14.3 ps after about 9,100 buffers and 1.5 hours. The
+# electrical ECO on the routed top applies useful skew within hold room.
+export TOP_CTS_USEFUL_SKEW    = 0
 export TOP_CTS_SKEW_MARGIN    = 10
 export SKIP_INCREMENTAL_REPAIR = 1
 
