@@ -303,13 +303,26 @@ the other channel then went first. The cases are listed below.
                   the read is served first and returns the old  abandoned access counts as waiting in     0x80050 taken 12 cycles apart in either
                   value. The mirror case with an abandoned      the grant. An abandoned access still      order, the gap checked by the bench.
                   read serves the write first.                  goes ahead of any held request.           Both fail on the earlier RTL.
-   A2   Low       A held request that a second ``aresetn``      The held term needs the request level,    A directed simulation outside the         open
-                  withdraws could leave an order behind.        so a withdrawn request leaves the grant   repository, with random traffic and
-                                                                at once. Every request compared later     ``aresetn`` (0 of 27,064 accesses out of
-                                                                rises after it and sets the order again.  order). No bench case covers it.
+   A2   Low       A held request that a second ``aresetn``      The held term needs the request level,    ``snn_array_tb`` ``test=rst_axi``, two    pass
+                  withdraws could leave an order behind.        so a withdrawn request leaves the grant   rounds in which a second ``aresetn``
+                                                                at once. Every request compared later     withdraws a core write held behind an
+                                                                rises after it and sets the order again.  abandoned write, then a write and a read
+                                                                                                          of 0x80050 are taken 12 cycles apart in
+                                                                                                          either order. The withdrawn write's word
+                                                                                                          reads back unchanged.
    ===  ========  ============================================  ========================================  ========================================  ==========
 
 The bench's check of the gap between the two handshakes was seen to fail
 once, on a copy of the bench that presents the second access one ``aclk``
 cycle late. That copy is not kept, because the bench has no run that is
 expected to fail.
+
+The A2 round with the read taken first fails on a copy of ``array_regs``
+whose write-channel rise detector stays set while the channel holds an
+abandoned access, and on that copy every other round passes. That copy is
+not kept either. Two weaknesses of the A2 rounds remain. The withdrawn
+request is always a write, so the same fault on the read channel is not
+covered. A held-write term that failed to drop on ``aresetn`` passed the
+bench in a Verilator build, because the pair's own write clears it and a
+stray term only delays a grant. Only a lone core read behind such a term
+would show it, and no round has one.

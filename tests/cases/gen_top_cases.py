@@ -639,7 +639,8 @@ def case_rst_axi():
 
 def abandoned_order(c):
     """A write and a read of one descriptor, taken 12 cycles apart in either
-    order while a core access abandoned by aresetn still waits."""
+    order while a core access abandoned by aresetn still waits, also after a
+    second aresetn has withdrawn a write held behind that access."""
     core = 0
     c.note("rst_axi: core 0 fires every neuron of rows 0 to 63 at each marker")
     c.backpressure(100, 0)
@@ -649,7 +650,7 @@ def abandoned_order(c):
 
     # spk_out_ready stays low until well after the pair is taken, so the
     # abandoned access and both of the pair wait for the stopped sweep.
-    def episode(abandon, gap, data):
+    def episode(abandon, gap, data, held=None):
         c.backpressure(0, 0)
         c.marker()
         c.drain()
@@ -657,6 +658,10 @@ def abandoned_order(c):
         abandon()
         c.wait(60)
         c.axi_reset(4)
+        if held:
+            held()
+            c.wait(20)
+            c.axi_reset(4)
         c.timed_pair(layer_addr(core, 2, LAYER_FIRE), data, gap)
         c.wait(100)
         c.backpressure(100, 0)
@@ -670,6 +675,23 @@ def abandoned_order(c):
 
     c.note("rst_axi: abandoned core read, then a read and a write 12 cycles later")
     episode(lambda: c.start_read(layer_addr(core, 1, LAYER_LABEL), resp=ABANDONED), -12, 0x00000A00)
+    c.read(layer_addr(core, 2, LAYER_FIRE))
+
+    # The held write is withdrawn by a second aresetn and must have no effect.
+    # Its rise left the order at read first, which the first pair would
+    # invert, and in the second pair the write rises on its channel last.
+    c.note("rst_axi: held core write withdrawn by a second aresetn, then a write and a read 12 cycles later")
+    episode(lambda: c.start_write(layer_addr(core, 1, LAYER_FIRE), 0x00060000, resp=ABANDONED), 12, 0x00000C00,
+            lambda: c.start_write(layer_addr(core, 3, LAYER_FIRE), 0x00000777, resp=ABANDONED, apply=False))
+    c.read(layer_addr(core, 1, LAYER_FIRE))
+    c.read(layer_addr(core, 3, LAYER_FIRE))
+    c.read(layer_addr(core, 2, LAYER_FIRE))
+
+    c.note("rst_axi: held core write withdrawn by a second aresetn, then a read and a write 12 cycles later")
+    episode(lambda: c.start_write(layer_addr(core, 1, LAYER_FIRE), 0x00070000, resp=ABANDONED), -12, 0x00000E00,
+            lambda: c.start_write(layer_addr(core, 3, LAYER_FIRE), 0x00000888, resp=ABANDONED, apply=False))
+    c.read(layer_addr(core, 1, LAYER_FIRE))
+    c.read(layer_addr(core, 3, LAYER_FIRE))
     c.read(layer_addr(core, 2, LAYER_FIRE))
     c.counters()
     c.core_status([core])
