@@ -119,3 +119,18 @@ only the figures of a whole run.
 
 The LEF equals that of *Run: top rebuilt with the skid entry*. The other
 files differ, as the layout and the views' hold arcs of ``scan_en`` do.
+
+5 Sign-off again
+================
+
+``signoff run signoff/snn_core.toml -j 6`` ran again on the same build
+(the checksums above unchanged) at commit 74f6096, with
+``runs/signoff.csv`` holding this build's figures, and took 13 minutes::
+
+    PASS  slack        36 of 36 items passed, 164 s
+    PASS  drc          3 of 3 items passed, 747 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS snn_core: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup is +6.4 ps at SS and hold +8.6 ps at FF, as in section 4. The DRC
+deck ran on 54 of the die's 266 windows.
