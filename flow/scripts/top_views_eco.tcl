@@ -122,7 +122,13 @@ foreach inst $tree { $inst setDoNotTouch 1 }
 # top of flow 1bc70bb. An incremental global route is opened for repair and
 # left open, since the fresh route after this stage routes every net again.
 global_route -start_incremental
-repair_timing_helper -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+# Rebuffering can still stop on a net whose global route reaches fewer
+# pins than it has (RSZ-0074, on the top of flow 74f6096 after 70 moves).
+# What was repaired stays, and setup repair goes on without rebuffering.
+if {[catch {repair_timing_helper -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)} message]} {
+    puts "views_eco: setup repair stopped ($message), repaired again without rebuffering"
+    repair_timing_helper -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffering
+}
 
 # Hold repair buffers a clock gate's enable only if the gate may be
 # touched, and stopped otherwise (RSZ-3009, no loads), so the gates are
