@@ -90,6 +90,13 @@ stage did not produce the figure.
    core sign-off 13      core    d1762b7    sign-off   +6.4         0            +8.6 FF   0      SIGNOFF FAIL, record only
    top trial 13          top     e6aafe4    CTS        -105.5       -1,001.8     -48.6     \-     core abstract of 4_cts, 58,962 cells
    top access order 13   top     ad9c38e    CTS        -63.3        -5,901       -14.3     \-     stopped in hold repair, 9,100 hold buffers
+   core sign-off 14      core    74f6096    sign-off   +6.4         0            +8.6 FF   pass   SIGNOFF PASS, 29 checks
+   top clock tree 14     top     74f6096    CTS        -61.1        -1,503       +8.2      \-     54,365 cells, 5,480 hold buffers
+   top global route 14   top     74f6096    GRT        -60.4        -2,016       +9.5 FF   \-     56,206 cells, 0 overflow
+   top route 14          top     74f6096    route      -135.3       -9,315       -37.8 FF  0      extracted, before views ECO
+   top views ECO 14a     top     74f6096    views ECO  \-           \-           \-        \-     stopped, RSZ-0074
+   top views ECO 14b     top     e93bfb7    views ECO  -93.0        -5,774       -14.7 FF  \-     57,701 cells, estimate
+   top timing ECO 14     top     e93bfb7    route      -185.9       \-           -27.8 FF  0      judge, extracted, 483 setup endpoints
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 The core's first global route had no overflow. The runs from *core freeze

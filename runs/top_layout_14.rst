@@ -1,0 +1,193 @@
+.. ============================================================================
+.. top_layout_14.rst
+.. Run record: top laid out without useful skew at the clock tree
+.. ============================================================================
+
+==============================================================
+Run: top laid out without useful skew at the clock tree
+==============================================================
+
+``make top-gds`` started at 22:55 from the placed top of *Run: top laid
+out on the access order fix and scan enable timing*, on the routed core of
+*Run: core rebuilt with scan enable timed in shift*. Only the clock tree
+stage's settings had changed (commit 74f6096), so the run began at the
+tree. Every top stage ran on 4 threads and routing on 8.
+
+1 Clock tree without useful skew
+================================
+
+On the previous run the tree stage put six delay cells ahead of the S1 and
+label read leaves before its repair. The hold of the paths that those
+registers capture cannot bound such chains at the tree, since hold is not
+repaired yet, and the chains took hold before repair from -63.1 to
+-138.9 ps at FF. Hold repair then ran for about 1.5 hours and stood at
+-14.3 ps after about 9,100 buffers. The tree stage now leaves useful skew
+out, and the electrical ECO on the routed top keeps it, bounded by the
+hold of the captured paths.
+
+The tree and its balance are the same as on the previous run (setup
+-166.9 ps, hold -63.1 ps at FF before repair). Setup repair took about
+50 minutes and hold repair about 10::
+
+    post_cts: slow setup WNS   -61.1 ps TNS   -1502.5 ps, hold WNS     8.2 ps TNS       0.0 ps
+    post_cts: fast setup WNS    74.3 ps TNS       0.0 ps, hold WNS     8.6 ps TNS       0.0 ps
+    post_cts: 54365 cells, 18.2% SLVT, 5814 hold buffers, cell area 9060.8 um2, utilization 83.4%
+
+.. table:: Clock tree stage against the previous run
+
+   ==========================  ==================  ==================
+   figure                      previous run        this run
+   ==========================  ==================  ==================
+   useful skew cells           119                 0
+   hold before repair, FF      -138.9 ps           -63.1 ps
+   hold buffers inserted       about 9,100,        5,480
+                               unfinished
+   setup after repair, SS      -63.3 ps            -61.1 ps
+   hold after repair, SS/FF    -14.3 ps, stopped   +8.2/+8.6 ps
+   stage time                  stopped after 2 h   1 h 6 min
+   ==========================  ==================  ==================
+
+The worst setup path after repair is the one the previous run ended on,
+from ``rst_n`` into ``u_axi/s_axi_awready`` (-61.1 ps) and
+``s_axi_arready`` (-58.0 ps). Next come the label lookup's capture
+registers (``u_ingress/s1_valid`` -55.9 ps, ``u_label_table/read_next``
+and ``read_care`` about -52 ps).
+
+2 The rst_n path
+================
+
+``rst_n`` enters at the south edge (227.9, 0.0 um) and both ready flops
+stand beside the AXI4-Lite pins at the north edge (213.3, 557.0 um). The
+ready flops read the port itself, so that ready falls at the first
+``aclk`` edge that samples it low. With ideal clocks on the placed top the
+path takes 421 ps from the port to the flop through six buffers and two
+gates, and meets by 11.7 ps after the 400 ps input delay, the 27 ps of
+uncertainty and the flop's 28.9 ps setup::
+
+     400.0 1289.0 ^ input external delay
+      25.7 1314.7 ^ rst_n (in)
+      ...
+      36.1 1710.4 ^ u_axi/s_axi_awready$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+      11.7   slack (MET)
+
+With the tree built the input delay counts from ``clk``'s mean register
+arrival and the capture from the ready flop's own ``aclk`` arrival. Setup
+repair did not move the path after its first iterations at either stage.
+The path is bound by the distance between the pin and the flop, both of
+which the floorplan fixes. It is listed under ``snn_array:slack``.
+
+3 Global route
+==============
+
+Global routing had no overflow on any layer (21.8% of the resources
+used, 1,069 mm of wire). The stage's own repair, on global route
+parasitics::
+
+    global_route: slow setup WNS   -60.4 ps TNS   -2016.3 ps, hold WNS    10.2 ps TNS       0.0 ps
+    global_route: fast setup WNS    88.2 ps TNS       0.0 ps, hold WNS     9.5 ps TNS       0.0 ps
+    global_route: slow clock insertion  535.2 ps mean,  501.7 to  628.0 ps, skew 126.2 ps over 14024 registers
+    global_route: 56206 cells, 19.4% SLVT, 7590 hold buffers, cell area 9201.8 um2, utilization 83.5%
+
+On routed wires the trunk on M7 is faster than the tree stage's estimate,
+so the cores' clock pins moved from about 317 to 267 to 281 ps at SS and
+their registers came 2 to 34 ps ahead of their top registers. The stage
+adds delay only ahead of the core drivers, so it added none. The stage
+took 1 h 4 min, most of it in setup repair.
+
+4 Detailed route and views ECO
+==============================
+
+The first detailed route took 28 minutes on 8 threads and left no router
+violation. The layout picture of this route is ``runs/snn_array_route_14.png``.
+Timed on the cores' sign-off views with extracted parasitics, ahead of the
+views ECO's repair::
+
+    views_before: slow setup WNS  -135.3 ps TNS   -9314.5 ps, hold WNS   -23.1 ps TNS     -67.4 ps
+    views_before: fast setup WNS    69.9 ps TNS       0.0 ps, hold WNS   -37.8 ps TNS   -4733.9 ps
+
+Extracted wires cost the label lookup about 75 ps against global
+routing's estimate (``u_label_table/read_care[6]`` -135.3 ps against
+-53.5 ps), and the ``rst_n`` path 10 ps (-70.5 ps). The cores' registers
+stand 6 to 42 ps ahead of their top registers at SS. ``aclk`` stands
+6.7 ps ahead of ``clk`` at SS and 4.7 ps behind at FF, so the stage left
+the aclk root as it was.
+
+The views ECO's setup repair stopped after 70 moves on RSZ-0074 (a global
+route to 1 of the 3 pins of ``u_label_table/_09286_``), under the
+incremental global route that the stage opens on the routed database, and
+the stage failed. Since commit e93bfb7 the repair keeps its moves and goes
+on without rebuffering, and the stage was run again from the extracted
+route.
+
+The run again took 33 minutes. Setup repair without rebuffering resized
+1,864 cells and ended at -93.0 ps on the label lookup. Hold repair added
+about 1,500 cells and could not bring the last shift paths into S1 above
+-14.7 ps at FF (``u_ingress/s1_care[3]/SI``). These figures time the new
+and resized cells' nets without wire, and the fresh route after the stage
+routes every net again::
+
+    views_after_repair: slow setup WNS   -93.0 ps TNS   -5773.9 ps, hold WNS   -12.8 ps TNS     -32.6 ps
+    views_after_repair: fast setup WNS    63.5 ps TNS       0.0 ps, hold WNS   -14.7 ps TNS     -94.1 ps
+    views_after_repair: 57701 cells, 21.8% SLVT, 9079 hold buffers, cell area 9361.5 um2, utilization 83.5%
+
+5 Fresh route and timing ECO
+============================
+
+The fresh route of the views ECO's result took about 30 minutes and left
+one router violation, and the routing ECO's rounds left one. Extracted,
+the routed top read as below ahead of the timing ECO, and the ECO's SLVT
+swaps (347 cells in ten rounds) gained 8 ps::
+
+    eco_before: slow setup WNS  -155.4 ps TNS  -11098.0 ps, hold WNS   -43.3 ps TNS    -267.2 ps
+    eco_before: fast setup WNS    58.3 ps TNS       0.0 ps, hold WNS   -44.6 ps TNS   -3085.2 ps
+    eco_after: slow setup WNS  -147.2 ps TNS   -9185.5 ps, hold WNS   -43.3 ps TNS    -521.7 ps
+
+The worst setup endpoints are the label lookup's capture registers
+(``u_ingress/s1_valid`` -147.2 ps, ``issue_mask`` -140 ps,
+``u_label_table/read_mask`` -131 ps), then the ``rst_n`` path (-75.8 ps).
+The worst hold endpoints are input port paths into the skid entry and S0
+(``u_ingress/skid_data[15]`` -44.6 ps at FF).
+
+The electrical ECO's useful skew found 103 registers under 0 ps, and the
+hold of the paths that they capture held back all of them, so it placed
+only 6 delay cells (setup TNS -9,186 to -8,990 ps, WNS unchanged). On this
+top the capture registers of the label lookup get neither the tree
+stage's skew nor the ECO's, and the lookup misses by about 150 ps. The
+previous run's tree-stage skew had brought the same endpoints to about
+-63 ps at the tree, at the cost in hold buffers of section 1, and was not
+routed. Taking the lookup's miss out needs skew with its hold paid for
+where hold repair is cheap, or a change at the lookup itself.
+
+The electrical ECO then moved 4 register clock pins, swapped 10 more
+cells, inserted 590 hold buffers (its hold repair stopped at -32.9 ps on
+``u_spine/s2_data[7]/SI``, RSZ-0064) and routed every net afresh, which
+left 1 router violation::
+
+    electrical_eco: slow setup WNS  -147.2 ps TNS  -10796.0 ps, hold WNS   -31.1 ps TNS     -46.6 ps
+    electrical_eco: fast setup WNS    59.0 ps TNS       0.0 ps, hold WNS   -32.9 ps TNS     -88.3 ps
+
+The timing ECO's routing ECO left no router violation. The closing ECO's
+judge read the result, extracted, as below (its file
+``closing_figures_in.txt``)::
+
+    setup_slow -185.8769812168478
+    hold_slow -27.55717887124145
+    hold_fast -27.79129715249477
+    setup_endpoints 483
+    hold_endpoints 12
+    slew_pins 46
+    port_registers_over 15
+    route_violations 0
+
+Setup at SS is 38.6 ps worse than the timing ECO's own figure before its
+electrical part, and the top misses far more than the release build
+(-29.8 ps at 104 endpoints, 14 slew pins, 7 port registers over).
+
+6 Not done
+==========
+
+The run was stopped when the session ended, in the closing ECO. The closing ECO, the final stage, GDS, ``signoff run`` on the
+top, flat timing, the top's hand-off SDC views and ``check-handoff`` on
+them, the top's part of ``make report-scan-en`` and the array's scan shift
+simulation did not run on this top. The stages done are kept in the build
+folder, so the next run starts at the closing ECO.
