@@ -179,7 +179,7 @@ judge read the result, extracted, as below (its file
     port_registers_over 15
     route_violations 0
 
-Setup at SS is 38.6 ps worse than the timing ECO's own figure before its
+Setup at SS is 38.7 ps worse than the timing ECO's own figure before its
 electrical part, and the top misses far more than the release build
 (-29.8 ps at 104 endpoints, 14 slew pins, 7 port registers over).
 
