@@ -239,7 +239,7 @@ TOP_CTS_SCRIPTS   := $(addprefix $(TOP_SCRIPTS)/,top_clock_trunk.tcl top_post_ct
 TOP_GRT_SCRIPTS   := $(addprefix $(TOP_SCRIPTS)/,top_post_global_route.tcl timing_summary.tcl)
 TOP_FINAL_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_final_timing.tcl timing_summary.tcl top_rc.tcl)
 
-.PHONY: top-cts top-grt top-route top-views-eco top-reroute top-route-eco top-timing-eco top-closing-eco top-final top-gds top-final-image
+.PHONY: top-cts top-grt top-route top-views-eco top-reroute top-route-eco top-timing-eco top-closing-eco top-hold-recovery top-final top-gds top-final-image
 
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.done top-force
 	$(call TOP_HASH,$(TOP_STAMPS)/place.hash $(TOP_LAYOUT) $(TOP_CTS_SCRIPTS) $(TOP_SDC) \
@@ -456,12 +456,64 @@ $(TOP_STAMPS)/closing_eco.done: $(TOP_STAMPS)/closing_eco.hash
 	    cp $(TOP_RESULTS)/5_route_timing_eco.odb $(TOP_RESULTS)/5_route.odb; \
 	    cp $(TOP_REPORTS)/5_route_drc_timing_eco.rpt $(TOP_REPORTS)/5_route_drc.rpt; \
 	elif [ $$status -ne 0 ]; then exit 1; fi
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_closing_kept.odb
+	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_closing_kept.rpt
 	@touch $@
 
 top-closing-eco: $(TOP_STAMPS)/closing_eco.done
 
-$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/closing_eco.done top-force
-	$(call TOP_HASH,$(TOP_STAMPS)/closing_eco.hash $(TOP_FINAL_SCRIPTS),)
+# Hold recovery on the closing ECO's result (kept as 5_route_closing_kept.odb
+# by that stage),
+# with parasitics extracted from it: hold cells on paths under
+# TOP_RECOVERY_SETUP_TARGET (ps) of setup slack are removed where their hold
+# paths at SS and FF keep TOP_RECOVERY_HOLD_MARGIN (ps) without them
+# (top_hold_recovery.tcl). The result is routed again, extracted, and kept
+# only where top_closing_choose.tcl finds it better than its input.
+TOP_RECOVERY_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_hold_recovery.tcl top_closing_extract.tcl \
+    top_closing_judge.tcl top_closing_choose.tcl top_port_skew.tcl eco_nets.tcl route_retry.tcl \
+    eco_route.tcl top_route_eco.tcl timing_summary.tcl)
+TOP_RECOVERY_SETUP_TARGET ?= 0
+TOP_RECOVERY_HOLD_MARGIN  ?= 15
+TOP_RECOVERY_SETTINGS      = $(TOP_RECOVERY_SETUP_TARGET) $(TOP_RECOVERY_HOLD_MARGIN) $(TOP_ECO_CLOCK_SLEW) \
+    $(TOP_PORT_SKEW_TOLERANCE) $(TOP_ECO_ROUNDS)
+
+$(TOP_STAMPS)/hold_recovery.hash: $(TOP_STAMPS)/closing_eco.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/closing_eco.hash $(TOP_RECOVERY_SCRIPTS) $(TOP_SIGNOFF_VIEWS),$(TOP_RECOVERY_SETTINGS))
+
+$(TOP_STAMPS)/hold_recovery.done: $(TOP_STAMPS)/hold_recovery.hash
+	@test -f $(TOP_RESULTS)/5_route_closing_kept.odb -a -f $(TOP_REPORTS)/5_route_drc_closing_kept.rpt \
+	    || { echo "top: no kept result of the closing ECO; run it again"; exit 1; }
+	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_extract.tcl RUN_LOG_NAME_STEM=5_6_recovery_extract \
+	    EXTRACT_ODB=5_route_closing_kept.odb EXTRACT_SPEF=5_route_recovery.spef
+	$(TOP_CLOSING_JUDGE) RUN_LOG_NAME_STEM=5_6_recovery_judge_in JUDGE_ODB=5_route_closing_kept.odb \
+	    JUDGE_SPEF=$(TOP_RESULTS)/5_route_recovery.spef JUDGE_DRC=$(TOP_REPORTS)/5_route_drc_closing_kept.rpt \
+	    JUDGE_OUT=$(TOP_REPORTS)/recovery_figures_in.txt
+	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_hold_recovery.tcl \
+	    RUN_LOG_NAME_STEM=5_6_hold_recovery ECO_TAG=top_hold_recovery RECOVERY_ODB=5_route_closing_kept.odb \
+	    RECOVERY_SPEF=5_route_recovery.spef RECOVERY_DRC=$(TOP_REPORTS)/5_route_drc_closing_kept.rpt \
+	    RECOVERY_SETUP_TARGET=$(TOP_RECOVERY_SETUP_TARGET) RECOVERY_HOLD_MARGIN=$(TOP_RECOVERY_HOLD_MARGIN)
+	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_route_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_6_route_eco ECO_IN_ODB=$(TOP_RESULTS)/5_route.odb \
+	    ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_recovery.rpt ECO_OUT_ODB=$(TOP_RESULTS)/5_route.odb \
+	    ECO_ROUNDS=$(TOP_ECO_ROUNDS)
+	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_extract.tcl RUN_LOG_NAME_STEM=5_6_recovery_extract_out \
+	    EXTRACT_ODB=5_route.odb EXTRACT_SPEF=5_route_recovery_out.spef
+	$(TOP_CLOSING_JUDGE) RUN_LOG_NAME_STEM=5_6_recovery_judge_out JUDGE_ODB=5_route.odb \
+	    JUDGE_SPEF=$(TOP_RESULTS)/5_route_recovery_out.spef JUDGE_DRC=$(TOP_REPORTS)/5_route_drc.rpt \
+	    JUDGE_OUT=$(TOP_REPORTS)/recovery_figures_out.txt
+	@status=0; \
+	tclsh $(TOP_SCRIPTS)/top_closing_choose.tcl $(TOP_REPORTS)/recovery_figures_in.txt \
+	    $(TOP_REPORTS)/recovery_figures_out.txt | tee $(TOP_REPORTS)/recovery_choice.txt || status=$$?; \
+	if [ $$status -eq 3 ]; then \
+	    cp $(TOP_RESULTS)/5_route_closing_kept.odb $(TOP_RESULTS)/5_route.odb; \
+	    cp $(TOP_REPORTS)/5_route_drc_closing_kept.rpt $(TOP_REPORTS)/5_route_drc.rpt; \
+	elif [ $$status -ne 0 ]; then exit 1; fi
+	@touch $@
+
+top-hold-recovery: $(TOP_STAMPS)/hold_recovery.done
+
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/hold_recovery.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/hold_recovery.hash $(TOP_FINAL_SCRIPTS),)
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS_SIGNOFF) do-finish
