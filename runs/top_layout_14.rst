@@ -183,11 +183,103 @@ Setup at SS is 38.7 ps worse than the timing ECO's own figure before its
 electrical part, and the top misses far more than the release build
 (-29.8 ps at 104 endpoints, 14 slew pins, 7 port registers over).
 
-6 Not done
-==========
+6 Closing ECO
+=============
 
-The run was stopped when the session ended, in the closing ECO. The closing ECO, the final stage, GDS, ``signoff run`` on the
-top, flat timing, the top's hand-off SDC views and ``check-handoff`` on
-them, the top's part of ``make report-scan-en`` and the array's scan shift
-simulation did not run on this top. The stages done are kept in the build
-folder, so the next run starts at the closing ECO.
+In the next session ``make top-gds`` went on from the closing ECO (stamps
+of every earlier stage unchanged). Its threshold-voltage swaps on the
+extracted top (1,867 cells to SLVT, 366 steps for hold) took setup from
+-185.9 to -110.0 ps at SS. Slew repair then cost 22 ps of setup on nets
+timed without wire, and hold repair inserted 107 buffers::
+
+    closing_start: slow setup WNS  -185.9 ps TNS  -25482.6 ps, hold WNS   -27.6 ps TNS     -27.6 ps
+    closing_swaps: slow setup WNS  -110.0 ps TNS   -7339.9 ps, hold WNS   -13.5 ps TNS     -13.5 ps
+    closing_design: slow setup WNS  -132.4 ps TNS   -8205.5 ps, hold WNS   -24.8 ps TNS     -96.1 ps
+    closing_hold: fast setup WNS    81.2 ps TNS       0.0 ps, hold WNS    -6.5 ps TNS      -6.5 ps
+
+The fresh route took 24 minutes on 8 threads and left no router violation.
+The stage took 41 minutes. Its judge read the result against its input as
+below (``closing_choice.txt``), and the top-level choice rule dropped it,
+since the count of hold endpoints grew, so the timing ECO's result stayed::
+
+    closing: slack      setup_slow             -185.9   -134.4  better
+    closing: slack      hold_slow               -27.6      3.2  better
+    closing: slack      hold_fast               -27.8    -15.5  better
+    closing: slack      setup_endpoints           483      160  better
+    closing: slack      hold_endpoints             12       31  worse
+    closing: electrical slew_pins                  46       12  better
+    closing: clocks     port_registers_over        15       10  better
+
+The dropped result was better in every worst slack and in every other
+count. The rule was left as it stands.
+
+7 Hold cells on setup paths
+===========================
+
+The worst setup path of the timing ECO's result runs from ``spk_out_ready``
+into ``u_merge/spk_out_data[40]`` (-185.9 ps at SS). It passes five hold
+cells that add 346 ps at SS (``u_merge/hold25230`` alone 151.7 ps, at a
+slew of 176 ps), and at FF the hold slack through each of them is 69 to
+83 ps. Of the 483 endpoints under 0 ps, the 304 ``spk_out_data`` endpoints
+carry 224 ps of hold cells on average and the 68 S0 data endpoints
+327 ps. The cells were inserted by the hold repairs of the views ECO and
+the electrical ECO, which time the nets they have just changed without
+wire, so hold looked shorter there than the extracted top has it. The
+label lookup's endpoints carry none.
+
+Commit 4f0da2f adds the hold recovery stage after the closing ECO
+(``top_hold_recovery.tcl``). On its input, extracted, it took the 503 hold
+cells on paths under 0 ps of setup slack, worst first, and removed each
+one whose hold path at SS and at FF keeps 15 ps without the cell's own
+delay on it. It removed 91 (``remove_buffers`` refused every one, RSZ-0097,
+so the script rewires them), which changed 87 nets::
+
+    recovery_start: slow setup WNS  -185.9 ps TNS  -25482.6 ps, hold WNS   -27.6 ps TNS     -27.6 ps
+    recovery_removed: slow setup WNS  -134.0 ps TNS  -10120.1 ps, hold WNS   -27.6 ps TNS     -27.6 ps
+    recovery_removed: fast setup WNS    81.2 ps TNS       0.0 ps, hold WNS   -27.8 ps TNS     -75.4 ps
+
+The incremental route of the joined nets took 16 minutes on 8 threads
+and left no router violation, and the stage took 33 minutes. Its judge
+read the result against the timing ECO's result as below
+(``recovery_choice.txt``, whose lines carry the choice script's words
+"closing ECO" for the stage's result), and the result was kept::
+
+    closing: slack      setup_slow             -185.9   -134.0  better
+    closing: slack      hold_slow               -27.6    -27.6  same
+    closing: slack      hold_fast               -27.8    -27.8  same
+    closing: slack      setup_endpoints           483      297  better
+    closing: slack      hold_endpoints             12       12  same
+    closing: electrical slew_pins                  46       46  same
+    closing: clocks     port_registers_over        15       15  same
+
+Setup TNS went from -25,483 to -9,322 ps, and hold is as before.
+
+8 The label lookup
+==================
+
+After the recovery the worst path is the label lookup from S0 into
+``u_ingress/issue_mask[7]`` (-134.0 ps). It is not long in logic: the
+data path from the S0 register's clock pin takes 854 ps at SS, 175 ps of
+it in two wires from the S0 registers (placed at y 69 to 242 um) to the
+table (y 339 to 455 um). The clocks cost the rest. The S0 register
+launches at 670.8 ps, behind its gate, whose subtree spans 173 um with a
+96 ps leaf wire, while ``issue_mask`` captures at 522.9 ps behind the S1
+gate on the early tap of row 3. With the clocks equal the path would meet
+by about 14 ps.
+
+The tree stage balanced the top's 14,024 registers to a mean of
+561.6 ps at SS against its target of 556.8 ps (the cores' registers), and
+held the port registers within 20 ps of their own mean but for 16. On the
+routed top the mean of the 931 port registers of ``clk`` is 634.8 ps at
+SS, so the S0 registers are held late with them, while the rest of the
+top's registers came earlier on the routed trunk. The same shift costs
+the ``rst_n`` path into the ``aclk`` ready flops: its input delay counts
+from that mean, and the ready flops capture at 501.9 ps (-54.1 ps). On
+release 1.0 the mean was 516.5 ps.
+
+Taking these misses out needs the port registers' routed arrivals near
+the top's target: for instance the S0 bank placed compactly beside the
+table, so that its gated subtree is short. Why the gated subtrees of the
+port banks came out later on the routed top than at the tree was not
+examined; the layers that their leaf wires took are one candidate. Either
+way it is a new layout from the tree stage.
