@@ -321,7 +321,12 @@ through a buffer tree with no register on the way. In ``func`` it is held
 at 0 and the scan inputs are ignored.
 
 The routed tree delays from the port are listed below (``make
-report-scan-en``, at SS the latest and at FF the earliest endpoint).
+report-scan-en``, at SS the latest and at FF the earliest endpoint). The
+top's figures count its own scan flops and clock gates; behind each core's
+``scan_en`` pin the core's own tree adds the core's figures. In ``shift``
+the worst setup slack is +5,302.8 ps at SS on the top and +5,240.5 ps on
+the core, and the worst hold slack +51.7 ps and +20.6 ps at FF, against
+the 4 ns budget.
 
 .. table:: Routed scan_en tree
 
@@ -331,24 +336,25 @@ report-scan-en``, at SS the latest and at FF the earliest endpoint).
    core   6,029      123.8 to 527.7 ps   49.8 to 250.9 ps    *Run: core rebuilt
                                                              with scan enable
                                                              timed in shift*
-   top    \-         not yet routed      not yet routed      \-
+   top    14,312     133.2 to 907.5 ps   73.9 to 495.1 ps    *Run: top laid out
+                                                             without useful skew
+                                                             at the clock tree*
    =====  =========  ==================  ==================  ====================
 
 The chain lengths are listed below (*SNN array: interface*, section 3.5).
 The array's scan shift simulation (``make check-scan-array``) ran on the
-routed top of release 1.0, joined with the core's final netlist, and all
-sixteen chains shifted with these lengths (*Run: release build of the top
-and its sign-off*, section 4).
+routed top of *Run: top laid out without useful skew at the clock tree*,
+joined with the core's final netlist, and all sixteen chains shifted with
+these lengths.
 
 .. table:: Scan chain lengths
 
    =========================  ==========  ===========  ==========  =========
    chains                     top flops   core flops   total       inverted
    =========================  ==========  ===========  ==========  =========
-   0                          1,006       2,986        3,992       no
-   1, 3, 5, 7, 9, 11, 13, 15  895         2,985        3,880       no
-   2, 4, 8, 10, 12            894         2,986        3,880       no
-   6, 14                      895         2,986        3,881       yes
+   0                          987         2,986        3,973       yes
+   1, 3, 5, 7, 9, 11, 13, 15  876         2,985        3,861       yes
+   2, 4, 6, 8, 10, 12, 14     875         2,986        3,861       yes
    =========================  ==========  ===========  ==========  =========
 
 8 Power by group

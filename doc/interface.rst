@@ -261,10 +261,9 @@ k/4, then a lockup latch, then chain k%2 of ``u_core_(k/2)``, which ends on
 the core's own lockup latch. The 112 ``aclk`` flops lead chain 0, behind a
 lockup latch of their own. Each scan flop has only an inverting output, so
 data is inverted at every flop. The lengths listed below were measured by the
-array's scan shift simulation (``make check-scan-array``) on the clock-tree
-database of the top with the skid entry, whose chain order the later stages
-keep, joined with the routed core's netlist. All sixteen chains shifted
-their pattern through (*Run: top rebuilt with the skid entry*, section 5).
+array's scan shift simulation (``make check-scan-array``) on the routed top
+of *Run: top laid out without useful skew at the clock tree*, joined with
+the routed core's netlist. All sixteen chains shifted their pattern through.
 
 .. table:: Scan chain lengths
 
@@ -272,8 +271,7 @@ their pattern through (*Run: top rebuilt with the skid entry*, section 5).
    chains                           top flops   core flops   total       inverted
    ===============================  ==========  ===========  ==========  =========
    0                                987         2,986        3,973       yes
-   1, 9                             875         2,985        3,860       no
-   3, 5, 7, 11, 13, 15              876         2,985        3,861       yes
+   1, 3, 5, 7, 9, 11, 13, 15        876         2,985        3,861       yes
    2, 4, 6, 8, 10, 12, 14           875         2,986        3,861       yes
    ===============================  ==========  ===========  ==========  =========
 

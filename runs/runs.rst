@@ -97,6 +97,9 @@ stage did not produce the figure.
    top views ECO 14a     top     74f6096    views ECO  \-           \-           \-        \-     stopped, RSZ-0074
    top views ECO 14b     top     e93bfb7    views ECO  -93.0        -5,774       -14.7 FF  \-     57,701 cells, estimate
    top timing ECO 14     top     e93bfb7    route      -185.9       \-           -27.8 FF  0      judge, extracted, 483 setup endpoints
+   top closing ECO 15    top     e93bfb7    route      -134.4       -8,527       -15.5 FF  0      dropped by its judge, 31 hold endpoints
+   top hold recovery 15  top     4f0da2f    route      -134.0       -9,322       -27.8 FF  0      kept, 91 hold cells removed
+   top sign-off 15       top     4f0da2f    sign-off   -134.0       -10,620      -22.2 FF  pass   SIGNOFF FAIL, 26 passed
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 The core's first global route had no overflow. The runs from *core freeze

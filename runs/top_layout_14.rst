@@ -268,14 +268,27 @@ gate on the early tap of row 3. With the clocks equal the path would meet
 by about 14 ps.
 
 The tree stage balanced the top's 14,024 registers to a mean of
-561.6 ps at SS against its target of 556.8 ps (the cores' registers), and
-held the port registers within 20 ps of their own mean but for 16. On the
-routed top the mean of the 931 port registers of ``clk`` is 634.8 ps at
-SS, so the S0 registers are held late with them, while the rest of the
-top's registers came earlier on the routed trunk. The same shift costs
-the ``rst_n`` path into the ``aclk`` ready flops: its input delay counts
-from that mean, and the ready flops capture at 501.9 ps (-54.1 ps). On
-release 1.0 the mean was 516.5 ps.
+561.6 ps at SS against its target of 556.8 ps (the cores' registers). On
+the routed top ``check-clock-tree`` reads the array's 61,808 ``clk``
+registers, the cores' included, at 538.5 to 671.5 ps at SS (mean
+576.1 ps), the S0 registers among the latest. The port budgets count from
+the register nearest the mean arrival of the top's ``clk`` registers:
+sign-off's ``rst_n`` path starts from one at 614.2 ps, against 516.5 ps on
+release 1.0, while the ``aclk`` ready flops capture at 501.9 ps, which
+makes that path miss (-59.6 ps in sign-off). Sign-off's port skew check
+finds 196 of the 931 port registers of ``clk`` over its 44.45 ps window at
+SS, the worst ``u_ingress/s0_data[10]`` at 670.2 ps against their mean of
+573.5 ps.
+
+Useful skew at the capture side has no room at S1. On the recovered top
+(extracted, SS and FF) the 346 registers behind the S1 gate launch paths
+with -7.8 ps of setup slack (``issue_mask[3]`` into the S0 gate's enable)
+and capture ``s0_data`` into ``s1_data`` with +0.7 ps of hold slack, so
+their clock can move neither way. The 58 registers behind the label
+table's read gate launch with +177.8 ps and capture with +17.8 ps of hold
+slack on D and +5.8 ps on SI, so they could take the skew that their miss
+(-123.6 ps) needs if their hold paths were buffered. ``s1_valid``
+launches with +181.7 ps and captures with +50.7 ps.
 
 Taking these misses out needs the port registers' routed arrivals near
 the top's target: for instance the S0 bank placed compactly beside the
@@ -283,3 +296,52 @@ table, so that its gated subtree is short. Why the gated subtrees of the
 port banks came out later on the routed top than at the tree was not
 examined; the layers that their leaf wires took are one candidate. Either
 way it is a new layout from the tree stage.
+
+9 Final stage, GDS and sign-off
+===============================
+
+The final stage and GDS took 10 minutes. The layout picture of the final
+stage is ``runs/snn_array_route.png`` (written by ``make top-final-image``;
+the pictures that earlier records name by that file are in the history at
+their commits).
+
+``signoff run signoff/snn_array.toml -j 8`` at commit 5b8520a on this top
+took 53 minutes, 50 of them in DRC, and ended::
+
+    SIGNOFF FAIL snn_array (not signed off): 26 passed; failed: record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The open items are those of ``signoff/pending``, whose rows now give this
+top's figures:
+
+.. table:: Open items on this top against release 1.0
+
+   ===========================  ===============================  ===============================
+   item                         release 1.0                      this top
+   ===========================  ===============================  ===============================
+   setup at SS                  -29.8 ps, 104 endpoints          -134.0 ps, 395 of 31,321
+                                                                 endpoints (TNS -10.62 ns)
+   hold at SS, TT, FF           -12.8, -4.2, -8.5 ps             -21.6, -19.0, -22.2 ps (1, 1 and
+                                                                 9 endpoints)
+   slew pins over 320 ps        14 at SS, 1 at TT and FF         46 at SS, 1 at TT
+   port register skew at SS     60.8 ps, 7 of 935 over           96.7 ps, 196 of 931 over
+   ===========================  ===============================  ===============================
+
+The worst setup path is the label lookup of section 8 (-134.0 ps into
+``issue_mask[7]``), and the worst hold path runs from ``evt_in_data[2]``
+into ``u_ingress/skid_data[2]``. ``record`` failed because
+``runs/signoff.csv`` held release 1.0's figures (setup -29.8 ps, 64,604
+timed endpoints and 4 exceptions against 77,676 and 3 now, the difference
+being ``scan_en`` timed in ``shift``). Its top-level rows are now written
+from this run's report by ``scripts/signoff_record.py``.
+
+Of the rest, DRC (525 windows), LVS, IR drop, power (531.3 mW for the
+array at TT on the workload), the bench (31.79 updates per cycle),
+coverage, mutants, gate simulation, equivalence and the constraint checks
+pass. The own checks on this top: ``check-scan-array`` shifts all sixteen
+chains (3,973 flops on chain 0 and 3,861 on each other), ``report-scan-en``
+gives the top's ``scan_en`` tree 14,312 endpoints at 133.2 to 907.5 ps at
+SS with +5,302.8 ps of setup slack in ``shift``, and ``check-own`` passes
+utilization, Vt mix (top 22.20% SLVT, array 6.65%), the clock tree, pins
+and macros, spine latency, port registers and the IR sum (2.291% and
+2.277%, run again after sign-off, since the first ``check-own`` ran before
+its report existed).
