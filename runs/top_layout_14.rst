@@ -332,7 +332,11 @@ into ``u_ingress/skid_data[2]``. ``record`` failed because
 ``runs/signoff.csv`` held release 1.0's figures (setup -29.8 ps, 64,604
 timed endpoints and 4 exceptions against 77,676 and 3 now, the difference
 being ``scan_en`` timed in ``shift``). Its top-level rows are now written
-from this run's report by ``scripts/signoff_record.py``.
+from this run's report by ``scripts/signoff_record.py``. A second run on
+the same top with ``--only
+record,bench,design,size,placement,routing,power,slack,exceptions,constrained``
+(into a folder of its own) then passed ``record`` (15 of 15 items) and
+ended in SIGNOFF PARTIAL, with ``slack`` open as before.
 
 Of the rest, DRC (525 windows), LVS, IR drop, power (531.3 mW for the
 array at TT on the workload), the bench (31.79 updates per cycle),
@@ -345,3 +349,43 @@ utilization, Vt mix (top 22.20% SLVT, array 6.65%), the clock tree, pins
 and macros, spine latency, port registers and the IR sum (2.291% and
 2.277%, run again after sign-off, since the first ``check-own`` ran before
 its report existed).
+
+``make flat-timing`` on this top, after sign-off, times both levels flat
+at the eight core sites. Every group of core ports meets setup and hold
+at SS and FF in ``func`` and ``shift`` (worst setup +181.3 ps at the
+``rst_n`` inputs of ``u_core_7``, worst hold +1.3 ps at SS at its
+``spk_*`` outputs), and inside the cores setup is +5.4 ps and hold +7.3 ps
+at FF. The top's own paths miss as in sign-off: setup -134.0 ps and hold
+-32.6 ps at SS, and hold -17.9 ps at FF (``evt_in_data[2]`` into the skid
+entry). ``check-reset-x`` and ``check-scan-core`` pass.
+
+``make handoff`` then wrote the 22 hand-off views, with SDC views of both
+levels for each mode and corner. ``make check-handoff`` matched all 9
+sign-off views and 22 hand-off files against the manifest, and loaded each
+of the 12 SDC views alone in ``sta`` with hand-off files only: every port's
+worst setup and hold slack equals the reference session's (the sign-off
+SDC with its helper) to 0.000 ps. ``make test-check-handoff`` failed both
+of its bad cases (an SDC without reference pins, and one that sources the
+helper) and passed the file as handed off. The top's worst port slacks in
+that table are those of sign-off (input hold -21.6 ps at SS and -22.2 ps
+at FF), except that the unused address bits ``s_axi_araddr[1:0]`` and
+``s_axi_awaddr[1:0]``, which connect to no cell in the final netlist,
+read -1,367.8 ps of setup slack in ``func`` at SS (-4,587.8 ps in
+``shift``) in both sessions. Sign-off's timing reports show no path from
+them; why the port pins read that figure was not examined.
+
+10 Open
+=======
+
+The top is not signed off. Its setup miss (-134.0 ps) is the label lookup
+of section 8, whose clocks cost it about 148 ps, and the ``rst_n`` path
+(-59.6 ps); both need a new layout from the tree stage with the port
+banks' gated subtrees at the top's target on the routed top. The hold
+misses are input port paths into the skid entry at FF and SS. The slew
+pins (46 at SS) and the port register skew (96.7 ps) are worse than on
+release 1.0. The closing ECO's result, better in every worst slack, was
+dropped on its count of hold endpoints under the choice rule, which was
+left as it stands. The hold repairs of the views and electrical ECOs still
+time the nets they change without wire, which is what put the hold cells
+of section 7 on setup paths; the recovery stage undoes that afterwards
+rather than at its cause.
