@@ -292,10 +292,13 @@ launches with +181.7 ps and captures with +50.7 ps.
 
 Taking these misses out needs the port registers' routed arrivals near
 the top's target: for instance the S0 bank placed compactly beside the
-table, so that its gated subtree is short. Why the gated subtrees of the
-port banks came out later on the routed top than at the tree was not
-examined; the layers that their leaf wires took are one candidate. Either
-way it is a new layout from the tree stage.
+table, so that its gated subtree is short. On the final database the
+branch net of the S0 subtree on that path (``clknet_1_0_0`` of
+``u_ingress/s0_gclk``, 15 leaf buffers) has 225 um of wire, 211 um of it
+on M4 and M5, while the other branch nets of the S0 and S1 subtrees run
+on M6 and M7 and their leaf nets on M2 and M3 (read from the wires with
+the database's Python interface). Why that net took the lower layers was
+not examined. Either way it is a new layout from the tree stage.
 
 9 Final stage, GDS and sign-off
 ===============================
