@@ -239,7 +239,7 @@ TOP_CTS_SCRIPTS   := $(addprefix $(TOP_SCRIPTS)/,top_clock_trunk.tcl top_post_ct
 TOP_GRT_SCRIPTS   := $(addprefix $(TOP_SCRIPTS)/,top_post_global_route.tcl timing_summary.tcl)
 TOP_FINAL_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_final_timing.tcl timing_summary.tcl top_rc.tcl)
 
-.PHONY: top-cts top-grt top-route top-views-eco top-reroute top-route-eco top-timing-eco top-closing-eco top-hold-recovery top-final top-gds top-final-image
+.PHONY: top-cts top-grt top-route top-views-eco top-reroute top-route-eco top-timing-eco top-closing-eco top-hold-recovery top-port-clock top-final top-gds top-final-image
 
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.done top-force
 	$(call TOP_HASH,$(TOP_STAMPS)/place.hash $(TOP_LAYOUT) $(TOP_CTS_SCRIPTS) $(TOP_SDC) \
@@ -508,12 +508,88 @@ $(TOP_STAMPS)/hold_recovery.done: $(TOP_STAMPS)/hold_recovery.hash
 	    cp $(TOP_RESULTS)/5_route_closing_kept.odb $(TOP_RESULTS)/5_route.odb; \
 	    cp $(TOP_REPORTS)/5_route_drc_closing_kept.rpt $(TOP_REPORTS)/5_route_drc.rpt; \
 	elif [ $$status -ne 0 ]; then exit 1; fi
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_recovery_kept.odb
+	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_recovery_kept.rpt
 	@touch $@
 
 top-hold-recovery: $(TOP_STAMPS)/hold_recovery.done
 
-$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/hold_recovery.done top-force
-	$(call TOP_HASH,$(TOP_STAMPS)/hold_recovery.hash $(TOP_FINAL_SCRIPTS),)
+# Port register clocks on the recovery stage's result (kept as
+# 5_route_recovery_kept.odb by that stage), with parasitics extracted from
+# it. Late port registers lift a clock input up their tree and early ones
+# get delay cells, towards SNN_PORT_CLOCK_WINDOW (ps) of the mean register
+# arrival at SS and FF, with at most TOP_PORT_CLOCK_NET_LIFTS inputs lifted
+# onto one net, and branch nets of the tree over
+# TOP_PORT_CLOCK_BRANCH_LENGTH (um) that run mostly below the clock layers
+# are routed again (top_port_clock.tcl). After a routing ECO and a fresh
+# extraction, hold cells left needless on paths under
+# TOP_RECOVERY_SETUP_TARGET (ps) are removed as in the hold recovery, and
+# setup, slew and hold are repaired as in the timing ECO, with the nets
+# that the repairs change timed on their placement estimates
+# (top_port_repair.tcl). The result is kept only where
+# top_closing_choose.tcl finds it better than its input, with the port
+# registers judged against the mean register arrival as sign-off counts
+# them (top_port_clock_judge.tcl).
+TOP_PORT_CLOCK_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_port_clock.tcl top_port_repair.tcl \
+    top_port_window.tcl top_port_clock_judge.tcl top_closing_extract.tcl top_closing_judge.tcl \
+    top_closing_choose.tcl top_port_skew.tcl eco_swaps.tcl eco_skew.tcl eco_port_hold.tcl eco_nets.tcl \
+    eco_place.tcl eco_hold_cells.tcl route_retry.tcl eco_route.tcl top_route_eco.tcl timing_summary.tcl)
+TOP_PORT_CLOCK_NET_LIFTS     ?= 2
+TOP_PORT_CLOCK_BRANCH_LENGTH ?= 20
+TOP_PORT_CLOCK_SETTINGS       = $(TOP_PORT_CLOCK_NET_LIFTS) $(TOP_PORT_CLOCK_BRANCH_LENGTH) $(TOP_ECO_SWAP_MARGIN) \
+    $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CLOCK_SLEW) $(TOP_PORT_SKEW_TOLERANCE) $(TOP_ECO_ROUNDS) \
+    $(TOP_RECOVERY_SETUP_TARGET) $(TOP_RECOVERY_HOLD_MARGIN)
+
+TOP_PORT_CLOCK_JUDGE = $(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_port_clock_judge.tcl \
+    SNN_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW) SNN_PORT_SKEW_TOLERANCE=$(TOP_PORT_SKEW_TOLERANCE)
+TOP_PORT_ROUTE_ECO   = $(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_route_eco.tcl \
+    ECO_IN_ODB=$(TOP_RESULTS)/5_route.odb ECO_OUT_ODB=$(TOP_RESULTS)/5_route.odb ECO_ROUNDS=$(TOP_ECO_ROUNDS)
+
+$(TOP_STAMPS)/port_clock.hash: $(TOP_STAMPS)/hold_recovery.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/hold_recovery.hash $(TOP_PORT_CLOCK_SCRIPTS) $(TOP_SIGNOFF_VIEWS),$(TOP_PORT_CLOCK_SETTINGS))
+
+$(TOP_STAMPS)/port_clock.done: $(TOP_STAMPS)/port_clock.hash
+	@test -f $(TOP_RESULTS)/5_route_recovery_kept.odb -a -f $(TOP_REPORTS)/5_route_drc_recovery_kept.rpt \
+	    || { echo "top: no kept result of the hold recovery; run it again"; exit 1; }
+	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_extract.tcl RUN_LOG_NAME_STEM=5_7_port_clock_extract \
+	    EXTRACT_ODB=5_route_recovery_kept.odb EXTRACT_SPEF=5_route_port_clock.spef
+	$(TOP_PORT_CLOCK_JUDGE) RUN_LOG_NAME_STEM=5_7_port_clock_judge_in JUDGE_ODB=5_route_recovery_kept.odb \
+	    JUDGE_SPEF=$(TOP_RESULTS)/5_route_port_clock.spef JUDGE_DRC=$(TOP_REPORTS)/5_route_drc_recovery_kept.rpt \
+	    JUDGE_OUT=$(TOP_REPORTS)/port_clock_figures_in.txt
+	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_port_clock.tcl \
+	    RUN_LOG_NAME_STEM=5_7_port_clock ECO_TAG=top_port_clock PORT_CLOCK_ODB=5_route_recovery_kept.odb \
+	    PORT_CLOCK_SPEF=5_route_port_clock.spef PORT_CLOCK_DRC=5_route_drc_port_clock.rpt \
+	    PORT_CLOCK_NET_LIFTS=$(TOP_PORT_CLOCK_NET_LIFTS) PORT_CLOCK_BRANCH_LENGTH=$(TOP_PORT_CLOCK_BRANCH_LENGTH) \
+	    SNN_PORT_SKEW_TOLERANCE=$(TOP_PORT_SKEW_TOLERANCE)
+	$(TOP_PORT_ROUTE_ECO) RUN_LOG_NAME_STEM=5_7_port_clock_route_eco ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_port_clock.rpt
+	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_extract.tcl RUN_LOG_NAME_STEM=5_7_port_repair_extract \
+	    EXTRACT_ODB=5_route.odb EXTRACT_SPEF=5_route_port_repair.spef
+	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_port_repair.tcl \
+	    RUN_LOG_NAME_STEM=5_7_port_repair ECO_TAG=top_port_repair PORT_REPAIR_ODB=5_route.odb \
+	    PORT_REPAIR_SPEF=5_route_port_repair.spef PORT_REPAIR_DRC=5_route_drc_port_repair.rpt \
+	    ECO_SETUP_MARGIN=$(TOP_ECO_SWAP_MARGIN) SNN_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	    SNN_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW) SNN_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    SNN_PORT_SKEW_TOLERANCE=$(TOP_PORT_SKEW_TOLERANCE) RECOVERY_SETUP_TARGET=$(TOP_RECOVERY_SETUP_TARGET) \
+	    RECOVERY_HOLD_MARGIN=$(TOP_RECOVERY_HOLD_MARGIN)
+	$(TOP_PORT_ROUTE_ECO) RUN_LOG_NAME_STEM=5_7_port_repair_route_eco ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_port_repair.rpt
+	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_extract.tcl RUN_LOG_NAME_STEM=5_7_port_clock_extract_out \
+	    EXTRACT_ODB=5_route.odb EXTRACT_SPEF=5_route_port_clock_out.spef
+	$(TOP_PORT_CLOCK_JUDGE) RUN_LOG_NAME_STEM=5_7_port_clock_judge_out JUDGE_ODB=5_route.odb \
+	    JUDGE_SPEF=$(TOP_RESULTS)/5_route_port_clock_out.spef JUDGE_DRC=$(TOP_REPORTS)/5_route_drc.rpt \
+	    JUDGE_OUT=$(TOP_REPORTS)/port_clock_figures_out.txt
+	@status=0; \
+	tclsh $(TOP_SCRIPTS)/top_closing_choose.tcl $(TOP_REPORTS)/port_clock_figures_in.txt \
+	    $(TOP_REPORTS)/port_clock_figures_out.txt | tee $(TOP_REPORTS)/port_clock_choice.txt || status=$$?; \
+	if [ $$status -eq 3 ]; then \
+	    cp $(TOP_RESULTS)/5_route_recovery_kept.odb $(TOP_RESULTS)/5_route.odb; \
+	    cp $(TOP_REPORTS)/5_route_drc_recovery_kept.rpt $(TOP_REPORTS)/5_route_drc.rpt; \
+	elif [ $$status -ne 0 ]; then exit 1; fi
+	@touch $@
+
+top-port-clock: $(TOP_STAMPS)/port_clock.done
+
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/port_clock.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/port_clock.hash $(TOP_FINAL_SCRIPTS),)
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS_SIGNOFF) do-finish
