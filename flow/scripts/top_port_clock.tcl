@@ -67,14 +67,13 @@ proc lift_target {iterm} {
 }
 
 # Clock inputs that a late register can lift, nearest first: the cell that
-# drives its clock pin, the pin itself, and each buffer above in turn
+# drives its clock pin and each buffer above in turn. The register's own
+# pin stays on its net, because a far pin has a buffer of its own for its
+# slew, and a lift past that buffer put the pin over the slew limit.
 proc lift_chain {clock_iterm} {
     set chain {}
-    set driver [net_driver [$clock_iterm getNet]]
-    if {$driver ne "" && [$driver findITerm A] ne "NULL"} { lappend chain [$driver findITerm A] }
-    lappend chain $clock_iterm
-    set iterm [lindex $chain 0]
-    while {$iterm ne $clock_iterm && [llength $chain] < 10} {
+    set iterm $clock_iterm
+    while {[llength $chain] < 10} {
         set driver [net_driver [$iterm getNet]]
         if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
         set iterm [$driver findITerm A]
@@ -112,16 +111,6 @@ proc clock_sinks {iterm} {
     return $found
 }
 
-# A register that the net above would clock alongside other registers,
-# so that a lift never turns a branch net of the tree into a leaf net
-proc drives_registers {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} { return 1 }
-    }
-    return 0
-}
-
 # Excess (ps) of an offset over the window
 proc excess {offset window} { expr {max(0.0, abs($offset) - $window)} }
 
@@ -132,9 +121,8 @@ proc excess {offset window} { expr {max(0.0, abs($offset) - $window)} }
 # now, from the buffer's input to the lifted input, at each corner. Of all
 # such lifts, the one that takes most off the summed excess of the port
 # registers below it over the window is made, and the offsets are predicted
-# again, until no lift gains a picosecond. A register is lifted only onto a
-# net that already clocks registers, no lift may take a register or gate
-# below it under zero setup slack on the paths that it captures, except
+# again, until no lift gains a picosecond. No lift may take a register or
+# gate below it under zero setup slack on the paths that it captures, except
 # paths from an input port (from_input), and at most PORT_CLOCK_NET_LIFTS
 # inputs are lifted onto one net, so that its load stays near what the tree
 # was built for. An early register then gets the delay cells, of
@@ -218,7 +206,6 @@ for {set round 1} {$round <= 400} {incr round} {
             set up [lift_target $iterm]
             if {$up eq ""} continue
             if {[dict exists $lifted_onto [$up getName]] && [dict get $lifted_onto [$up getName]] >= $::env(PORT_CLOCK_NET_LIFTS)} continue
-            if {$iterm eq $clock_iterm && ![drives_registers $up]} continue
             set driver_key [pin_key [[net_driver [$iterm getNet]] findITerm A]]
             if {![dict exists $arrival $key] || ![dict exists $arrival $driver_key]} continue
             dict set candidates $key [list $iterm $up $driver_key]

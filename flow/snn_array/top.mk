@@ -577,6 +577,7 @@ $(TOP_STAMPS)/port_clock.done: $(TOP_STAMPS)/port_clock.hash
 	$(TOP_PORT_CLOCK_JUDGE) RUN_LOG_NAME_STEM=5_7_port_clock_judge_out JUDGE_ODB=5_route.odb \
 	    JUDGE_SPEF=$(TOP_RESULTS)/5_route_port_clock_out.spef JUDGE_DRC=$(TOP_REPORTS)/5_route_drc.rpt \
 	    JUDGE_OUT=$(TOP_REPORTS)/port_clock_figures_out.txt
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_port_clock.odb
 	@status=0; \
 	tclsh $(TOP_SCRIPTS)/top_closing_choose.tcl $(TOP_REPORTS)/port_clock_figures_in.txt \
 	    $(TOP_REPORTS)/port_clock_figures_out.txt | tee $(TOP_REPORTS)/port_clock_choice.txt || status=$$?; \
