@@ -324,8 +324,8 @@ The routed tree delays from the port are listed below (``make
 report-scan-en``, at SS the latest and at FF the earliest endpoint). The
 top's figures count its own scan flops and clock gates; behind each core's
 ``scan_en`` pin the core's own tree adds the core's figures. In ``shift``
-the worst setup slack is +5,302.8 ps at SS on the top and +5,240.5 ps on
-the core, and the worst hold slack +51.7 ps and +20.6 ps at FF, against
+the worst setup slack is +5,303.9 ps at SS on the top and +5,240.5 ps on
+the core, and the worst hold slack +51.4 ps and +20.6 ps at FF, against
 the 4 ns budget.
 
 .. table:: Routed scan_en tree
@@ -336,14 +336,14 @@ the 4 ns budget.
    core   6,029      123.8 to 527.7 ps   49.8 to 250.9 ps    *Run: core rebuilt
                                                              with scan enable
                                                              timed in shift*
-   top    14,312     133.2 to 907.5 ps   73.9 to 495.1 ps    *Run: top laid out
-                                                             without useful skew
-                                                             at the clock tree*
+   top    14,312     133.2 to 907.4 ps   73.9 to 494.7 ps    *Run: top port
+                                                             register clocks on
+                                                             the routed top*
    =====  =========  ==================  ==================  ====================
 
 The chain lengths are listed below (*SNN array: interface*, section 3.5).
 The array's scan shift simulation (``make check-scan-array``) ran on the
-routed top of *Run: top laid out without useful skew at the clock tree*,
+routed top of *Run: top port register clocks on the routed top*,
 joined with the core's final netlist, and all sixteen chains shifted with
 these lengths.
 

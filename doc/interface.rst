@@ -262,7 +262,7 @@ the core's own lockup latch. The 112 ``aclk`` flops lead chain 0, behind a
 lockup latch of their own. Each scan flop has only an inverting output, so
 data is inverted at every flop. The lengths listed below were measured by the
 array's scan shift simulation (``make check-scan-array``) on the routed top
-of *Run: top laid out without useful skew at the clock tree*, joined with
+of *Run: top port register clocks on the routed top*, joined with
 the routed core's netlist. All sixteen chains shifted their pattern through.
 
 .. table:: Scan chain lengths

@@ -100,6 +100,11 @@ stage did not produce the figure.
    top closing ECO 15    top     e93bfb7    route      -134.4       -8,527       -15.5 FF  0      dropped by its judge, 31 hold endpoints
    top hold recovery 15  top     4f0da2f    route      -134.0       -9,322       -27.8 FF  0      kept, 91 hold cells removed
    top sign-off 15       top     4f0da2f    sign-off   -134.0       -10,620      -22.2 FF  pass   SIGNOFF FAIL, 26 passed
+   top port clock 16a    top     trial      route      -135.0       -7,249       -20.7 FF  \-     moves unbounded, stopped in repair
+   top port clock 16b    top     trial      route      \-           \-           \-        \-     setup-bounded moves, stopped
+   top port clock 16c    top     c16f98e    route      -63.8        -1,729       -22.8 FF  0      dropped, clock pins over 60 ps 2 to 3
+   top port clock 16d    top     15c4e18    route      -64.3        -1,770       -29.2 FF  0      kept, 8 port registers over 30 ps
+   top sign-off 16       top     15c4e18    sign-off   -64.3        -1,790       -23.5 FF  pass   SIGNOFF FAIL, 26 passed
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 The core's first global route had no overflow. The runs from *core freeze

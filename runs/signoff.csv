@@ -1,18 +1,18 @@
 name,figure,value
 snn_array,bench_short_packets_per_cycle,0.39
 snn_array,bench_updates_per_cycle,31.79
-snn_array,cell_area_um2,9422.5
+snn_array,cell_area_um2,9445.52
 snn_array,core_area_um2,256385
 snn_array,die_area_um2,256385
 snn_array,excepted_endpoints,32
 snn_array,exceptions,3
-snn_array,hold_slack_ns,-0.022193
+snn_array,hold_slack_ns,-0.023482
 snn_array,period_ns,0.889
-snn_array,power_mw,531.326
-snn_array,setup_slack_ns,-0.133971
+snn_array,power_mw,531.446
+snn_array,setup_slack_ns,-0.064296
 snn_array,synth_cells,41546
 snn_array,timed_endpoints,77676
-snn_array,wire_length_um,968047
+snn_array,wire_length_um,968240
 snn_core,bench_core_updates_per_cycle,31.88
 snn_core,cell_area_um2,6366.05
 snn_core,core_area_um2,24191.1
