@@ -195,8 +195,11 @@ DRC on the deck's 525 windows, LVS, IR drop, routing, power (531.4 mW at
 TT), the bench (31.79 updates per cycle), coverage, mutants, gate
 simulation, equivalence and the constraint checks pass. ``record`` failed
 because ``runs/signoff.csv`` held the previous layout's figures. Its top
-rows are now this run's, written by ``scripts/signoff_record.py``. No
-partial run was made to show ``record`` passing on them.
+rows are now this run's, written by ``scripts/signoff_record.py``. A
+partial run with ``--only`` on ``record`` and the checks that give its
+figures (bench, design, size, placement, routing, power, slack, exceptions,
+constrained) then passed ``record`` (SIGNOFF PARTIAL, 9 passed, ``slack``
+open).
 
 .. table:: Sign-off of the top against release 1.0 and the previous layout
 
