@@ -81,9 +81,11 @@ puts "$tag: $moved register clock pins moved"
 # sign-off, bound by its wire, where an SLVT driver gained 2 ps only. A moved
 # register is clocked one buffer later. Setup is then mended by SLVT swaps
 # and hold by buffers, and new cells are legalised with every other cell
-# held. Nets whose connections changed have lost their parasitics here and
-# are timed without wire. The route stage's fillers leave no room for a new
-# cell, so they go first and are placed again after legalisation.
+# held. Nets whose connections changed have lost their parasitics here; they
+# are timed on placement estimates where SNN_ECO_ESTIMATE_CHANGED is 1 (the
+# top) and without wire otherwise (eco_load in eco_swaps.tcl). The route
+# stage's fillers leave no room for a new cell, so they go first and are
+# placed again after legalisation.
 remove_fillers
 set masters [dict create]
 proc footprint {inst} {
@@ -140,7 +142,7 @@ foreach inst [$block getInsts] {
     if {![dict exists $masters [$inst getName]] && ![[$inst getMaster] isFiller]} { incr added }
 }
 puts "$tag: $added cells added, wires of $rerouted nets destroyed"
-global_route -end_incremental
+global_route -end_incremental {*}[eco_grt_args]
 
 # Where ECO_FULL_REROUTE is 1 (the top), every signal wire is destroyed and
 # the block is routed afresh from a full global route, as top_reroute.tcl
@@ -157,7 +159,8 @@ if {[env_var_exists_and_non_empty ECO_FULL_REROUTE] && $::env(ECO_FULL_REROUTE) 
         }
     }
     puts "$tag: full reroute, wires of $rerouted nets destroyed"
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS) \
+        {*}[eco_grt_args]
 }
 
 if {$rerouted || $added} {

@@ -3,9 +3,8 @@
 # Hold at output ports, which repair_timing leaves alone
 # ============================================================================
 
-# repair_timing -hold inserts no buffer on the path to an output port: on the
-# core with the rebudgeted minimum output delays it found the 280 spk_data
-# outputs short by up to 6.8 ps at FF and inserted nothing. Each output port
+# repair_timing -hold inserts no buffer on the path to an output port, even
+# where the port's minimum output delay leaves it short of hold. Each output port
 # still under the hold margin gets a cell ahead of its port buffer, in
 # rounds, as long as its setup slack keeps the margin and a cell's delay at
 # SS. Returns the number of cells inserted.

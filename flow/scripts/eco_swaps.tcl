@@ -6,12 +6,30 @@
 # A routed block as an ECO times it: the database, the route stage's
 # constraints with propagated clocks, and the parasitics that eco_extract.tcl
 # wrote in a session of its own, read for each corner as in final_timing.tcl.
+# A net whose connections a repair changes after read_spef is timed on its
+# pins alone, without wire, unless the parasitics source is set after the
+# read. Where SNN_ECO_ESTIMATE_CHANGED is 1 (the top), it is set to
+# placement, so that such nets are timed on their placement estimates and
+# every other net keeps its extracted parasitics. The core's ECO leaves it
+# unset, so that the core keeps the layout it was signed off on.
 proc eco_load {odb} {
     load_design $odb 5_route.sdc
     set_propagated_clock [all_clocks]
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
     }
+    if {[env_var_equals SNN_ECO_ESTIMATE_CHANGED 1]} {
+        est::set_parasitics_src placement
+    }
+}
+
+# Arguments that give every global route of an ECO resistance-aware layer
+# assignment where ENABLE_RESISTANCE_AWARE is 1 (the top, as in its global
+# route stage). Without it the router widens a clock net's layer range
+# downwards where an edge on the clock layers is full, and clock branch
+# nets then run below the clock layers.
+proc eco_grt_args {} {
+    return [expr {[env_var_equals ENABLE_RESISTANCE_AWARE 1] ? {-resistance_aware} : {}}]
 }
 
 # SLVT cells have the same footprint and pin shapes as their LVT and RVT
