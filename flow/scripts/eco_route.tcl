@@ -2,10 +2,8 @@
 # eco_route.tcl
 # Router arguments and full reroute of the ECO stages
 # ============================================================================
-# The hold recovery stage routes through these procedures. The electrical
-# and closing ECOs still carry the same lines of their own; they move onto
-# this file when those stages next run, since a change to their scripts
-# reruns them.
+
+source $::env(SNN_SCRIPTS)/eco_swaps.tcl
 
 # Arguments of detailed_route, with its violation report at drc_report
 proc eco_route_args {drc_report} {
@@ -42,6 +40,6 @@ proc eco_full_global_route {tag congestion_report} {
         }
     }
     puts "$tag: full reroute, wires of $destroyed nets destroyed"
-    global_route -congestion_report_file $congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
+    global_route -congestion_report_file $congestion_report {*}$::env(GLOBAL_ROUTE_ARGS) {*}[eco_grt_args]
     return $destroyed
 }

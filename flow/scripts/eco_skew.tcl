@@ -1,29 +1,97 @@
 # ============================================================================
 # eco_skew.tcl
-# Useful skew at the registers that still miss setup after the swaps
+# Useful skew at the registers that still miss setup
 # ============================================================================
 
-# At the top, the registers that miss setup after the SLVT swaps are
-# clocked well before the registers that launch into them (the ingress
-# stage 1 registers 216 ps before stage 0 at SS, on two row taps of the
-# tree). Such a register gets a chain of delay cells ahead of its clock pin,
-# as long as the paths that it launches keep the margin: each cell takes
-# about one delay step (ps) of their slack. Registers on one clock net that
-# need the same count share one chain. Hold is repaired afterwards, as for
-# every other change of the ECO.
+# The registers on one clock net that miss setup share a chain of delay
+# cells ahead of their clock pins. The chain is as long as the worst of
+# them needs, as far as the paths that they launch keep the margin and the
+# costly hold of the paths that they capture allows. Paths between the
+# registers of one chain move with it and set no bound. Hold is repaired
+# afterwards, as for every other change.
 #
 # useful_skew tag margin cell step max_cells: margin (ps) is both the slack
-# aimed at and the slack the launched paths keep; cell and step are the
-# delay cell and its delay at SS; max_cells bounds a chain; registers named
-# in keep (the port registers, held at the mean) get none. With hold_room 0
-# the hold of the captured paths sets no bound, for the tree stage, where
-# hold is unrepaired and its repair follows. Returns the number of cells
-# inserted.
+# aimed at and the slack the launched paths and the costly hold keep; cell
+# and step are the delay cell and its delay at SS; max_cells bounds a
+# chain; registers named in keep (the port registers, held at the mean)
+# get none. With hold_room 0 the hold of the captured paths sets no bound.
+# Returns the number of cells inserted.
+
+# Instance name of a pin's cell, or "" for a port
+proc skew_cell_name {pin} {
+    if {[get_property $pin is_port]} { return "" }
+    return [get_full_name [get_cells -of_objects $pin]]
+}
+
+# Worst setup slack (ps) of the paths that a register launches, leaving out
+# those that end at a register of group. Where the register's output pins
+# already keep floor, the paths are not searched.
+proc launch_slack {name group {floor 1e9}} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack ne ""} { set worst [expr {min($worst, $slack)}] }
+    }
+    if {$worst >= $floor} { return $worst }
+    set worst 1e9
+    foreach path_end [find_timing_paths -path_delay max -from [get_pins $name/CLK] \
+                          -group_path_count 16 -endpoint_path_count 1 -sort_by_slack] {
+        if {[skew_cell_name [get_property $path_end endpoint]] in $group} continue
+        set worst [get_property $path_end slack]
+        break
+    }
+    return $worst
+}
+
+# Worst hold slack (ps) at SS and FF, as a dict by corner, of the paths into
+# a register that a later clock would break at a cost. Those are the paths
+# into its data input, where a hold cell would also sit on the setup path,
+# and those from an input port. A shift path from another register takes
+# its hold cell on the scan input alone, so it sets no bound, and nor does
+# a path launched by a register of group, which moves with it. 1e9 where
+# no such path exists. A pin whose hold slack at every corner keeps floor
+# is not searched.
+proc costly_hold_slack {name {group {}} {floor 1e9}} {
+    set worst [dict create slow 1e9 fast 1e9]
+    lappend group $name
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
+        set lib_pin [get_property $pin lib_pin_name]
+        if {$lib_pin ni {D SI}} continue
+        set slack [get_property $pin slack_min]
+        if {$slack eq "INF" || $slack eq "" || $slack >= $floor} continue
+        # A search from a set of startpoints costs a full search of the
+        # design afterwards, so paths are taken by endpoint alone.
+        foreach corner {slow fast} {
+            set path_ends [find_timing_paths -corner $corner -path_delay min -to $pin \
+                -group_path_count 16 -endpoint_path_count 16]
+            foreach path_end $path_ends {
+                set start [get_property $path_end startpoint]
+                if {$lib_pin eq "SI" && ![get_property $start is_port]} continue
+                if {[skew_cell_name $start] in $group} continue
+                set slack [get_property $path_end slack]
+                if {$slack < [dict get $worst $corner]} { dict set worst $corner $slack }
+                break
+            }
+        }
+    }
+    return $worst
+}
+
+# Delay cells (of step ps at SS, and two thirds of that at FF) that a
+# register can take before its costly hold falls under margin (ps), up to
+# cells
+proc hold_cell_room {name margin step {group {}} {cells 1000}} {
+    set worst [costly_hold_slack $name $group [expr {$margin + $cells * $step}]]
+    set room [expr {([dict get $worst slow] - $margin) / double($step)}]
+    set room [expr {min($room, ([dict get $worst fast] - $margin) / ($step / 1.5))}]
+    return [expr {$room >= 1e6 ? 1000 : int(floor($room))}]
+}
+
 proc useful_skew {tag margin cell step max_cells {keep {}} {hold_room 1}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
-    # Worst setup slack at each register data pin under zero
+    # Worst setup slack under zero at each register, grouped by clock net
     set needs [dict create]
     foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 \
                           -endpoint_path_count 1 -sort_by_slack] {
@@ -33,63 +101,57 @@ proc useful_skew {tag margin cell step max_cells {keep {}} {hold_room 1}} {
         # Flops only: a clock gate's enable would move a whole branch.
         if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
         if {[lsearch {D SI} [get_property $pin lib_pin_name]] < 0} continue
-        set slack [get_property $path_end slack]
         set name [$inst getName]
         if {$name in $keep} continue
+        set slack [get_property $path_end slack]
         if {![dict exists $needs $name] || $slack < [dict get $needs $name]} {
             dict set needs $name $slack
         }
     }
-
-    # Cells that each register can take: enough for the miss and the margin,
-    # as far as the paths that it launches allow, and the hold of the paths
-    # that it captures. The session times the functional and the shift
-    # inputs at once (scan enable free) at SS and FF, and each cell is taken
-    # at its SS delay, the larger, against the worst hold of both.
     set groups [dict create]
-    set skipped 0
-    set held 0
     dict for {name slack} $needs {
-        set clock_pin [get_pins $name/CLK]
-        set launched [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1]
-        set room [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] - $margin : 1e9}]
-        set data_pins {}
-        foreach data_pin [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction==input"] {
-            if {[get_property $data_pin lib_pin_name] in {D SI}} { lappend data_pins $data_pin }
-        }
-        if {![llength $data_pins]} {
-            incr skipped
-            continue
-        }
-        set room_for_hold 1e9
-        if {$hold_room} {
-            set captured [find_timing_paths -path_delay min -to $data_pins -group_path_count 1]
-            if {[llength $captured]} { set room_for_hold [expr {[get_property [lindex $captured 0] slack] - $margin}] }
-        }
-        set count [expr {int(ceil((-$slack + $margin) / double($step)))}]
-        set count [expr {min($count, $max_cells, int(floor($room / double($step))))}]
-        if {$count > int(floor($room_for_hold / double($step)))} {
-            set count [expr {int(floor($room_for_hold / double($step)))}]
-            incr held
-        }
-        if {$count < 1} {
-            incr skipped
-            continue
-        }
         set net [[[$block findInst $name] findITerm CLK] getNet]
-        dict lappend groups "[$net getName] $count" $name
+        if {$net eq "NULL"} continue
+        dict lappend groups [$net getName] $name
     }
 
-    # One chain for each clock net and count, at the registers' centre
+    # Chain length of each group
+    set chains [dict create]
+    set skipped 0
+    set held 0
+    dict for {net_name names} $groups {
+        set worst [tcl::mathfunc::min {*}[lmap name $names { dict get $needs $name }]]
+        set count [expr {min($max_cells, int(ceil((-$worst + $margin) / double($step))))}]
+        foreach name $names {
+            if {$count < 1} break
+            set room [launch_slack $name $names [expr {$margin + $count * $step}]]
+            set count [expr {min($count, int(floor(($room - $margin) / double($step))))}]
+        }
+        if {$hold_room} {
+            foreach name $names {
+                if {$count < 1} break
+                set hold_cells [hold_cell_room $name $margin $step $names $count]
+                if {$count > $hold_cells} {
+                    set count $hold_cells
+                    incr held
+                }
+            }
+        }
+        if {$count < 1} {
+            incr skipped [llength $names]
+            continue
+        }
+        dict set chains $net_name $count
+    }
+
+    # One chain for each group, at the registers' centre
     set inserted 0
     set index 0
-    dict for {key names} $groups {
-        lassign $key net_name count
-        set loads {}
+    dict for {net_name count} $chains {
+        set names [dict get $groups $net_name]
         set x 0
         set y 0
         foreach name $names {
-            lappend loads $name/CLK
             lassign [[$block findInst $name] getLocation] ix iy
             set x [expr {$x + $ix}]
             set y [expr {$y + $iy}]
@@ -97,16 +159,18 @@ proc useful_skew {tag margin cell step max_cells {keep {}} {hold_room 1}} {
         set location [list [expr {double($x) / [llength $names] / $dbu}] [expr {double($y) / [llength $names] / $dbu}]]
         incr index
         for {set i 1} {$i <= $count} {incr i} {
-            insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
-                -buffer_name skew_delay_${index}_$i -net_name skew_delay_net_${index}_$i
+            insert_buffer -buffer_cell $cell -load_pins [lmap name $names { string cat $name /CLK }] \
+                -location $location -buffer_name ${tag}_delay_${index}_$i -net_name ${tag}_delay_net_${index}_$i
+            [[[$block findInst [lindex $names 0]] findITerm CLK] getNet] setSigType CLOCK
             incr inserted
         }
         puts [format "%s: %d delay cells ahead of %d registers on %s" $tag $count [llength $names] $net_name]
     }
-    puts "$tag: useful skew at [dict size $needs] registers under 0 ps, $skipped without room, $held held back by hold, $inserted cells"
+    puts "$tag: useful skew at [dict size $needs] registers under 0 ps on [dict size $groups] clock nets,\
+        $skipped registers without room, $held held back by hold, $inserted cells"
 
-    # The SLVT swaps before this left required times stale, and hold repair
-    # after it reads them, so timing is invalidated in full.
+    # Required times are stale after the insertions, and hold repair after
+    # this reads them, so timing is invalidated in full.
     sta::delays_invalid
     return $inserted
 }

@@ -188,12 +188,11 @@ set target [core_target]
 # ----------------------------------------------------------------------------
 # The rows below are raised as a whole by delay ahead of their top tap, to
 # the point where SNN_CLOCK_TARGET_PCT of their registers reach the target.
-# A gated branch that such a raise would carry past the target, about 130 ps
-# at the ingress entry gates on the top of flow 7dccd05, hangs instead from
-# an early tap of its row: a buffer beside the top tap on the same trunk net,
-# ahead of the row's delay, from which the gate steps below raise it back
-# to the target. This comes first, so that deep gates do not hold the cores
-# back. Buffers left without a load go.
+# A gated branch that such a raise would carry past the target hangs
+# instead from an early tap of its row: a buffer beside the top tap on the
+# same trunk net, ahead of the row's delay, from which the gate steps below
+# raise it back to the target. This comes first, so that deep gates do not
+# hold the cores back. Buffers left without a load go.
 proc drop_unloaded {net} {
     while {$net ne "NULL"} {
         set loads 0
@@ -341,9 +340,9 @@ puts "top_clock_balance: $count delay cells ahead of clock gates"
 # clock gate or a row tap drives directly stays with its branch. A leaf
 # buffer that hangs from another leaf's net waits for the second pass, so
 # that it sees the delay given to the leaf above it. Where a leaf's net also
-# drives further buffers, the delay goes ahead of its registers alone:
-# ahead of the buffer it carried 181 registers below such a leaf 70 ps past
-# the target on the placed top of flow a532812.
+# drives further buffers, the delay goes ahead of its registers alone, as
+# ahead of the buffer it would also carry the registers below those buffers
+# past the target.
 set count 0
 set nested_leaves {}
 foreach pass {upper lower} {

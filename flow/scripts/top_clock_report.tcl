@@ -93,3 +93,30 @@ proc hold_census {tag} {
     }
     puts [format "%s: %6d hold buffers in all" $tag $total]
 }
+
+# ----------------------------------------------------------------------------
+# Clocks of the worst setup paths
+# ----------------------------------------------------------------------------
+# Midway clock arrival (ps) at SS of the register behind a path's start or
+# end pin, or "-" for a port or a core
+proc path_clock_arrival {pin clock} {
+    if {[get_property $pin is_port]} { return - }
+    set cell [get_cells -of_objects $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} { return - }
+    set arrivals [clock_arrivals [get_full_name $cell]/CLK]
+    if {![dict exists $arrivals $clock slow]} { return - }
+    return [format %.1f [dict get $arrivals $clock slow]]
+}
+
+proc setup_clock_report {tag count} {
+    sta::worst_slack_cmd max
+    foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        set clock clk
+        if {[get_property $path endpoint_clock] ne ""} { set clock [get_full_name [get_property $path endpoint_clock]] }
+        set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
+        puts [format "%s: setup %7.1f ps, launch clock %6s ps, capture clock %6s ps, %s to %s" $tag \
+            [get_property $path slack] [path_clock_arrival $start $clock] [path_clock_arrival $end $clock] \
+            [get_full_name $start] [get_full_name $end]]
+    }
+}

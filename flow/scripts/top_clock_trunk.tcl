@@ -195,17 +195,15 @@ foreach node $nodes {
 # aclk line
 # ----------------------------------------------------------------------------
 # clk reaches the crossing registers, at the north end of the spine, over
-# about 490 um of trunk with five buffers, a delay that is mostly wire and
-# falls by about a fifth from SS to FF. aclk enters on the north edge beside
-# them, so a chain of delay cells alone made up its insertion, and such a
-# chain falls by about a third: no chain length brought both corners within
-# 30 ps of clk (-17.9 ps at SS and -52.6 ps at FF on the top of flow
-# 7dccd05). aclk therefore runs down the spine and back through a line of
-# the trunk's buffers, wire and rule, of about the clk trunk's length: a
-# root beside the port, one buffer SNN_ACLK_LINE_SPAN below it and one
-# twice that, and a tap level with its registers, all at SNN_ACLK_LINE_X. The
-# delay cells that the later stages set at the aclk root make up the rest.
-# The tap's net, like a row tap's, is left to the tree builder.
+# the trunk, a delay that is mostly wire. aclk enters on the north edge
+# beside them, and a chain of delay cells, whose delay falls more from SS
+# to FF than wire's, cannot alone match clk at both corners. aclk therefore
+# runs down the spine and back through a line of the trunk's buffers, wire
+# and rule, of about the clk trunk's length: a root beside the port, one
+# buffer SNN_ACLK_LINE_SPAN below it and one twice that, and a tap level
+# with its registers, all at SNN_ACLK_LINE_X. The delay cells that the
+# later stages set at the aclk root make up the rest. The tap's net, like a
+# row tap's, is left to the tree builder.
 set aclk_port [$block findBTerm aclk]
 set aclk_net  [$aclk_port getNet]
 set aclk_loads [lmap iterm [$aclk_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
@@ -235,11 +233,9 @@ puts [format "top_clock_trunk: aclk line of %d buffers, tap at %.1f um for %d lo
 
 # Wide wires and double spacing on the trunk's layers. The rule set forbids
 # an M4 to M7 wire whose width is an even multiple of the layer's minimum
-# (M4.W.3 to M7.W.3), which double width broke on the trunk's M6 segments
-# at sign-off, so M6 and M7 take three times their minimum width. Below M6
-# the rule keeps the layers' own width and spacing: at the trunk buffers'
-# pins, double width there gave the first route 84 Rect Only violations on
-# M2, M4 and M5. The global router
+# (M4.W.3 to M7.W.3), so M6 and M7 take three times their minimum width.
+# Below M6 the rule keeps the layers' own width and spacing, since wider
+# wires there break the rules at the trunk buffers' pins. The global router
 # keeps clock nets that drive no register on M6 and M7, so the trunk runs
 # up the spine on M7. The trunk's nets are do-not-touch, because the tree
 # builder's long-wire repair put repeaters of its own into them, and timing

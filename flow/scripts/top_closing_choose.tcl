@@ -1,14 +1,14 @@
 # ============================================================================
 # top_closing_choose.tcl
-# Keep or drop the closing ECO's result
+# Keep or drop a routed ECO stage's result
 # ============================================================================
 
-# tclsh top_closing_choose.tcl BEFORE AFTER exits 0 where the closing ECO's
-# result (AFTER) is kept and 3 where the timing ECO's (BEFORE) stays. The
-# figures are judged in sign-off's classes. A class is worse where one of
-# its worst slacks falls more than 2 ps (slack above zero counts as zero)
-# or one of its counts grows. The result is kept only where no class is
-# worse and some class is better.
+# tclsh top_closing_choose.tcl BEFORE AFTER exits 0 where the stage's result
+# (AFTER) is kept and 3 where its input (BEFORE) stays. The figures are
+# judged in sign-off's classes. A class is worse where one of its worst
+# slacks falls more than 2 ps (slack above zero counts as zero) or one of
+# its counts grows. The result is kept only where no class is worse and
+# some class is better.
 set classes {
     slack      {setup_slow hold_slow hold_fast setup_endpoints hold_endpoints}
     electrical {slew_pins cap_pins}
@@ -49,10 +49,10 @@ dict for {class members} $classes {
             set was [expr {min($was, 0.0)}]
             set now [expr {min($now, 0.0)}]
             set change [expr {$now < $was - 2.0 ? "worse" : $now > $was + 2.0 ? "better" : "same"}]
-            puts [format "closing: %-10s %-20s %8.1f %8.1f  %s" $class $name [dict get $before $name] [dict get $after $name] $change]
+            puts [format "choice: %-10s %-20s %8.1f %8.1f  %s" $class $name [dict get $before $name] [dict get $after $name] $change]
         } else {
             set change [expr {$now > $was ? "worse" : $now < $was ? "better" : "same"}]
-            puts [format "closing: %-10s %-20s %8s %8s  %s" $class $name $was $now $change]
+            puts [format "choice: %-10s %-20s %8s %8s  %s" $class $name $was $now $change]
         }
         if {$change eq "worse"} {
             set verdict worse
@@ -60,18 +60,18 @@ dict for {class members} $classes {
             set verdict better
         }
     }
-    puts "closing: class $class $verdict"
+    puts "choice: class $class $verdict"
     if {$verdict eq "worse"} { lappend worse $class }
     if {$verdict eq "better"} { lappend better $class }
 }
 
 if {[llength $worse]} {
-    puts "closing: the timing ECO's result stays (worse in [join $worse {, }])"
+    puts "choice: the input stays (worse in [join $worse {, }])"
     exit 3
 }
 if {![llength $better]} {
-    puts "closing: the timing ECO's result stays (no class better)"
+    puts "choice: the input stays (no class better)"
     exit 3
 }
-puts "closing: the closing ECO's result is kept (better in [join $better {, }], no class worse)"
+puts "choice: the stage's result is kept (better in [join $better {, }], no class worse)"
 exit 0

@@ -8,6 +8,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SNN_SCRIPTS)/timing_summary.tcl
 source $::env(SNN_SCRIPTS)/top_port_skew.tcl
+source $::env(SNN_SCRIPTS)/top_port_window.tcl
 source /opt/signoff/sdc.tcl
 
 load_design $::env(JUDGE_ODB) 5_route.sdc
@@ -34,8 +35,12 @@ foreach pin [all_registers -clock_pins] {
 }
 dict set figures clock_slew_pins $clock_pins
 
-set skew [port_skew_summary judge [port_registers [ord::get_db_block]] $::env(SNN_PORT_SKEW_TOLERANCE)]
-dict set figures port_registers_over [lindex $skew 2]
+# Port registers outside SNN_PORT_SKEW_TOLERANCE (ps) of the mean arrival of
+# every clk register at SS or FF, as sign-off counts them
+set ::clock_tree_built 1
+lassign [::clock_arrival::measure clk] clock pins means
+set offsets [port_window_offsets [port_registers [ord::get_db_block]] $means]
+dict set figures port_registers_over [lindex [port_window_summary judge $offsets $::env(SNN_PORT_SKEW_TOLERANCE)] 0]
 
 # Router violations left in the report of the routing ECO
 set count 0

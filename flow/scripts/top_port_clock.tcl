@@ -11,6 +11,7 @@ source $::env(SNN_SCRIPTS)/eco_nets.tcl
 source $::env(SNN_SCRIPTS)/eco_place.tcl
 source $::env(SNN_SCRIPTS)/route_retry.tcl
 source $::env(SNN_SCRIPTS)/eco_route.tcl
+source $::env(SNN_SCRIPTS)/eco_skew.tcl
 source /opt/signoff/sdc.tcl
 
 set tag $::env(ECO_TAG)
@@ -127,9 +128,10 @@ proc excess {offset window} { expr {max(0.0, abs($offset) - $window)} }
 # inputs are lifted onto one net, so that its load stays near what the tree
 # was built for. An early register then gets the delay cells, of
 # SNN_CLOCK_DELAY_STEP (ps) at SS, that bring it nearest the mean, at most
-# four and as many as the paths that it launches allow. A buffer left
-# without loads is taken out, and a clock gate that took lifted inputs is
-# upsized.
+# four and as many as the paths that it launches and the costly hold of the
+# paths that it captures allow (costly_hold_slack in eco_skew.tcl, with
+# SNN_ECO_HOLD_MARGIN kept). A buffer left without loads is taken out, and a
+# clock gate that took lifted inputs is upsized.
 proc worst_offset {corners} {
     set worst 0.0
     dict for {corner offset} $corners { if {abs($offset) > abs($worst)} { set worst $offset } }
@@ -190,6 +192,14 @@ proc from_input {name} {
         dict set input_captured $name $port
     }
     return [dict get $input_captured $name]
+}
+
+# Delay cells that each early register's captured paths allow, before any
+# change
+set hold_cells [dict create]
+dict for {name corners} $offsets {
+    if {[worst_offset $corners] >= -$window} continue
+    dict set hold_cells $name [hold_cell_room $name $::env(SNN_ECO_HOLD_MARGIN) $::env(SNN_CLOCK_DELAY_STEP) {} 4]
 }
 
 set lifted_onto [dict create]
@@ -276,6 +286,10 @@ dict for {name corners} $offsets {
     if {[dict exists $launch_room $name]} {
         set count [expr {min($count, int(floor([dict get $launch_room $name] / double($step))))}]
     }
+    if {[dict get $hold_cells $name] < $count} {
+        puts [format "%s: %s held to %d delay cells by hold" $tag $name [dict get $hold_cells $name]]
+        set count [dict get $hold_cells $name]
+    }
     if {$count < 1} continue
     set net [[[$block findInst $name] findITerm CLK] getNet]
     dict lappend groups "[$net getName] $count" $name
@@ -298,6 +312,10 @@ dict for {key names} $groups {
     }
     incr delays $count
     puts [format "%s: %d delay cells ahead of %d early registers on %s" $tag $count [llength $names] $net_name]
+    foreach name $names {
+        dict set offsets $name slow [expr {[dict get $offsets $name slow] + $count * $step}]
+        dict set offsets $name fast [expr {[dict get $offsets $name fast] + $count * $step / 1.5}]
+    }
 }
 
 # A clock gate whose output net took lifted inputs drives them as ICGx3.
@@ -407,11 +425,8 @@ puts "$tag: [llength $branches] branch nets routed again"
 # Legalisation and routing
 # ----------------------------------------------------------------------------
 puts "$tag: [eco_legalise $block $footprints] new cells legalised"
-# Clock nets take their layers first only in resistance-aware mode. Without
-# it, a branch net that meets a full M6 or M7 edge goes down to M4 and M5
-# for the rest of its length.
 set changed [destroy_changed_wires $block $before]
-global_route -end_incremental -resistance_aware
+global_route -end_incremental {*}[eco_grt_args]
 puts "$tag: $changed nets changed"
 
 eco_route_changed $tag $::env(REPORTS_DIR)/$::env(PORT_CLOCK_DRC)

@@ -75,7 +75,7 @@ timing_summary port_repair_hold
 # ----------------------------------------------------------------------------
 puts "$tag: [eco_legalise $block $footprints] new or resized cells legalised"
 set changed [destroy_changed_wires $block $before]
-global_route -end_incremental
+global_route -end_incremental {*}[eco_grt_args]
 puts "$tag: $changed nets changed"
 
 eco_route_changed $tag $::env(REPORTS_DIR)/$::env(PORT_REPAIR_DRC)

@@ -315,17 +315,16 @@ if {$::env(TOP_REPAIR_TIMING)} {
     if {$::env(CTS_SNAPSHOTS)} { save_progress 4_1_pre_repair_timing }
 
     # Useful skew ahead of repair. The label lookup's capture registers
-    # (S1, the issue mask, the read registers) hang from an early tap and
-    # came out 100 ps before S0, which launches the lookup and, as the event
-    # input register, stays at the mean (-111 ps at the tree on the skid
-    # entry's top). The registers that miss setup get delay cells as far as
-    # the paths that they launch allow, and port registers keep their
-    # clocks. Hold is unrepaired here (-77 ps at SS) and bounds no chain,
-    # because the hold repair below follows in the same step.
+    # (S1, the issue mask, the read registers) hang from an early tap, ahead
+    # of S0, which launches the lookup and, as the event input register,
+    # stays at the mean. The registers that miss setup get delay cells as
+    # far as the paths that they launch and the costly hold of the paths
+    # that they capture allow (eco_skew.tcl), and port registers keep their
+    # clocks. Shift paths are left to the hold repair below.
     if {$::env(TOP_CTS_USEFUL_SKEW)} {
         source $::env(SNN_SCRIPTS)/eco_skew.tcl
         useful_skew tree_skew $::env(TOP_CTS_SKEW_MARGIN) $::env(SNN_CLOCK_DELAY_CELL) $::env(SNN_CLOCK_DELAY_STEP) 6 \
-            [lmap inst $::port_insts { $inst getName }] 0
+            [lmap inst $::port_insts { $inst getName }]
         estimate_parasitics -placement
         timing_summary tree_skew
     }

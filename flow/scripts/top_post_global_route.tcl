@@ -5,6 +5,11 @@
 
 source $::env(SNN_SCRIPTS)/timing_summary.tcl
 source $::env(SNN_SCRIPTS)/top_clock_report.tcl
+source $::env(SNN_SCRIPTS)/eco_swaps.tcl
+source $::env(SNN_SCRIPTS)/eco_skew.tcl
+source $::env(SNN_SCRIPTS)/top_port_skew.tcl
+source $::env(SNN_SCRIPTS)/top_port_window.tcl
+source /opt/signoff/sdc.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -32,12 +37,10 @@ puts "global_route: $trunk_nets trunk nets, guides [join [lmap {layer length} $l
 # The clock tree stage estimates every clock wire at one layer's RC. Routed,
 # the double-width trunk on M7 is faster and the leaves on the lower layers
 # slower, so the cores and aclk move off the registers they were balanced
-# to (on the first outline the cores' registers came 10 to 40 ps ahead of
-# their top registers, and aclk 55 ps behind clk at SS). Delay cells ahead
-# of every core driver, alike so that the cores stay equal, and at the aclk
-# root take the count that leaves the smaller of the two corners' worst
-# offsets, with each cell's delay as routed. The new nets are routed
-# incrementally.
+# to. Delay cells ahead of every core driver, alike so that the cores stay
+# equal, and at the aclk root take the count that leaves the smaller of the
+# two corners' worst offsets, with each cell's delay as routed. The new
+# nets are routed incrementally.
 core_summary routed
 crossing_summary routed
 
@@ -130,16 +133,40 @@ for {set i 0} {$i < -$aclk_count} {incr i} {
     odb::dbNet_destroy $output
 }
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental {*}[eco_grt_args]
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Routed wires moved setup from about -18 to -153 ps at SS and hold at FF from
-# +8 to -59 ps on the freeze outline, so timing is repaired here too, with
-# the clock network held as the tree and its balance left it.
+# Routed wires move setup and hold well off their placement estimates, so
+# timing is repaired here too, with the clock network held as the tree and
+# its balance left it.
+set ::clock_tree_built 1
+set port_insts [port_registers $block]
+# Port registers against the flow's window and sign-off's, 5% of the period
+proc port_window_report {tag insts} {
+    lassign [::clock_arrival::measure clk] clock pins means
+    set offsets [port_window_offsets $insts $means]
+    port_window_summary $tag $offsets $::env(SNN_PORT_CLOCK_WINDOW)
+    port_window_summary $tag $offsets [expr {0.05 * [get_property [get_clocks clk] period]}]
+}
+port_window_report global_route_routed $port_insts
+setup_clock_report global_route_routed 10
+
 if {$::env(TOP_REPAIR_TIMING)} {
+    global_route -start_incremental
+
+    # Useful skew on the routed wires ahead of repair, where
+    # TOP_GRT_USEFUL_SKEW is 1, bounded by the costly hold of the captured
+    # paths (eco_skew.tcl). Port registers keep their clocks.
+    if {$::env(TOP_GRT_USEFUL_SKEW)} {
+        useful_skew global_route_skew $::env(TOP_GRT_SKEW_MARGIN) $::env(SNN_CLOCK_DELAY_CELL) \
+            $::env(SNN_CLOCK_DELAY_STEP) 5 [lmap inst $port_insts { $inst getName }]
+        timing_summary global_route_skew
+        setup_clock_report global_route_skew 10
+    }
+
     set tree {}
     foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] {
@@ -149,13 +176,12 @@ if {$::env(TOP_REPAIR_TIMING)} {
             }
         }
     }
-    global_route -start_incremental
     foreach inst $tree { $inst setDoNotTouch 1 }
     repair_timing_helper -setup
     repair_timing_helper -hold
     foreach inst $tree { $inst setDoNotTouch 0 }
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental {*}[eco_grt_args]
     estimate_parasitics -global_routing
 }
 write_guides $::env(RESULTS_DIR)/route.guide
@@ -183,6 +209,8 @@ proc hold_failures {tag} {
 }
 
 timing_summary global_route
+port_window_report global_route $port_insts
+setup_clock_report global_route 10
 clock_summary global_route
 clock_summary "global_route aclk" aclk
 clock_slew_summary global_route

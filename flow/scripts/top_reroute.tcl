@@ -19,6 +19,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SNN_SCRIPTS)/route_retry.tcl
+source $::env(SNN_SCRIPTS)/eco_swaps.tcl
 
 set in_odb $::env(RESULTS_DIR)/5_2_route_views.odb
 if {[env_var_exists_and_non_empty REROUTE_IN_ODB]} { set in_odb $::env(REROUTE_IN_ODB) }
@@ -45,7 +46,8 @@ foreach {var flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_
     if {[env_var_exists_and_non_empty $var]} { lappend access_args $flag $::env($var) }
 }
 log_cmd pin_access {*}$access_args
-log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_fresh.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_fresh.rpt {*}$::env(GLOBAL_ROUTE_ARGS) \
+    {*}[eco_grt_args]
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_fresh.rpt -verbose 1]
 foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k

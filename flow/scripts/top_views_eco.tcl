@@ -7,15 +7,21 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SNN_SCRIPTS)/timing_summary.tcl
 source $::env(SNN_SCRIPTS)/top_clock_report.tcl
 source $::env(SNN_SCRIPTS)/flat_names.tcl
+source $::env(SNN_SCRIPTS)/eco_swaps.tcl
 
 # The routed database as the router left it, timed on the views that
 # sign-off reads (TOP_ABSTRACT_DIR of this stage), with the extracted
-# parasitics of the other session for each corner
+# parasitics of the other session for each corner. Nets that the repairs
+# below change are timed on their placement estimates (eco_load in
+# eco_swaps.tcl).
 load_design 5_2_route_raw.odb 5_1_grt.sdc
 escape_flat_names [ord::get_db_block]
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_views.spef
+}
+if {[env_var_equals SNN_ECO_ESTIMATE_CHANGED 1]} {
+    est::set_parasitics_src placement
 }
 set block [ord::get_db_block]
 
@@ -29,10 +35,9 @@ report_checks -path_delay min -group_path_count 5 -format end -digits 1
 # aclk root
 # ----------------------------------------------------------------------------
 # Extracted, the clk trunk reads slower than its estimate and the aclk chain
-# faster, so the two clocks part again at the crossing registers (-31.3 ps
-# at SS and -69.3 ps at FF on the freeze outline). The chain at the aclk
-# root takes the count of delay cells that leaves the smaller of the two
-# corners' offsets, each cell timed as placed.
+# faster, so the two clocks part again at the crossing registers. The chain
+# at the aclk root takes the count of delay cells that leaves the smaller of
+# the two corners' offsets, each cell timed as placed.
 proc cell_delay {name} {
     set input [clock_arrivals $name/A]
     set output [clock_arrivals $name/Y]
@@ -117,14 +122,15 @@ foreach inst [$block getInsts] {
 }
 foreach inst $tree { $inst setDoNotTouch 1 }
 # The routed database comes without the global router's state, and its
-# callbacks stopped OpenROAD with a segmentation fault on the first move
-# that touched a net (GlobalRouter::addDirtyNet, getPinGridPositions) on the
-# top of flow 1bc70bb. An incremental global route is opened for repair and
-# left open, since the fresh route after this stage routes every net again.
+# callbacks crash OpenROAD on the first move that touches a net
+# (GlobalRouter::addDirtyNet). An incremental global route is opened for
+# repair and left open, since the fresh route after this stage routes every
+# net again.
 global_route -start_incremental
-# Rebuffering can still stop on a net whose global route reaches fewer
-# pins than it has (RSZ-0074, on the top of flow 74f6096 after 70 moves).
-# What was repaired stays, and setup repair goes on without rebuffering.
+
+# Rebuffering can stop on a net whose global route reaches fewer pins than
+# it has (RSZ-0074). What was repaired stays, and setup repair goes on
+# without rebuffering.
 if {[catch {repair_timing_helper -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)} message]} {
     puts "views_eco: setup repair stopped ($message), repaired again without rebuffering"
     repair_timing_helper -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_buffering
@@ -154,9 +160,9 @@ foreach inst $unchanged { $inst setPlacementStatus PLACED }
 set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
 puts "views_eco: $added cells added"
 
-# The figures below time new and changed nets without wire, so they are a
-# guide. The fresh route after this stage routes every net again, and the
-# stages after it extract.
+# The figures below time new and changed nets on placement estimates, so
+# they are a guide. The fresh route after this stage routes every net
+# again, and the stages after it extract.
 timing_summary views_after_repair
 cell_summary views_after_repair
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_views.odb

@@ -45,9 +45,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_REPEATABLE_BUILD  = 1
 export ABC_CLOCK_PERIOD_IN_PS  = 889
 
-# The stock half and full adders ripple slowly at the slow corner (a 32-bit
-# counter took 1.9 ns), so ABC maps adders from generic gates, as in the
-# core, and Yosys runs no ABC of its own in coarse mapping.
+# The stock half and full adders ripple slowly at the slow corner, so ABC
+# maps adders from generic gates, as in the core, and Yosys runs no ABC of
+# its own in coarse mapping.
 export ADDER_MAP_FILE  =
 export SYNTH_ARGS      = -noabc
 export ABC_AREA        = 0
@@ -90,11 +90,10 @@ export POST_GLOBAL_PLACE_TCL = $(SNN_SCRIPTS)/top_global_place_post.tcl
 export SNN_PORT_BANK_PITCH   = 2
 export SNN_PORT_BANK_HEIGHT  = 60
 
-# The stock flow repairs no setup before the clock tree. The spine's long
-# wires need it: a trial repair on the placed top took WNS from -200.7 ps
-# to -16.8 ps. spk_out_ready gets a planned tree ahead of that repair, with
-# leaves of at most SNN_READY_LEAF_LOADS loads and middle buffers of at
-# most SNN_READY_MIDDLE_LOADS leaves.
+# The stock flow repairs no setup before the clock tree, but the spine's
+# long wires need it. spk_out_ready gets a planned tree ahead of that
+# repair, with leaves of at most SNN_READY_LEAF_LOADS loads and middle
+# buffers of at most SNN_READY_MIDDLE_LOADS leaves.
 export POST_RESIZE_TCL        = $(SNN_SCRIPTS)/top_place_repair.tcl
 export SNN_READY_LEAF_LOADS   = 24
 export SNN_READY_MIDDLE_LOADS = 6

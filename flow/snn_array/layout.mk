@@ -43,21 +43,16 @@ export HOLD_SLACK_MARGIN      = 10
 export TOP_REPAIR_TIMING     ?= 1
 
 # Useful skew at the registers that miss setup after the tree, with
-# TOP_CTS_SKEW_MARGIN (ps) kept on the paths that they launch and capture.
-# Off: at the tree the hold of the captured paths cannot bound the chains,
-# and on the top of flow ad9c38e six delay cells ahead of the S1 and label
-# read leaves took hold before repair from -63.1 to -138.9 ps at FF and left
-# hold repair at -14.3 ps after about 9,100 buffers and 1.5 hours. The
-# electrical ECO on the routed top applies useful skew within hold room.
-export TOP_CTS_USEFUL_SKEW    = 0
+# TOP_CTS_SKEW_MARGIN (ps) kept on the paths that they launch and on the
+# hold of the captured paths that a hold cell would slow (eco_skew.tcl)
+export TOP_CTS_USEFUL_SKEW    = 1
 export TOP_CTS_SKEW_MARGIN    = 10
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# With propagated clocks, a setup move in the label table's lookup cone
-# takes about 4 s to time, because each of its 2,000 or so launching
-# registers brings its own clock path for pessimism removal. Repair of
-# every failing endpoint took over half an hour without converging, so
-# setup repair works on the worst 5% of them after the worst path.
+# With propagated clocks, a setup move in the label table's lookup cone is
+# slow to time, because each of its many launching registers brings its own
+# clock path for pessimism removal, so setup repair works on the worst 5%
+# of the failing endpoints after the worst path.
 export TNS_END_PERCENT        = 5
 
 # ----------------------------------------------------------------------------
@@ -84,9 +79,8 @@ export SNN_CLOCK_LEAF_REACH   = 20
 
 # aclk is balanced against clk at the crossing registers by a chain of
 # SLVT cells at its root, in the count that leaves the smaller of the SS
-# and FF gaps. The chain falls from SS to FF by a factor of 1.53, and clk
-# there, much of it trunk wire, by 1.46 on the freeze outline, so with the
-# chain alone the gaps at the two corners differed by about 35 ps.
+# and FF gaps. Cell delay falls more from SS to FF than clk's, much of
+# which is trunk wire, so the chain alone cannot close both gaps.
 export SNN_ACLK_DELAY_CELL    = BUFx4_ASAP7_75t_SL
 export SNN_ACLK_TOLERANCE     = 30
 
@@ -102,12 +96,30 @@ export SNN_ACLK_LINE_SPAN     = 140
 # ----------------------------------------------------------------------------
 export POST_GLOBAL_ROUTE_TCL = $(SNN_SCRIPTS)/top_post_global_route.tcl
 
+# Useful skew on the global route's wires ahead of its repair, with
+# TOP_GRT_SKEW_MARGIN (ps) kept on the launched paths and on the hold of
+# the captured paths that a hold cell would slow (eco_skew.tcl)
+export TOP_GRT_USEFUL_SKEW    = 1
+export TOP_GRT_SKEW_MARGIN    = 10
+
+# Every global route of the top, the ECOs' included, assigns layers with
+# resistance in view. Without it the router takes a clock net below the
+# clock layers where an edge on them is full.
+export ENABLE_RESISTANCE_AWARE = 1
+
+# ----------------------------------------------------------------------------
+# Routed ECOs
+# ----------------------------------------------------------------------------
+# Nets that an ECO's repairs change after the extracted parasitics are read
+# are timed on their placement estimates, not on their pins alone.
+export SNN_ECO_ESTIMATE_CHANGED = 1
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The first route reached 59 violations after its guide-tile iterations and
-# was killed for lack of memory (49 GB) in its first stubborn-tile one. The
-# router now stops after iteration 7, and an ECO removes what is left.
+# The router stops after iteration 7, ahead of the stubborn-tile
+# iterations, which outgrow the memory on the top, and an ECO removes the
+# violations left.
 export DETAILED_ROUTE_END_ITERATION = 7
 
 # ----------------------------------------------------------------------------

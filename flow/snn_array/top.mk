@@ -236,10 +236,11 @@ TOP_ORFS_SIGNOFF      = $(TOP_ORFS_LAYOUT) TOP_ABSTRACT_DIR=$(TOP_SIGNOFF_ABSTRA
 
 TOP_CTS_SCRIPTS   := $(addprefix $(TOP_SCRIPTS)/,top_clock_trunk.tcl top_post_cts.tcl top_clock_balance.tcl \
     top_clock_report.tcl timing_summary.tcl core_rc.tcl top_chain_order.tcl top_port_skew.tcl eco_skew.tcl)
-TOP_GRT_SCRIPTS   := $(addprefix $(TOP_SCRIPTS)/,top_post_global_route.tcl timing_summary.tcl)
+TOP_GRT_SCRIPTS   := $(addprefix $(TOP_SCRIPTS)/,top_post_global_route.tcl timing_summary.tcl eco_swaps.tcl \
+    eco_skew.tcl top_port_skew.tcl top_port_window.tcl top_clock_report.tcl) /opt/signoff/sdc.tcl
 TOP_FINAL_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_final_timing.tcl timing_summary.tcl top_rc.tcl)
 
-.PHONY: top-cts top-grt top-route top-views-eco top-reroute top-route-eco top-timing-eco top-closing-eco top-hold-recovery top-port-clock top-final top-gds top-final-image
+.PHONY: top-cts top-grt top-route top-views-eco top-reroute top-route-eco top-timing-eco top-port-clock top-final top-gds top-final-image
 
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.done top-force
 	$(call TOP_HASH,$(TOP_STAMPS)/place.hash $(TOP_LAYOUT) $(TOP_CTS_SCRIPTS) $(TOP_SDC) \
@@ -284,7 +285,7 @@ top-route: $(TOP_STAMPS)/route.done
 # since its outline and pins are fixed. Buffer removal is left out, because
 # its slew estimate crashed on the routed top (signal 11 in
 # Resizer::stitchTrees).
-TOP_VIEWS_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_views_eco.tcl timing_summary.tcl top_clock_report.tcl \
+TOP_VIEWS_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_views_eco.tcl timing_summary.tcl top_clock_report.tcl eco_swaps.tcl \
     flat_names.tcl)
 TOP_ECO_SETUP_MARGIN  ?= 5
 
@@ -319,7 +320,7 @@ top-views-eco: $(TOP_STAMPS)/views_eco.done
 
 # Fresh route: every signal wire of the views ECO's result is destroyed and
 # the repaired top is routed as the first route was.
-TOP_REROUTE_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_reroute.tcl route_retry.tcl)
+TOP_REROUTE_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_reroute.tcl route_retry.tcl eco_swaps.tcl)
 
 $(TOP_STAMPS)/reroute.hash: $(TOP_STAMPS)/views_eco.done top-force
 	$(call TOP_HASH,$(TOP_STAMPS)/views_eco.hash $(TOP_REROUTE_SCRIPTS),)
@@ -398,169 +399,56 @@ $(TOP_STAMPS)/timing_eco.done: $(TOP_STAMPS)/timing_eco.hash
 
 top-timing-eco: $(TOP_STAMPS)/timing_eco.done
 
-# Closing ECO on the timing ECO's result (kept as 5_route_timing_eco.odb),
-# with parasitics extracted from it: threshold-voltage swaps for setup to
-# TOP_CLOSING_SETUP_MARGIN and for hold to TOP_CLOSING_HOLD_MARGIN (ps) on
-# cells with TOP_HOLD_SWAP_GUARD (ps) of setup slack, port registers moved
-# up their clock branch by at most TOP_PORT_MOVE_LIMIT (um) or delayed to
-# the mean, wire buffers of hold cells made buffers, slew repaired to
-# TOP_CLOSING_SLEW_MARGIN (percent), and hold buffers where swaps fell
-# short. The result is routed afresh, extracted, and kept only where
-# top_closing_choose.tcl finds it better than its input, so that the stage
-# never leaves a worse top than the timing ECO's.
-TOP_CLOSING_ECO_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_closing_extract.tcl top_closing_eco.tcl \
-    top_closing_judge.tcl top_closing_choose.tcl top_port_skew.tcl eco_swaps.tcl eco_nets.tcl \
-    eco_port_hold.tcl route_retry.tcl top_route_eco.tcl timing_summary.tcl)
-TOP_CLOSING_SETUP_MARGIN  ?= 10
-TOP_CLOSING_HOLD_MARGIN   ?= 10
-TOP_CLOSING_SLEW_MARGIN   ?= 20
-TOP_HOLD_SWAP_GUARD       ?= 30
-TOP_PORT_SKEW_TOLERANCE   ?= 30
-TOP_PORT_MOVE_LIMIT       ?= 15
-TOP_CLOSING_SETTINGS       = $(TOP_CLOSING_SETUP_MARGIN) $(TOP_CLOSING_HOLD_MARGIN) $(TOP_CLOSING_SLEW_MARGIN) \
-    $(TOP_HOLD_SWAP_GUARD) $(TOP_PORT_SKEW_TOLERANCE) $(TOP_PORT_MOVE_LIMIT) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_ROUNDS)
-
-TOP_CLOSING_JUDGE = $(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_judge.tcl \
-    SNN_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW) SNN_PORT_SKEW_TOLERANCE=$(TOP_PORT_SKEW_TOLERANCE)
-
-$(TOP_STAMPS)/closing_eco.hash: $(TOP_STAMPS)/timing_eco.done top-force
-	$(call TOP_HASH,$(TOP_STAMPS)/timing_eco.hash $(TOP_CLOSING_ECO_SCRIPTS) $(TOP_SIGNOFF_VIEWS),$(TOP_CLOSING_SETTINGS))
-
-$(TOP_STAMPS)/closing_eco.done: $(TOP_STAMPS)/closing_eco.hash
-	@test -f $(TOP_RESULTS)/5_route_timing_eco.odb -a -f $(TOP_REPORTS)/5_route_drc_timing_eco.rpt \
-	    || { echo "top: no result of the timing ECO; run it again"; exit 1; }
-	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_extract.tcl RUN_LOG_NAME_STEM=5_5_closing_extract \
-	    EXTRACT_ODB=5_route_timing_eco.odb EXTRACT_SPEF=5_route_closing.spef
-	$(TOP_CLOSING_JUDGE) RUN_LOG_NAME_STEM=5_5_closing_judge_in JUDGE_ODB=5_route_timing_eco.odb \
-	    JUDGE_SPEF=$(TOP_RESULTS)/5_route_closing.spef JUDGE_DRC=$(TOP_REPORTS)/5_route_drc_timing_eco.rpt \
-	    JUDGE_OUT=$(TOP_REPORTS)/closing_figures_in.txt
-	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_5_closing_eco ECO_TAG=top_closing_eco ECO_SETUP_MARGIN=$(TOP_CLOSING_SETUP_MARGIN) \
-	    SNN_ECO_SLEW_MARGIN=$(TOP_CLOSING_SLEW_MARGIN) SNN_ECO_HOLD_MARGIN=$(TOP_CLOSING_HOLD_MARGIN) \
-	    SNN_HOLD_SWAP_GUARD=$(TOP_HOLD_SWAP_GUARD) SNN_PORT_SKEW_TOLERANCE=$(TOP_PORT_SKEW_TOLERANCE) \
-	    SNN_PORT_MOVE_LIMIT=$(TOP_PORT_MOVE_LIMIT)
-	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_route_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_5_route_eco ECO_IN_ODB=$(TOP_RESULTS)/5_route.odb \
-	    ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_closing.rpt ECO_OUT_ODB=$(TOP_RESULTS)/5_route.odb \
-	    ECO_ROUNDS=$(TOP_ECO_ROUNDS)
-	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_extract.tcl RUN_LOG_NAME_STEM=5_5_closing_extract_out \
-	    EXTRACT_ODB=5_route.odb EXTRACT_SPEF=5_route_closing_out.spef
-	$(TOP_CLOSING_JUDGE) RUN_LOG_NAME_STEM=5_5_closing_judge_out JUDGE_ODB=5_route.odb \
-	    JUDGE_SPEF=$(TOP_RESULTS)/5_route_closing_out.spef JUDGE_DRC=$(TOP_REPORTS)/5_route_drc.rpt \
-	    JUDGE_OUT=$(TOP_REPORTS)/closing_figures_out.txt
-	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_closing.odb
-	@status=0; \
-	tclsh $(TOP_SCRIPTS)/top_closing_choose.tcl $(TOP_REPORTS)/closing_figures_in.txt \
-	    $(TOP_REPORTS)/closing_figures_out.txt | tee $(TOP_REPORTS)/closing_choice.txt || status=$$?; \
-	if [ $$status -eq 3 ]; then \
-	    cp $(TOP_RESULTS)/5_route_timing_eco.odb $(TOP_RESULTS)/5_route.odb; \
-	    cp $(TOP_REPORTS)/5_route_drc_timing_eco.rpt $(TOP_REPORTS)/5_route_drc.rpt; \
-	elif [ $$status -ne 0 ]; then exit 1; fi
-	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_closing_kept.odb
-	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_closing_kept.rpt
-	@touch $@
-
-top-closing-eco: $(TOP_STAMPS)/closing_eco.done
-
-# Hold recovery on the closing ECO's result (kept as 5_route_closing_kept.odb
-# by that stage),
-# with parasitics extracted from it: hold cells on paths under
-# TOP_RECOVERY_SETUP_TARGET (ps) of setup slack are removed where their hold
-# paths at SS and FF keep TOP_RECOVERY_HOLD_MARGIN (ps) without them
-# (top_hold_recovery.tcl). The result is routed again, extracted, and kept
-# only where top_closing_choose.tcl finds it better than its input.
-TOP_RECOVERY_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_hold_recovery.tcl top_closing_extract.tcl \
-    top_closing_judge.tcl top_closing_choose.tcl top_port_skew.tcl eco_nets.tcl route_retry.tcl \
-    eco_route.tcl top_route_eco.tcl timing_summary.tcl)
-TOP_RECOVERY_SETUP_TARGET ?= 0
-TOP_RECOVERY_HOLD_MARGIN  ?= 15
-TOP_RECOVERY_SETTINGS      = $(TOP_RECOVERY_SETUP_TARGET) $(TOP_RECOVERY_HOLD_MARGIN) $(TOP_ECO_CLOCK_SLEW) \
-    $(TOP_PORT_SKEW_TOLERANCE) $(TOP_ECO_ROUNDS)
-
-$(TOP_STAMPS)/hold_recovery.hash: $(TOP_STAMPS)/closing_eco.done top-force
-	$(call TOP_HASH,$(TOP_STAMPS)/closing_eco.hash $(TOP_RECOVERY_SCRIPTS) $(TOP_SIGNOFF_VIEWS),$(TOP_RECOVERY_SETTINGS))
-
-$(TOP_STAMPS)/hold_recovery.done: $(TOP_STAMPS)/hold_recovery.hash
-	@test -f $(TOP_RESULTS)/5_route_closing_kept.odb -a -f $(TOP_REPORTS)/5_route_drc_closing_kept.rpt \
-	    || { echo "top: no kept result of the closing ECO; run it again"; exit 1; }
-	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_extract.tcl RUN_LOG_NAME_STEM=5_6_recovery_extract \
-	    EXTRACT_ODB=5_route_closing_kept.odb EXTRACT_SPEF=5_route_recovery.spef
-	$(TOP_CLOSING_JUDGE) RUN_LOG_NAME_STEM=5_6_recovery_judge_in JUDGE_ODB=5_route_closing_kept.odb \
-	    JUDGE_SPEF=$(TOP_RESULTS)/5_route_recovery.spef JUDGE_DRC=$(TOP_REPORTS)/5_route_drc_closing_kept.rpt \
-	    JUDGE_OUT=$(TOP_REPORTS)/recovery_figures_in.txt
-	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_hold_recovery.tcl \
-	    RUN_LOG_NAME_STEM=5_6_hold_recovery ECO_TAG=top_hold_recovery RECOVERY_ODB=5_route_closing_kept.odb \
-	    RECOVERY_SPEF=5_route_recovery.spef RECOVERY_DRC=$(TOP_REPORTS)/5_route_drc_closing_kept.rpt \
-	    RECOVERY_SETUP_TARGET=$(TOP_RECOVERY_SETUP_TARGET) RECOVERY_HOLD_MARGIN=$(TOP_RECOVERY_HOLD_MARGIN)
-	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_route_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_6_route_eco ECO_IN_ODB=$(TOP_RESULTS)/5_route.odb \
-	    ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_recovery.rpt ECO_OUT_ODB=$(TOP_RESULTS)/5_route.odb \
-	    ECO_ROUNDS=$(TOP_ECO_ROUNDS)
-	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_extract.tcl RUN_LOG_NAME_STEM=5_6_recovery_extract_out \
-	    EXTRACT_ODB=5_route.odb EXTRACT_SPEF=5_route_recovery_out.spef
-	$(TOP_CLOSING_JUDGE) RUN_LOG_NAME_STEM=5_6_recovery_judge_out JUDGE_ODB=5_route.odb \
-	    JUDGE_SPEF=$(TOP_RESULTS)/5_route_recovery_out.spef JUDGE_DRC=$(TOP_REPORTS)/5_route_drc.rpt \
-	    JUDGE_OUT=$(TOP_REPORTS)/recovery_figures_out.txt
-	@status=0; \
-	tclsh $(TOP_SCRIPTS)/top_closing_choose.tcl $(TOP_REPORTS)/recovery_figures_in.txt \
-	    $(TOP_REPORTS)/recovery_figures_out.txt | tee $(TOP_REPORTS)/recovery_choice.txt || status=$$?; \
-	if [ $$status -eq 3 ]; then \
-	    cp $(TOP_RESULTS)/5_route_closing_kept.odb $(TOP_RESULTS)/5_route.odb; \
-	    cp $(TOP_REPORTS)/5_route_drc_closing_kept.rpt $(TOP_REPORTS)/5_route_drc.rpt; \
-	elif [ $$status -ne 0 ]; then exit 1; fi
-	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_recovery_kept.odb
-	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_recovery_kept.rpt
-	@touch $@
-
-top-hold-recovery: $(TOP_STAMPS)/hold_recovery.done
-
-# Port register clocks on the recovery stage's result (kept as
-# 5_route_recovery_kept.odb by that stage), with parasitics extracted from
-# it. Late port registers lift a clock input up their tree and early ones
-# get delay cells, towards SNN_PORT_CLOCK_WINDOW (ps) of the mean register
+# Port register clocks on the timing ECO's result (kept as
+# 5_route_timing_eco.odb by that stage), with parasitics extracted from it.
+# Late port registers lift a clock input up their tree and early ones get
+# delay cells, towards SNN_PORT_CLOCK_WINDOW (ps) of the mean register
 # arrival at SS and FF, with at most TOP_PORT_CLOCK_NET_LIFTS inputs lifted
 # onto one net, and branch nets of the tree over
 # TOP_PORT_CLOCK_BRANCH_LENGTH (um) that run mostly below the clock layers
 # are routed again (top_port_clock.tcl). After a routing ECO and a fresh
-# extraction, hold cells left needless on paths under
-# TOP_RECOVERY_SETUP_TARGET (ps) are removed as in the hold recovery, and
-# setup, slew and hold are repaired as in the timing ECO, with the nets
-# that the repairs change timed on their placement estimates
-# (top_port_repair.tcl). The result is kept only where
-# top_closing_choose.tcl finds it better than its input, with the port
-# registers judged against the mean register arrival as sign-off counts
-# them (top_port_clock_judge.tcl).
+# extraction, hold cells on paths under TOP_RECOVERY_SETUP_TARGET (ps) of
+# setup slack are removed where their hold paths keep
+# TOP_RECOVERY_HOLD_MARGIN (ps) without them, and setup, slew and hold are
+# repaired as in the timing ECO (top_port_repair.tcl). The result is judged
+# on a fresh extraction, with the port registers counted against the mean
+# register arrival as sign-off counts them, and kept only where
+# top_closing_choose.tcl finds it better than its input.
+TOP_CLOSING_JUDGE = $(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_judge.tcl \
+    SNN_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW) SNN_PORT_SKEW_TOLERANCE=$(TOP_PORT_SKEW_TOLERANCE)
+
 TOP_PORT_CLOCK_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,top_port_clock.tcl top_port_repair.tcl \
-    top_port_window.tcl top_port_clock_judge.tcl top_closing_extract.tcl top_closing_judge.tcl \
+    top_port_window.tcl top_closing_extract.tcl top_closing_judge.tcl \
     top_closing_choose.tcl top_port_skew.tcl eco_swaps.tcl eco_skew.tcl eco_port_hold.tcl eco_nets.tcl \
     eco_place.tcl eco_hold_cells.tcl route_retry.tcl eco_route.tcl top_route_eco.tcl timing_summary.tcl)
+TOP_PORT_SKEW_TOLERANCE      ?= 30
+TOP_RECOVERY_SETUP_TARGET    ?= 0
+TOP_RECOVERY_HOLD_MARGIN     ?= 15
 TOP_PORT_CLOCK_NET_LIFTS     ?= 2
 TOP_PORT_CLOCK_BRANCH_LENGTH ?= 20
 TOP_PORT_CLOCK_SETTINGS       = $(TOP_PORT_CLOCK_NET_LIFTS) $(TOP_PORT_CLOCK_BRANCH_LENGTH) $(TOP_ECO_SWAP_MARGIN) \
     $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CLOCK_SLEW) $(TOP_PORT_SKEW_TOLERANCE) $(TOP_ECO_ROUNDS) \
     $(TOP_RECOVERY_SETUP_TARGET) $(TOP_RECOVERY_HOLD_MARGIN)
 
-TOP_PORT_CLOCK_JUDGE = $(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_port_clock_judge.tcl \
-    SNN_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW) SNN_PORT_SKEW_TOLERANCE=$(TOP_PORT_SKEW_TOLERANCE)
 TOP_PORT_ROUTE_ECO   = $(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_route_eco.tcl \
     ECO_IN_ODB=$(TOP_RESULTS)/5_route.odb ECO_OUT_ODB=$(TOP_RESULTS)/5_route.odb ECO_ROUNDS=$(TOP_ECO_ROUNDS)
 
-$(TOP_STAMPS)/port_clock.hash: $(TOP_STAMPS)/hold_recovery.done top-force
-	$(call TOP_HASH,$(TOP_STAMPS)/hold_recovery.hash $(TOP_PORT_CLOCK_SCRIPTS) $(TOP_SIGNOFF_VIEWS),$(TOP_PORT_CLOCK_SETTINGS))
+$(TOP_STAMPS)/port_clock.hash: $(TOP_STAMPS)/timing_eco.done top-force
+	$(call TOP_HASH,$(TOP_STAMPS)/timing_eco.hash $(TOP_PORT_CLOCK_SCRIPTS) $(TOP_SIGNOFF_VIEWS),$(TOP_PORT_CLOCK_SETTINGS))
 
 $(TOP_STAMPS)/port_clock.done: $(TOP_STAMPS)/port_clock.hash
-	@test -f $(TOP_RESULTS)/5_route_recovery_kept.odb -a -f $(TOP_REPORTS)/5_route_drc_recovery_kept.rpt \
-	    || { echo "top: no kept result of the hold recovery; run it again"; exit 1; }
+	@test -f $(TOP_RESULTS)/5_route_timing_eco.odb -a -f $(TOP_REPORTS)/5_route_drc_timing_eco.rpt \
+	    || { echo "top: no result of the timing ECO; run it again"; exit 1; }
 	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_extract.tcl RUN_LOG_NAME_STEM=5_7_port_clock_extract \
-	    EXTRACT_ODB=5_route_recovery_kept.odb EXTRACT_SPEF=5_route_port_clock.spef
-	$(TOP_PORT_CLOCK_JUDGE) RUN_LOG_NAME_STEM=5_7_port_clock_judge_in JUDGE_ODB=5_route_recovery_kept.odb \
-	    JUDGE_SPEF=$(TOP_RESULTS)/5_route_port_clock.spef JUDGE_DRC=$(TOP_REPORTS)/5_route_drc_recovery_kept.rpt \
+	    EXTRACT_ODB=5_route_timing_eco.odb EXTRACT_SPEF=5_route_port_clock.spef
+	$(TOP_CLOSING_JUDGE) RUN_LOG_NAME_STEM=5_7_port_clock_judge_in JUDGE_ODB=5_route_timing_eco.odb \
+	    JUDGE_SPEF=$(TOP_RESULTS)/5_route_port_clock.spef JUDGE_DRC=$(TOP_REPORTS)/5_route_drc_timing_eco.rpt \
 	    JUDGE_OUT=$(TOP_REPORTS)/port_clock_figures_in.txt
 	$(TOP_ORFS_SIGNOFF) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_port_clock.tcl \
-	    RUN_LOG_NAME_STEM=5_7_port_clock ECO_TAG=top_port_clock PORT_CLOCK_ODB=5_route_recovery_kept.odb \
+	    RUN_LOG_NAME_STEM=5_7_port_clock ECO_TAG=top_port_clock PORT_CLOCK_ODB=5_route_timing_eco.odb \
 	    PORT_CLOCK_SPEF=5_route_port_clock.spef PORT_CLOCK_DRC=5_route_drc_port_clock.rpt \
 	    PORT_CLOCK_NET_LIFTS=$(TOP_PORT_CLOCK_NET_LIFTS) PORT_CLOCK_BRANCH_LENGTH=$(TOP_PORT_CLOCK_BRANCH_LENGTH) \
-	    SNN_PORT_SKEW_TOLERANCE=$(TOP_PORT_SKEW_TOLERANCE)
+	    SNN_PORT_SKEW_TOLERANCE=$(TOP_PORT_SKEW_TOLERANCE) SNN_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 	$(TOP_PORT_ROUTE_ECO) RUN_LOG_NAME_STEM=5_7_port_clock_route_eco ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_port_clock.rpt
 	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_extract.tcl RUN_LOG_NAME_STEM=5_7_port_repair_extract \
 	    EXTRACT_ODB=5_route.odb EXTRACT_SPEF=5_route_port_repair.spef
@@ -574,7 +462,7 @@ $(TOP_STAMPS)/port_clock.done: $(TOP_STAMPS)/port_clock.hash
 	$(TOP_PORT_ROUTE_ECO) RUN_LOG_NAME_STEM=5_7_port_repair_route_eco ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc_port_repair.rpt
 	$(TOP_ORFS_SIGNOFF) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_closing_extract.tcl RUN_LOG_NAME_STEM=5_7_port_clock_extract_out \
 	    EXTRACT_ODB=5_route.odb EXTRACT_SPEF=5_route_port_clock_out.spef
-	$(TOP_PORT_CLOCK_JUDGE) RUN_LOG_NAME_STEM=5_7_port_clock_judge_out JUDGE_ODB=5_route.odb \
+	$(TOP_CLOSING_JUDGE) RUN_LOG_NAME_STEM=5_7_port_clock_judge_out JUDGE_ODB=5_route.odb \
 	    JUDGE_SPEF=$(TOP_RESULTS)/5_route_port_clock_out.spef JUDGE_DRC=$(TOP_REPORTS)/5_route_drc.rpt \
 	    JUDGE_OUT=$(TOP_REPORTS)/port_clock_figures_out.txt
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_port_clock.odb
@@ -582,8 +470,8 @@ $(TOP_STAMPS)/port_clock.done: $(TOP_STAMPS)/port_clock.hash
 	tclsh $(TOP_SCRIPTS)/top_closing_choose.tcl $(TOP_REPORTS)/port_clock_figures_in.txt \
 	    $(TOP_REPORTS)/port_clock_figures_out.txt | tee $(TOP_REPORTS)/port_clock_choice.txt || status=$$?; \
 	if [ $$status -eq 3 ]; then \
-	    cp $(TOP_RESULTS)/5_route_recovery_kept.odb $(TOP_RESULTS)/5_route.odb; \
-	    cp $(TOP_REPORTS)/5_route_drc_recovery_kept.rpt $(TOP_REPORTS)/5_route_drc.rpt; \
+	    cp $(TOP_RESULTS)/5_route_timing_eco.odb $(TOP_RESULTS)/5_route.odb; \
+	    cp $(TOP_REPORTS)/5_route_drc_timing_eco.rpt $(TOP_REPORTS)/5_route_drc.rpt; \
 	elif [ $$status -ne 0 ]; then exit 1; fi
 	@touch $@
 
