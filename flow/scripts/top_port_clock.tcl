@@ -286,6 +286,9 @@ dict for {name corners} $offsets {
     if {[dict exists $launch_room $name]} {
         set count [expr {min($count, int(floor([dict get $launch_room $name] / double($step))))}]
     }
+    if {![dict exists $hold_cells $name]} {
+        dict set hold_cells $name [hold_cell_room $name $::env(SNN_ECO_HOLD_MARGIN) $step {} 4]
+    }
     if {[dict get $hold_cells $name] < $count} {
         puts [format "%s: %s held to %d delay cells by hold" $tag $name [dict get $hold_cells $name]]
         set count [dict get $hold_cells $name]
