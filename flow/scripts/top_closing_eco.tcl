@@ -3,15 +3,13 @@
 # Closing ECO of the routed top
 # ============================================================================
 
-# The timing ECO times the nets that it changes without wire, so its fresh
-# route leaves misses behind. This stage works on parasitics extracted from
-# its result (top_closing_extract.tcl). Threshold-voltage swaps keep every
+# This stage, which is not part of the build, works on parasitics extracted
+# from the timing ECO's result (top_closing_extract.tcl). Threshold-voltage swaps keep every
 # wire, so they are timed exactly and come first. The changes that move
 # wires are kept short, because their nets are timed without wire until
 # the final extraction: clock pins move at most SNN_PORT_MOVE_LIMIT (um),
-# and hold buffers go in only where swaps could not fix a path. The first
-# run, with a 120 um limit and full setup and hold repair on unwired nets,
-# estimated +5.9 ps setup and measured -66.3 ps.
+# and hold buffers go in only where swaps could not fix a path, since full
+# repair on unwired nets reads far better than the extracted result.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SNN_SCRIPTS)/timing_summary.tcl
@@ -244,9 +242,8 @@ proc swap_hold_paths {margin guard tag} {
 }
 
 # Setup and hold on the extracted parasitics, before any wire changes.
-# After swapMaster the incremental update left required times stale (a
-# routed core read -1,065.7 ps worst slack against -5.9 ps path by path),
-# so timing is invalidated after each batch of swaps.
+# After swapMaster the incremental update leaves required times stale, so
+# timing is invalidated after each batch of swaps.
 swap_failing_paths $::env(ECO_SETUP_MARGIN) ${tag}_exact
 sta::delays_invalid
 swap_hold_paths $::env(SNN_ECO_HOLD_MARGIN) $::env(SNN_HOLD_SWAP_GUARD) ${tag}_exact

@@ -6,18 +6,17 @@
 # The ECOs before this stage repair hold on nets whose connections they
 # have just changed, which are timed without wire, so they put hold cells
 # where the routed and extracted top has hold room, and some of those cells
-# sit on paths that miss setup (on the top of flow 0d96ba3, three of them,
-# 346 ps at SS, on spk_out_ready into spk_out_data, with 69 to 83 ps of
-# hold slack at FF through each). This stage reads RECOVERY_ODB with
+# sit on paths that miss setup. This stage reads RECOVERY_ODB with
 # parasitics extracted from it (RECOVERY_SPEF), takes the hold cells
 # (HB* cells, and buffers that hold repair named hold<n>) whose output
 # misses setup by less than RECOVERY_SETUP_TARGET (ps), worst first, and
 # removes each one whose hold path at SS and at FF keeps at least
 # RECOVERY_HOLD_MARGIN (ps) once the cell's own delay on that path is taken
-# away. The nets that a removal joins are timed on placement estimates
-# (the parasitics source is set before the extracted ones are read), so
-# later choices see the earlier removals. The joined nets are routed again,
-# incrementally, or from a full global route where that fails.
+# away. The nets that a removal joins are timed on their pins alone, since
+# estimate_parasitics ahead of read_spef does not set the parasitics source
+# for later changes, so later choices see the earlier removals only in
+# part. The joined nets are routed again, incrementally, or from a full
+# global route where that fails. The stage is not part of the build.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SNN_SCRIPTS)/timing_summary.tcl
