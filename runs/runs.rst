@@ -105,6 +105,12 @@ stage did not produce the figure.
    top port clock 16c    top     c16f98e    route      -63.8        -1,729       -22.8 FF  0      dropped, clock pins over 60 ps 2 to 3
    top port clock 16d    top     15c4e18    route      -64.3        -1,770       -29.2 FF  0      kept, 8 port registers over 30 ps
    top sign-off 16       top     15c4e18    sign-off   -64.3        -1,790       -23.5 FF  pass   SIGNOFF FAIL, 26 passed
+   core rebuild 17       core    8a8f11e    GDS        +5.6         0            +6.3 FF   681    46,592 cells, 52.4% util, as 13
+   core sign-off 17      core    8a8f11e    sign-off   +6.4         0            +8.6 FF   pass   SIGNOFF PASS, 29 checks
+   top clock tree 17     top     8a8f11e    CTS        -61.1        -212         +8.2      \-     54,496 cells, 5,823 hold buffers
+   top global route 17   top     8a8f11e    GRT        +4.9         0            +7.3 FF   \-     54,882 cells, 0 overflow
+   top route 17          top     8a8f11e    route      -78.2        -3,850       -47.7 FF  1      extracted, before views ECO
+   top views ECO 17      top     8a8f11e    views ECO  -34.4        -726         -27.2 FF  \-     56,413 cells, estimate
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 The core's first global route had no overflow. The runs from *core freeze
