@@ -111,6 +111,7 @@ stage did not produce the figure.
    top global route 17   top     8a8f11e    GRT        +4.9         0            +7.3 FF   \-     54,882 cells, 0 overflow
    top route 17          top     8a8f11e    route      -78.2        -3,850       -47.7 FF  1      extracted, before views ECO
    top views ECO 17      top     8a8f11e    views ECO  -34.4        -726         -27.2 FF  \-     56,413 cells, estimate
+   top reroute 17        top     8a8f11e    route      \-           \-           \-        1      fresh route, 0 overflow; stopped in routing ECO
    ====================  ======  =========  =========  ===========  ===========  ========  =====  ==========================
 
 The core's first global route had no overflow. The runs from *core freeze

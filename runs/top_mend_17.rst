@@ -144,13 +144,15 @@ stage took 31 minutes.
 6 Where the run stopped
 =======================
 
-The fresh route of the views ECO's result was in its first detailed
-routing iteration when the session ended, so the routing ECO, the timing
-ECO, the port clock stage, the final stage, GDS and sign-off did not run on
-this layout. The figures of the top therefore remain those of the top of
+The fresh route of the views ECO's result (global route without overflow,
+21.9% of the resources) took 41 minutes and left one router violation. The
+routing ECO after it was still routing when the session ended (its first
+attempt stopped on one pin without an access point, DRT-1231, and the
+retry stood at 73 violations), so the timing ECO, the port clock stage, the
+final stage, GDS and sign-off did not run on this layout. The figures of the top therefore remain those of the top of
 flow 15c4e18, signed off at commit 15c4e18. The stages up to the views ECO
-stand in the build folder of this run, and ``make top-gds`` goes on from
-the fresh route where that folder is kept. From an empty build folder the
+and the fresh route stand in the build folder of this run, and ``make
+top-gds`` goes on from the routing ECO where that folder is kept. From an empty build folder the
 core took 2 h 12 min here, and the top up to the views ECO 2 h 33 min.
 
 .. table:: The top at each stage, this run against flow 4f0da2f
